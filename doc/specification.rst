@@ -366,7 +366,7 @@ of ``TARGET_GAIN`` in the channel copy at the edge at which the read of
 context k is issued, one edge before the SRAM takes the read. The divider is pipelined and gives one level
 per cycle.
 
-A level read at edge r is offered on ``det_level`` from edge r + 14 at the
+A level read at edge r is offered on ``det_level`` from edge r + 15 at the
 earliest, in context order, with ``det_level_last`` on context 255. The sweep
 issues the read of the next context only at an edge before which fewer than 16
 levels are issued and not yet accepted, so a stall of ``det_level_ready`` holds
@@ -722,7 +722,20 @@ columns, from west to east, are listed in the table below.
 +-----------------------+-------------------------------------------------------------+
 
 SRAMs are placed in R0 (pins facing south) and MX (pins facing north), so their
-Metal4 supply pins stay vertical.
+Metal4 supply pins stay vertical. A street of 100 um separates the western
+lane column from the delay line. The SRAMs block Metal1 to Metal4, so every
+net between the two channels of the western column runs through it.
+
+The die outline follows from the starting utilization of 52% with the synthesis
+of the frozen RTL, as listed in the table below.
+
++-----------------------+-----------------------+----------------+
+| Outline               | Size (um)             | Area (um2)     |
++=======================+=======================+================+
+| Core                  | 3,225.60 x 880.74     | 2,840,915      |
++-----------------------+-----------------------+----------------+
+| Die                   | 3,245.76 x 903.42     | 2,932,296      |
++-----------------------+-----------------------+----------------+
 
 10.3 Clock and power
 --------------------

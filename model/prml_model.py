@@ -8,7 +8,7 @@ TARGET_WEIGHTS = (1, 2, 2, 2, 1)
 
 COUNT_LIMIT = 4095
 FIFO_CREDITS = 16
-LEVEL_LATENCY = 14
+LEVEL_LATENCY = 15
 
 
 def saturate(value, low, high):

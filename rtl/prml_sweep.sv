@@ -77,6 +77,9 @@ module prml_sweep (
   logic        word_negative;
 
   // Lane sums
+  logic        lane_valid;
+  logic [8:0]  lane_nominal;
+  logic        lane_negative;
   logic [31:0] lane_word_0;
   logic [31:0] lane_word_1;
   logic [31:0] lane_word_2;
@@ -315,10 +318,28 @@ module prml_sweep (
   // Lane sums
   // --------------------------------------------------------------------------
 
-  assign lane_word_0 = lane_words[31:0];
-  assign lane_word_1 = lane_words[63:32];
-  assign lane_word_2 = lane_words[95:64];
-  assign lane_word_3 = lane_words[127:96];
+  // The words of lanes 0 and 1, and of lanes 2 and 3, come from channels on
+  // either side of an SRAM pair, so each word is registered on its way to
+  // the pair adders
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid    <= 1'b0;
+      lane_nominal  <= '0;
+      lane_negative <= 1'b0;
+      lane_word_0   <= '0;
+      lane_word_1   <= '0;
+      lane_word_2   <= '0;
+      lane_word_3   <= '0;
+    end else begin
+      lane_valid    <= word_valid;
+      lane_nominal  <= word_nominal;
+      lane_negative <= word_negative;
+      lane_word_0   <= lane_words[31:0];
+      lane_word_1   <= lane_words[63:32];
+      lane_word_2   <= lane_words[95:64];
+      lane_word_3   <= lane_words[127:96];
+    end
+  end
 
   always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -331,14 +352,14 @@ module prml_sweep (
       pair_nominal     <= '0;
       pair_negative    <= 1'b0;
     end else begin
-      pair_valid       <= word_valid;
+      pair_valid       <= lane_valid;
       pair_sum_01      <= 21'($signed(lane_word_0[31:12])) + 21'($signed(lane_word_1[31:12]));
       pair_sum_23      <= 21'($signed(lane_word_2[31:12])) + 21'($signed(lane_word_3[31:12]));
       pair_sum_23_less <= 21'($signed(lane_word_2[31:12])) + 21'($signed(lane_word_3[31:12])) - 21'd1;
       pair_count_01    <= 13'(lane_word_0[11:0]) + 13'(lane_word_1[11:0]);
       pair_count_23    <= 13'(lane_word_2[11:0]) + 13'(lane_word_3[11:0]);
-      pair_nominal     <= word_nominal;
-      pair_negative    <= word_negative;
+      pair_nominal     <= lane_nominal;
+      pair_negative    <= lane_negative;
     end
   end
 
