@@ -5,11 +5,17 @@
 #
 # clock_route_check.py FINAL.def TECH.lef
 #
-# Lists every clock net above the leaf buffers, traced from the clock ports
-# through buffers, inverters and clock gates, with the layers and widths of
-# its wires. Fails on a wire off Metal4 and Metal5, on one narrower than
-# twice the layer's minimum width, and on a net without wires.
+# A clock net is above the leaves when it feeds no register or SRAM and
+# feeds at least one buffer or inverter, antenna diodes aside. A net that
+# feeds only clock gates is a leaf net of the tree above them, which is not
+# checked, and the trace goes on through each gate into the tree below it.
+#
+# Lists every clock net above the leaves with the layers and widths of its
+# wires. Fails on a wire off Metal4 and Metal5, on one narrower than twice the
+# layer's minimum width, and on a net without wires, then sums up the
+# off-layer wires by layer and length.
 
+import math
 import re
 import sys
 from collections import defaultdict
@@ -24,6 +30,11 @@ BUFFER_PINS = {"buf": ("A", "X"), "inv": ("A", "Y")}
 GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 GATE_PINS = ("CLK", "GCLK")
 DIODE = re.compile(r"^sg13g2_antennanp$")
+
+# Off-layer summary
+LENGTH_CLASSES = (("up to 3 um", 3.0), ("3 to 10 um", 10.0), ("over 10 um", math.inf))
+LONGEST = 5
+STACK_RADIUS = 5.0
 
 
 def fail(message):
@@ -113,8 +124,9 @@ def read_def(path, lef_vias, widths):
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
 
 
-def wires(wiring, vias, dbu):
-    """Yield (layer, taper, length_um, kind) for each wire and patch."""
+def wires(wiring, vias):
+    """Yield (kind, layer, taper, start, end) in DEF units for each wire,
+    patch and via. A via gives the tuple of its metal layers as its layer."""
     for path in re.split(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", wiring):
         tokens = TOKEN.findall(path)
         if not tokens or tokens[0] == "+":
@@ -134,7 +146,7 @@ def wires(wiring, vias, dbu):
                 taper = taper or token == "TAPERRULE"
                 index += 2
             elif token == "RECT":
-                yield layer, taper, 0.0, "patch"
+                yield "patch", layer, taper, point, point
                 index += 7
             elif token == "VIRTUAL":
                 index += 5
@@ -144,14 +156,16 @@ def wires(wiring, vias, dbu):
                 x = point[0] if values[0] == "*" and point else int(values[0])
                 y = point[1] if values[1] == "*" and point else int(values[1])
                 if point is not None and (x, y) != point:
-                    length = (abs(x - point[0]) + abs(y - point[1])) / dbu
-                    yield layer, taper, length, "wire"
+                    yield "wire", layer, taper, point, (x, y)
                 point = (x, y)
                 index = close + 1
             else:
                 metals = vias.get(token)
                 if metals is None:
                     fail(f"via {token} is defined neither in the LEF nor in the DEF")
+                if point is None:
+                    fail(f"via {token} has no position")
+                yield "via", tuple(metals), taper, point, point
                 if layer in metals and len(metals) == 2:
                     layer = metals[1] if metals[0] == layer else metals[0]
                 index += 1
@@ -179,6 +193,8 @@ def clock_nets_above_leaves(masters, nets):
             continue
         seen.add(name)
         leaf = False
+        gate = False
+        tree = False
         for instance, pin in nets[name]["connections"]:
             if instance == "PIN":
                 continue
@@ -188,8 +204,10 @@ def clock_nets_above_leaves(masters, nets):
             buffer = BUFFER.match(master)
             if buffer:
                 input_pin, output_pin = BUFFER_PINS[buffer.group(1)]
+                tree = tree or pin == input_pin
             elif GATE.match(master):
                 input_pin, output_pin = GATE_PINS
+                gate = gate or pin != output_pin
             elif DIODE.match(master):
                 continue
             else:
@@ -197,9 +215,38 @@ def clock_nets_above_leaves(masters, nets):
                 continue
             if pin == input_pin and (instance, output_pin) in by_connection:
                 queue.append(by_connection[(instance, output_pin)])
-        if not leaf:
+        if not leaf and (tree or not gate):
             above.append(name)
     return above
+
+
+def distance(point, other):
+    return math.hypot(point[0] - other[0], point[1] - other[1])
+
+
+def summarize(off_layer):
+    columns = [title for title, _ in LENGTH_CLASSES] + ["all"]
+    rows = sorted({layer for _, layer, _, _ in off_layer}) + ["all"]
+    counts = defaultdict(int)
+    totals = defaultdict(float)
+    for length, layer, _, _ in off_layer:
+        column = next(title for title, limit in LENGTH_CLASSES if length <= limit)
+        for key in ((layer, column), (layer, "all"), ("all", column), ("all", "all")):
+            counts[key] += 1
+            totals[key] += length
+
+    print("\nOff-layer wire faults by layer and length (count, total um)")
+    print(f"{'Layer':8}" + "".join(f"{column:>20}" for column in columns))
+    for row in rows:
+        print(f"{row:8}" + "".join(f"{counts[row, column]:>8}{totals[row, column]:>12.1f}" for column in columns))
+
+    print("\nLongest off-layer wires")
+    for length, layer, name, _ in sorted(off_layer, key=lambda fault: -fault[0])[:LONGEST]:
+        print(f"{length:10.2f} um  {layer:8} {name}")
+
+    near = sum(1 for fault in off_layer if fault[3])
+    print(f"\n{near} of {len(off_layer)} off-layer wire faults lie within {STACK_RADIUS:g} um "
+          "of a via stack of their own net down to Metal1")
 
 
 def main():
@@ -215,24 +262,36 @@ def main():
         fail("no clock net above the leaf buffers")
 
     faults = []
+    off_layer = []
     print(f"{'Net':48} {'Rule':12} Layers (width um: length um)")
     for name in sorted(above):
         net = nets[name]
         rule = rules.get(net["rule"], {}) if net["rule"] else {}
         if net["rule"] and not rule:
             faults.append(f"{name}: rule {net['rule']} is not defined")
+        segments = list(wires(net["wiring"], vias))
+        stacks = [start for kind, layer, _, start, _ in segments if kind == "via" and "Metal1" in layer]
         lengths = defaultdict(float)
         patches = defaultdict(int)
-        for layer, taper, length, kind in wires(net["wiring"], vias, dbu):
-            width = widths[layer] if taper or layer not in rule else rule[layer]
+        for kind, layer, taper, start, end in segments:
+            if kind == "via":
+                continue
             if kind == "patch":
                 patches[layer] += 1
                 continue
+            width = widths[layer] if taper or layer not in rule else rule[layer]
+            length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / dbu
             lengths[(layer, width)] += length
+            where = f"({start[0] / dbu:.2f}, {start[1] / dbu:.2f}) to ({end[0] / dbu:.2f}, {end[1] / dbu:.2f})"
             if layer not in CLOCK_LAYERS:
-                faults.append(f"{name}: {length:.2f} um of wire on {layer}")
+                faults.append(f"{name}: {length:.2f} um of wire on {layer} at {where}")
+
+                # Pin-access jog: the whole wire lies near one Metal1 via of the net
+                near = any(distance(start, stack) <= STACK_RADIUS * dbu and distance(end, stack) <= STACK_RADIUS * dbu
+                           for stack in stacks)
+                off_layer.append((length, layer, name, near))
             elif width < WIDTH_FACTOR * widths[layer] - 1e-9:
-                faults.append(f"{name}: {length:.2f} um of wire on {layer} only {width:.3f} um wide")
+                faults.append(f"{name}: {length:.2f} um of wire on {layer} only {width:.3f} um wide at {where}")
         if not lengths:
             faults.append(f"{name}: no wires")
         layers = ", ".join(f"{layer} {width:.3f}: {length:.1f}" for (layer, width), length in sorted(lengths.items()))
@@ -243,7 +302,8 @@ def main():
     print(f"\n{len(above)} clock nets above the leaf buffers")
     if faults:
         print(f"FAIL: {len(faults)} faults")
-        print("\n".join(faults[:50]))
+        print("\n".join(faults))
+        summarize(off_layer)
         sys.exit(1)
     print(f"PASS: every wire on {' or '.join(CLOCK_LAYERS)}, at least {WIDTH_FACTOR} times the minimum width")
 
