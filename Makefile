@@ -141,7 +141,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))"
 
 # Later stages follow the same pattern: cts (5_cts.odb), route (6_route.odb),
-# finish (6_final.odb, 6_final.gds) and eco.
+# eco (6_eco.odb) and finish (6_final.odb, 6_final.gds).
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -187,10 +187,11 @@ netlist-faults: $(BUILD)/4_scan.odb $(BUILD)/1_synth.v
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route finish clock-report clock-route-check clock-route-faults
+.PHONY: cts route eco finish clock-report clock-route-check clock-route-faults
 
 cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
+eco:    $(BUILD)/6_eco.odb
 finish: $(BUILD)/6_final.gds
 
 # Every stage after the tree times the fast corner beside the slow one
@@ -219,7 +220,15 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,6_route,route.tcl)
 	@echo "6_route detailed routing at $(ROUTE_THREADS) threads" >> $(LOGS)/times.txt
 
-$(STAMPS)/finish.sum: $(BUILD)/6_route.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
+# Repair on the extracted layout, with its own detailed route
+$(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) \
+                   $(RCX_RULES) FORCE
+	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
+	$(call openroad_stage,6_eco,eco.tcl)
+
+$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -343,3 +352,14 @@ ci-faults: $(BUILD)/4_place.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Rebuilds to GDS, then runs the own checks on the final layout and the
+# whole sign-off run, which records its figures in runs/signoff.csv
+signoff:
+	bash scripts/signoff.sh

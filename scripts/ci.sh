@@ -8,25 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
-    tail -15 "$out/$name.log" | sed 's/^/    /'
-  fi
-}
+source scripts/steps.sh
 
 # Sign-off's verdict line must exist and say PASS or PARTIAL
 signoff_step() {
@@ -68,6 +50,4 @@ step netlist-faults make netlist-faults THREADS=4
 step clock-route-faults make clock-route-faults THREADS=4
 step early signoff_step "$out/early.txt" --early build/prml_adapt/4_scan.odb --out build/signoff/ci-early
 
-echo "ci: ${failures[*]:-no failures}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+tally ci

@@ -5,10 +5,14 @@
 include = ["signoff/prml_adapt.limits.toml", "signoff/prml_adapt.power.toml"]
 design  = "design.json"
 
+# The layout folder; a scratch layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/prml_adapt"
+
 [files]
-synth = "build/prml_adapt/1_synth.v"
-odb   = "build/prml_adapt/6_final.odb"
-gds   = "build/prml_adapt/6_final.gds"
+synth = "$layout/1_synth.v"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -40,3 +40,25 @@ proc report_corners {stage} {
     puts [format "%s: %-4s setup WNS %7.3f TNS %8.3f  hold WNS %7.3f TNS %8.3f" $stage $name {*}$figures]
   }
 }
+
+# Extracted parasitics at the extraction rules' nominal values, read with
+# their capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off reads them
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {scene scale} {slow 1.12 fast 0.88} {
+    if {[sta::find_scene $scene] eq "NULL"} continue
+    set scaled [file rootname $spef]_$scene.spef
+    set file [open $scaled w]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text] != 1} {
+      error "$spef has no *C_UNIT 1 PF line to scale"
+    }
+    puts -nonewline $file $scaled_text
+    close $file
+    read_spef -corner $scene $scaled
+  }
+}

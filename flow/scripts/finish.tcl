@@ -2,7 +2,7 @@
 # finish.tcl : final views, extraction and timing
 # ============================================================================
 
-set input 6_route.odb
+set input 6_eco.odb
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/corners.tcl
@@ -51,15 +51,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules, one set for both corners. The SPEF names the
-# inner nodes of a bus port's net after the port bit, and reading it back
-# reports each as a missing pin (STA-1652). Those nets, between a port and
-# its buffer, keep their pin loads and lose part of their wire.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-suppress_message STA 1652
-read_spef $build/6_final.spef
-unsuppress_message STA 1652
+read_extracted $build/6_final.spef
 
 report_corners finish
 

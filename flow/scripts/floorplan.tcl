@@ -108,7 +108,7 @@ set_routing_layers -signal $signal_layers
 # controller. Streets between columns carry the channels' wiring. The
 # western lanes sit on the core edge, since rows beside them would reach no
 # supply strap.
-set street        [snap 40.0 $site_width]
+set street        [snap 100.0 $site_width]
 set control_width [snap 80.0 $site_width]
 
 set lanes_west_x  0.0

@@ -74,6 +74,22 @@ splitnets
 yosys rename -wire -move-to-cell t:*DFF*
 opt_clean -purge
 
+# A flop named after an output port bit shares that name with the port's
+# net, and a SPEF reader then takes the net's inner nodes (NET:8) for pins
+# of the flop. Those flops take a _reg suffix.
+set outputs {}
+foreach port [split [string trim [tee -q -s result.string select -list o:*]] "\n"] {
+  lappend outputs [lindex [split $port /] end]
+}
+foreach flop [split [string trim [tee -q -s result.string select -list t:*DFF*]] "\n"] {
+  lassign [split $flop /] module name
+  if {[regexp {^(.+?)(\[\d+\])?$} $name -> base index] && $base in $outputs} {
+    yosys cd $module
+    yosys rename $name ${base}_reg$index
+    yosys cd ..
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Technology mapping
 # -----------------------------------------------------------------------------

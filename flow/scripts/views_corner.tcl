@@ -62,14 +62,25 @@ read_sdc $sdc_copy/[file tail $::env(SDC_FUNC)]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform ships one set of extraction rules, so the SPEF of every
-# corner holds the same parasitics
+# The platform ships one set of nominal extraction rules. The slow and fast
+# corners scale its capacitance by 1.12 and 0.88, as sign-off does.
 if {$routed} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-  write_spef $views/${design}_$corner.spef
-  read_spef $views/${design}_$corner.spef
-  set parasitics "extracted, ${design}_$corner.spef"
+  set spef $views/${design}_$corner.spef
+  write_spef $spef
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set file [open $spef w]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text] != 1} {
+    error "$spef has no *C_UNIT 1 PF line to scale"
+  }
+  puts -nonewline $file $scaled_text
+  close $file
+  read_spef $spef
+  set parasitics "extracted, capacitance scaled by $scale, ${design}_$corner.spef"
 } elseif {[info exists ::env(VIEWS_EARLY)] && $::env(VIEWS_EARLY) ne ""} {
   set_wire_rc -signal -resistance 5.2e-4 -capacitance 1.4e-4
   set_wire_rc -clock  -resistance 5.2e-4 -capacitance 1.4e-4
