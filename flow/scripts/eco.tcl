@@ -17,11 +17,26 @@ set block [ord::get_db_block]
 # Guides and extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The router follows guides, which a session read from the database lacks.
-# A global route of the routed placement gives them again, with the route
-# stage's settings, and its incremental mode then routes what repair
-# changes.
-global_route -critical_nets_percentage 10 -congestion_report_file $reports/6_eco.congestion_before.rpt
+# The global router starts from the route stage's guides, which the
+# database keeps, so that its incremental mode reroutes only what repair
+# changes and the other nets keep their paths. A fresh global route here
+# found other detours, and the layout routed along them missed setup by
+# 2.468 ns where the routed layout had missed by 0.775 ns.
+set guide_file $build/6_eco_before.guide
+set file [open $guide_file w]
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  puts $file [$net getName]
+  puts $file "("
+  foreach guide $guides {
+    set box [$guide getBox]
+    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $file ")"
+}
+close $file
+read_guides $guide_file
 
 read_extracted $build/6_eco_before.spef
 report_corners "routed, extracted"
