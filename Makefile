@@ -238,7 +238,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish.sum
 	$(call openroad_stage,6_final,finish.tcl)
 	klayout -zz -r $(SCRIPTS)/stream_gds.py -rd layout_def=$(BUILD)/6_final.def -rd gds=$@ \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))" -rd cell_gds="$(CELL_GDS)" \
+	  -rd lefs="$(abspath $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS)))" -rd cell_gds="$(abspath $(CELL_GDS))" \
 	  > $(LOGS)/6_final_gds.log 2>&1 || { tail -20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/6_final_gds.log
 	klayout -zz -r $(SCRIPTS)/layout_image.py -rd gds=$@ -rd lyp=$(PLATFORM)/sg13g2.lyp -rd png=$(REPORTS)/6_final.png

@@ -81,9 +81,11 @@ for number in (8, 10, 30, 50, 67, 126):
 if labels < ports:
     faults.append(f"{labels} port labels for {ports} ports")
 
+# KLayout exits with status 0 on sys.exit(message), so the status is given
 if faults:
     print("\n".join(faults[:20]))
-    sys.exit(f"stream_gds.py: {len(faults)} faults, {gds} not written")  # noqa: F821
+    print(f"stream_gds.py: {len(faults)} faults, {gds} not written")  # noqa: F821
+    sys.exit(1)
 
 final.write(gds)  # noqa: F821
 print(f"stream_gds.py: {gds}: {len(used_vias)} vias resolved, {labels} labels for {ports} ports")  # noqa: F821
