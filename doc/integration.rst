@@ -307,9 +307,10 @@ clock-to-output arcs as to any other cell, but not to their setup and hold
 arcs, so the block's paths behind those arcs miss the 5% OCV and the 6% aging
 that the block's own SDC applies at the slow corner.
 
-The platform ships one set of extraction rules, so the three SPEF files hold
-the same parasitics, and the chip applies its own margin for the spread of
-wire resistance and capacitance between corners. The SDC files read the
+The platform ships one set of nominal extraction rules. The typical SPEF
+holds them as extracted, and the slow and fast SPEF files scale every
+capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the block's
+sign-off does. Wire resistance is the same in all three. The SDC files read the
 ``at_mean_arrival`` procedure of the sign-off tool's SDC helpers for their
 port delays, which the chip's timing session must also provide.
 
