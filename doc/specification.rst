@@ -100,7 +100,9 @@ ready. ``ctl_in_first`` and ``ctl_out_first`` frame the packets, so that the
 link recovers from a reset at either end (section 6.4).
 
 In the RTL, ``scan_out`` is tied low and ``scan_enable`` is not read. The
-chains are stitched after synthesis (section 9.3).
+chains are stitched after synthesis (section 9.3), and each ``scan_out`` then
+carries the last flop of its chain in every mode. Outside shift mode its value
+has no meaning, but it is never unknown once reset has acted.
 
 2.2 Port timing
 ---------------
@@ -689,6 +691,8 @@ aside, as the sign-off size figure counts them), so ``TAPS`` is 5.
 +======+=============+===========+=========================================+
 | 5    | 29,508      | 4,178     | Synthesis of the assembled RTL          |
 +------+-------------+-----------+-----------------------------------------+
+| 5    | 30,449      | 4,465     | Synthesis of the frozen RTL             |
++------+-------------+-----------+-----------------------------------------+
 | 6    | 33,319      | 4,495     | Synthesis of the assembled RTL          |
 +------+-------------+-----------+-----------------------------------------+
 | 7    | 42,074      | 4,843     | First synthesis, while the RTL units    |
@@ -732,9 +736,9 @@ of the frozen RTL, as listed in the table below.
 +-----------------------+-----------------------+----------------+
 | Outline               | Size (um)             | Area (um2)     |
 +=======================+=======================+================+
-| Core                  | 3,225.60 x 880.74     | 2,840,915      |
+| Core                  | 3,254.40 x 880.74     | 2,866,280      |
 +-----------------------+-----------------------+----------------+
-| Die                   | 3,245.76 x 903.42     | 2,932,296      |
+| Die                   | 3,274.56 x 903.42     | 2,958,303      |
 +-----------------------+-----------------------+----------------+
 
 10.3 Clock and power

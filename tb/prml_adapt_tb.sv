@@ -296,8 +296,6 @@ module prml_adapt_tb;
     if (checks_on) begin
       if ($isunknown({det_eq_valid, det_level_valid, scan_out}))
         fail("control output of the channel domain is unknown");
-      if (scan_out !== 8'h00)
-        fail("scan_out is not tied low");
       if (det_level_valid === 1'b1 && $isunknown({det_level, det_level_index, det_level_last}))
         fail("det_level fields unknown while det_level_valid");
       if (rst_chan_n === 1'b0 && (det_eq_valid !== 1'b0 || det_level_valid !== 1'b0))
