@@ -46,10 +46,16 @@ proc timing_met {setup_floor hold_floor} {
   return [expr {[sta::worst_slack_cmd max] >= $setup_floor * 1e-9 && [sta::worst_slack_cmd min] >= $hold_floor * 1e-9}]
 }
 
+# Global-route parasitics read this layout 0.54 ns short of its extracted
+# setup slack and 0.13 ns short of its hold slack (runs route-2 and
+# signoff-1), so repair keeps margins of that size.
+set setup_margin 0.5
+set hold_margin  0.12
+
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
   global_route -critical_nets_percentage $critical_nets -verbose \
@@ -58,7 +64,8 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   report_corners "global route, repaired"
 
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_route.congestion_setup.rpt
   estimate_parasitics -global_routing
@@ -68,8 +75,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 # Detailed routing starts only from timing that is nearly met. Global-route
 # estimates read setup worse than the extracted layout (0.6 ns on another
 # block of this kit), so a miss up to setup_floor goes on to be judged
-# after extraction. The eco stage repairs the hold left after the second
-# round on extracted wires.
+# after extraction.
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 if {![timing_met $setup_floor $hold_floor]} {
   write_db $build/6_route_global.odb
