@@ -9,10 +9,8 @@ prml_adapt: design review
 1 Review of the plan
 ====================
 
-The plan was reviewed before design work by reviewers who had only the
-statement of work and the plan. Each finding was shown by a failing case. The
-findings, their fixes and the runs that cover them are listed in the table
-below. Bench runs are named by their ``+test`` plusarg.
+The review of the plan found the faults listed in the table below, each shown
+by a failing case, with their fixes and the runs that cover them. Bench runs are named by their ``+test`` plusarg.
 
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | ID    | Severity | Failing case                             | Fix or reason for none                   | Covered by                    |
@@ -38,10 +36,10 @@ below. Bench runs are named by their ``+test`` plusarg.
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-5  | high     | SRAM read path with an unshared clock    | SRAM clock pins join the leaf branch of  | Placed and routed slow-corner |
 |       |          | branch had -0.29 ns of slack.            | their read registers after the tree, up  | report of the worst           |
-|       |          |                                          | to 0.3 ns early.                         | ``A_DOUT`` path (runs record) |
+|       |          |                                          | to 0.3 ns early.                         | ``A_DOUT`` path (signoff-1)   |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-6  | high     | Clock-gate branches met the planned      | Tree built to 120 ps at typical, with a  | Sign-off timing, clocks item, |
-|       |          | 0.6 ns clock slew but not sign-off's     | buffer after each gate of large fanout.  | after the first clock tree    |
+|       |          | 0.6 ns clock slew but not sign-off's     | buffer after each gate of large fanout.  | run signoff-1                 |
 |       |          | 150 ps at the clock pins.                |                                          |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-7  | medium   | Learning disabled mid-sweep stopped the  | SRAM clocks and stage-2 registers run    | ``test=learn_enable``         |
@@ -58,7 +56,7 @@ below. Bench runs are named by their ``+test`` plusarg.
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-11 | medium   | The chip's TopMetal2 drop adds to the    | None: 3% is the block's limit as         | Sign-off IR drop with the     |
 |       |          | block's.                                 | specified; the chip's TopMetal2 drop is  | feed points of the            |
-|       |          |                                          | the chip's budget, stated in the         | integration notes             |
+|       |          |                                          | the chip's budget, stated in the         | integration notes (signoff-1) |
 |       |          |                                          | integration notes.                       |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-12 | low      | Bit masks tied inactive masked every     | Bit masks tied to all ones.              | Gate-level bench runs from    |

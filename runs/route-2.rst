@@ -15,10 +15,11 @@ route-1.
 Lane-pair adders
 ================
 
-The first attempt (working tree before commit b80101b, with the tree
-stage's gate buffers and leaf split of commit 75c4349) stopped at the
-route stage's gate, which starts detailed routing only from a slack of at
-least -0.5 ns:
+The first attempt, route-2a, ran on commit 75c4349 with the street and the
+synthesis naming change that commit cddeb8a later took in, and with the
+tree stage's gate buffers and leaf split of 75c4349. It stopped at the route
+stage's gate, which starts detailed routing only from a slack of at least
+-0.5 ns:
 
 .. code-block:: text
 
@@ -33,8 +34,10 @@ word first, so the wire and the 20-bit add take a cycle each, and a level
 read at edge r is offered from r + 15. Bench, coverage and mutants passed
 again (16 of 16 bench items, 30 of 30 and 19 of 20 mutants).
 
-Route stage (commit cddeb8a)
-============================
+Route stage, route-2 (commit cddeb8a)
+=====================================
+
+Runs route-2 and route-2e are one run, before and after the eco stage.
 
 .. code-block:: text
 

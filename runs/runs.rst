@@ -25,3 +25,15 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | route-1   | 9896b68+    | global rt.| -9.5     | -2902     | +0.027   | GRT232| not routed| 2,840,915  | route-1.rst                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-2a  | 75c4349+    | global rt.| -1.023   | -9.200    | -0.038   | 0     | not routed| 2,840,915  | route-2.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-2   | cddeb8a     | extracted | -0.775   | -10.175   | -0.103   | 0     | 0 markers | 2,866,280  | route-2.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-2e  | cddeb8a     | extracted | -2.468   | -88.896   | +0.066   | 0     | 0 markers | 2,866,280  | route-2.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-1 | b262b0c     | sign-off  | -0.775   | -10.18    | -0.103   | 0     | clean     | 2,866,280  | signoff-1.rst                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-3   | c2c80a9     | extracted | -0.022   | -0.033    | -0.093   | 0     | 0 markers | 2,866,280  | route-3.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-2 | c2c80a9     | sign-off  | -0.022   | -0.033    | -0.093   | 0     | not done  | 2,866,280  | route-3.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

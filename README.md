@@ -9,14 +9,22 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Placed layout (run place-2)](doc/images/prml_adapt_placed.png)
+![Routed layout (run signoff-2)](doc/images/prml_adapt_routed.png)
 
-The block is **not signed off**. The flow reaches placement, scan stitching
-and the clock tree; routing, GDS and the whole sign-off run are open, since
-timing at global route is not yet nearly met (run cts-1).
-Every open sign-off item stands in `signoff/pending` with its figure and
-cause. The sign-off tool accepts one list of open items, so there is no
-separate `tb/pending`; the bench has no open item.
+The block is **not signed off**. It is routed to GDS. `make signoff`, which
+rebuilds it from the RTL and runs the project's checks and the whole
+sign-off run, ran from a fresh clone at b262b0c and ended with `SIGNOFF OPEN`:
+26 checks passed, DRC and LVS among them, and slack and electrical stayed
+open (run signoff-1). The route stage then repaired with margins for the gap
+between global-route and extracted parasitics (c2c80a9), and `make signoff`
+on that layout left setup 22 ps short (run signoff-2); its DRC had not
+finished when this state was recorded. Every open item stands in
+`signoff/pending` with its figure and cause. The sign-off tool accepts one
+list of open items, so there is no separate `tb/pending`; the bench has no
+open item.
+
+The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
@@ -24,22 +32,42 @@ Each result names the run that produced it. Runs are recorded in `runs/`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup slack +0.173 ns after placement, ideal clocks | place-2 (7f37605) |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, all runs (a9399a2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload` (a9399a2) |
-| Cells | about 31,000 | 29,541 logic cells (5 taps) | synthesis of place-2 (7f37605) |
-| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed | place-2 (7f37605) |
-| Outline | about 4:1 | 3,225.6 x 880.7 um core (3.66:1) | place-2 (7f37605) |
-| Global route overflow | 0 | 0 (trial route after placement) | place-2 (7f37605) |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | sign-off `mutants` (a9399a2) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | sign-off `coverage` (a9399a2) |
-| Scan | 8 chains, one domain each | 7 x 600-601 flops on clk_chan, 120 on clk_ctrl; shift simulation passes | scan stage, CI run at 4f49a94 |
-| Hold, setup at every corner after routing | no violation | not run | |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.511 ns, 2.407 ns at the slow corner after the tree, placement parasitics | cts-1 (f494d17, stage scripts of 11fa966 before its gate move) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 85 ps | cts-1 (f494d17, stage scripts of 11fa966 before its gate move) |
-| Setup at global route | nearly met before detailed routing | -5.056 ns before repair | cts-1 (f494d17, stage scripts of 11fa966 before its gate move) |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 26 checks pass | signoff-1 (b262b0c) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup -0.022 ns extracted, 2 endpoints | signoff-2 (c2c80a9) |
+| Hold at every corner, both modes | no violation | -0.093 ns slow, -0.049 ns fast, met at typical | signoff-2 (c2c80a9) |
+| Slew | 1.2 ns (SDC) | 116 pins over at slow, worst 1.941 ns | signoff-2 (c2c80a9) |
+| Capacitance | 300 fF (SDC) | met | signoff-2 (c2c80a9) |
+| Buffer at each port | every switching port | 60 ports without a buffer | signoff-2 (c2c80a9) |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, all runs (b262b0c) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload` (b262b0c) |
+| Cells | about 31,000 | 30,449 logic cells (5 taps) | synthesis of signoff-1 (b262b0c) |
+| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.5% routed | signoff-1 (b262b0c) |
+| Outline | about 4:1 | die 3,274.56 x 903.42 um (2,958,303 um2), core 3,254.4 x 880.7 um | signoff-1 (b262b0c) |
+| Global route overflow | 0 | 0 | signoff-2 (c2c80a9) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-2 (c2c80a9) |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | sign-off `mutants` (b262b0c) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | sign-off `coverage` (b262b0c) |
+| Scan | 8 chains, one domain each | 7 x 600-601 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-2 (c2c80a9) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.597 ns, 2.695 ns at slow (own clock report, extracted) | signoff-2 (c2c80a9) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | signoff-2 (c2c80a9) |
+| Clock nets above the leaves on Metal4 and Metal5 | every segment | 740 segments on Metal2 and Metal3 (1,941 um), 537 of them pin access | signoff-2 (c2c80a9) |
+| SRAM clock ahead of its read registers (DR-5) | up to 0.3 ns | -0.022 to +0.167 ns at typical | signoff-2 (c2c80a9) |
+| Static IR drop | 3% per rail | 0.068% VDD, 0.072% VSS | signoff-1 (b262b0c) |
+| Power, functional workload | none set | 106.1 mW at typical | signoff-1 (b262b0c) |
+| DRC, LVS | clean | both pass | signoff-1 (b262b0c) |
+
+## Own checks
+
+Each of the project's own checks is seen to fail on a bad input, as listed
+in the table below.
+
+| Check | Seen to fail on |
+|---|---|
+| Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placed layout, in CI (`flow-faults`) |
+| Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
+| Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, in CI (`clock-route-faults`) |
+| Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical |
+| GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
 
 ## Tools
 
@@ -60,14 +88,33 @@ shift simulation, four-state simulation), the planted faults that each of
 those checks and the clock-route check must reject, and `signoff run --early`
 on the stitched database.
 It closes with a line of passed and failed counts. A run from a fresh clone
-at 57bc875 took 19 minutes 17 seconds and passed 7 of 7 steps.
+at b262b0c, with an empty `HOME`, took 21 minutes 9 seconds and passed 7 of
+7 steps.
 
 ## Build
 
-`make scan` runs synthesis, floorplan, power grid, placement and scan
-stitching into `build/prml_adapt/`, each stage saving its database and redone
-only when the content of its inputs changes. `THREADS` (default 4) is the thread count of
-each OpenROAD run.
+Each stage saves its database in `build/prml_adapt/` and is redone only when
+the content of its inputs changes. `THREADS` (default 4) is the thread count
+of each OpenROAD run; detailed routing runs at `ROUTE_THREADS` (default 8).
+The targets are listed in the table below.
+
+| Target | Result |
+|---|---|
+| `make scan` | Synthesis, floorplan, power grid, placement and scan stitching (`4_scan.odb`) |
+| `make route` | Clock tree (`5_cts.odb`), global route with repair, detailed route and antenna repair (`6_route.odb`) |
+| `make finish` | Extraction, final reports, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
+| `make views` | Hand-off abstract, netlist, SDC, and Liberty and SPEF for each corner |
+| `make eco` | Repair on extracted parasitics with a new detailed route (`6_eco.odb`); not part of the chain to GDS, see run route-2 |
+| `make signoff` | Everything above from the RTL, then the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report, the clock-route check and the whole `signoff run` with `--record` |
+| `make ci` | The CI steps of the test command |
+
+`make signoff` prints one line a step and ends with a count of passed and
+failed steps. Only `SIGNOFF PASS` from its last step signs the block off.
+In a fresh clone the flow took 56 minutes from synthesis to the extracted
+layout at 4 threads, and the sign-off run 68 minutes, nearly all of it DRC
+(run signoff-1). The route stage's repair margins of c2c80a9 add about 27
+minutes (run route-3). `runs/signoff.csv` holds the figures that the sign-off
+run of signoff-1 wrote with `--record`.
 
 ## Repository
 
@@ -79,7 +126,7 @@ each OpenROAD run.
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Kit-tightening script and the Yosys and OpenROAD stage scripts |
-| `scripts/` | Floorplan and chain check, netlist simulations, CI script |
+| `scripts/` | Floorplan and chain check, netlist simulations, clock report and clock-route check, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review |
