@@ -125,6 +125,11 @@ with 10 fF.
 Every input of a group is captured by a register and every output is driven
 by a register, so no port-to-port or long port path exists.
 
+Every port apart from the two clocks meets one buffer of its own
+(``sg13g2_buf_4``), placed beside its pin, so that each budget is timed
+through one cell and the chip sees one load or one driver per pin. The test
+controls and scan ports are buffered in the same way.
+
 3 Number formats
 ================
 

@@ -5,6 +5,7 @@ kit  = "ihp-sg13g2"
 cells = 62000                       # ceiling: twice the planned 31,000
 
 [limits]
+size_ratio  = 1.0                   # cells above is the ceiling itself
 ir_drop_pct = 3                     # static drop per rail
 
 [routing]
@@ -64,3 +65,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_msample_per_s"
 min = 560
+
+# Die outline at the starting utilization of 52% (3,274.56 x 903.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2958400

@@ -211,6 +211,33 @@ proc write_facts {path stage settings} {
 # Scan flops and chains, traced from each scan input
 # ----------------------------------------------------------------------------
 
+# Next stop of a chain from a net: a scan flop entered at SCD, else a scan
+# output port, met directly or through buffers, inverters and lockup latches.
+# Scan flops may drive functional ports and logic as well, which the chain
+# does not follow.
+proc chain_step {net depth} {
+  set through {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $cell] && [[$iterm getMTerm] getName] eq "SCD"} {
+      return [list flop $inst]
+    }
+    if {[regexp {^sg13g2_(buf|inv|dllrq)_} $cell]} { lappend through $inst }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+  }
+  if {$depth > 0} {
+    foreach inst $through {
+      set step [chain_step [[$inst getFirstOutput] getNet] [expr {$depth - 1}]]
+      if {[llength $step] > 0} { return $step }
+    }
+  }
+  return {}
+}
+
 # A chain runs from scan_in[i] through scan flops, entering each at SCD and
 # leaving at Q, and through any buffer or lockup latch between them, to a
 # scan output port.
@@ -235,29 +262,18 @@ proc scan_facts {} {
     set clocks {}
     set ends   ""
     set seen   [dict create]
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    while {$net ne "NULL" && $ends eq "" && ![dict exists $seen [$net getName]]} {
       dict set seen [$net getName] 1
-      foreach out [$net getBTerms] {
-        if {[$out getIoType] eq "OUTPUT"} { set ends [$out getName] }
-      }
-      if {$ends ne ""} break
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        set cell [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $cell] && $pin eq "SCD"} {
-          lappend flops [$inst getName]
-          foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
-            if {[get_name $clock] ni $clocks} { lappend clocks [get_name $clock] }
-          }
-          set next [[$inst findITerm Q] getNet]
-        } elseif {![string match sg13g2_sdf* $cell]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} { set next [$output getNet] }
-          }
+      lassign [chain_step $net 6] kind stop
+      if {$kind eq "port"} {
+        set ends $stop
+      } elseif {$kind eq "flop"} {
+        lappend flops [$stop getName]
+        foreach clock [get_property [get_pins [$stop getName]/CLK] clocks] {
+          if {[get_name $clock] ni $clocks} { lappend clocks [get_name $clock] }
         }
+        set next [[$stop findITerm Q] getNet]
       }
       set net $next
     }
@@ -268,4 +284,70 @@ proc scan_facts {} {
   }
   return [format {{"scan_flops": %d, "plain_flops": %d, "chains": [%s]}} \
     $scan_flops $plain_flops [join $chains ", "]]
+}
+
+# ----------------------------------------------------------------------------
+# Every buffer and inverter drives a pin or a port
+# ----------------------------------------------------------------------------
+
+proc idle_buffers {} {
+  set idle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} continue
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          set loaded 1
+          break
+        }
+      }
+      if {$loaded} continue
+    }
+    lappend idle $inst
+  }
+  return $idle
+}
+
+proc check_idle_buffers {} {
+  set idle [idle_buffers]
+  if {[llength $idle] > 0} {
+    puts [join [lmap inst [lrange $idle 0 19] { $inst getName }] \n]
+    error "[llength $idle] buffers or inverters drive nothing"
+  }
+  puts "check: every buffer and inverter drives a load"
+}
+
+# ----------------------------------------------------------------------------
+# Every switching port meets a buffer
+# ----------------------------------------------------------------------------
+
+# A port's net joins the port and one buffer or inverter pin, and nothing
+# else. Clock ports feed their tree roots and are not counted.
+proc check_port_buffers {} {
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_chan clk_ctrl}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name has no net"
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set iterm
+    }]
+    if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1 ||
+        ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      lappend faults "$name meets [join [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] {, }]"
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 19] \n]
+    error "[llength $faults] ports without a buffer of their own"
+  }
+  puts "check: every port meets a buffer of its own"
 }

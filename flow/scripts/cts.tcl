@@ -251,6 +251,23 @@ proc split_groups {iterms limit span_limit} {
     [split_groups [lrange $sorted $half end] $limit $span_limit]]
 }
 
+# An SRAM's clock pins or a gate's buffer moved to another net can leave the
+# buffer that drove them with no load, and the buffer above it in turn
+proc remove_idle_buffers {} {
+  set removed {}
+  while {[llength [set idle [idle_buffers]]] > 0} {
+    foreach inst $idle {
+      lappend removed [$inst getName]
+      set net [[$inst getFirstOutput] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+  if {[llength $removed] > 0} {
+    puts "cts: removed [llength $removed] buffers left without a load: [join $removed {, }]"
+  }
+}
+
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [loads $net]] < 2} continue
@@ -400,6 +417,7 @@ foreach name $sram_names {
   puts [format "cts: %s clocked from %s, %d levels above the leaf of its nearest read register" \
     $name [$branch getName] [lsearch $candidates $branch]]
 }
+remove_idle_buffers
 estimate_parasitics -placement
 
 foreach name $sram_names {
@@ -486,6 +504,9 @@ foreach gate $gates {
     $gate_name $start $free_median $added [expr {$moved_up ? "clock moved up" : "clock in place"}] \
     [median_arrival $sinks]]
 }
+
+remove_idle_buffers
+estimate_parasitics -placement
 
 # No SRAM is clocked more than 0.3 ns ahead of any of its read registers.
 # The slow corner has the largest lead.
@@ -600,6 +621,8 @@ puts "cts: [llength $clock_nets] clock nets above the leaf buffers take CLOCK_2W
 # ----------------------------------------------------------------------------
 
 check_macros $sram_names
+check_idle_buffers
+check_port_buffers
 check_supply_pins
 check_constrained $reports/5_cts.unconstrained.rpt
 

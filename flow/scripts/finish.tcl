@@ -70,3 +70,26 @@ report_checks -path_delay max -scenes slow -through [get_pins [lmap name $sram_n
 foreach name $sram_names {
   report_checks -path_delay max -scenes slow -through [get_pins $name/A_DOUT*] -format end -digits 3 >> $read_paths
 }
+
+# Each SRAM at each corner: the worst read path through A_DOUT and the worst
+# hold at its inputs, which the SRAM's clock lead was planned to help
+set margins $reports/6_final.sram_margins.rpt
+set file [open $margins w]
+puts $file [format "%-34s %-6s %12s %12s" SRAM corner "read setup" "input hold"]
+foreach name $sram_names {
+  set inputs [lmap iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+    string cat $name / [[$iterm getMTerm] getName]
+  }]
+  foreach scene {slow fast} {
+    set read [find_timing_paths -path_delay max -scenes $scene -through [get_pins $name/A_DOUT*]]
+    set hold [find_timing_paths -path_delay min -scenes $scene -to [get_pins $inputs]]
+    if {[llength $read] == 0 || [llength $hold] == 0} {
+      close $file
+      error "$name: no read path or no input hold check at $scene"
+    }
+    puts $file [format "%-34s %-6s %12.3f %12.3f" $name $scene \
+      [get_property [lindex $read 0] slack] [get_property [lindex $hold 0] slack]]
+  }
+}
+close $file

@@ -66,6 +66,8 @@ proc detailed_routing {drc_report} {
 # antenna check left faults
 proc write_routed {stage markers antenna_report} {
   check_placement -verbose
+  check_idle_buffers
+  check_port_buffers
   check_supply_pins
   set antennas [check_antennas -report_file $antenna_report]
   puts "$stage: $markers router markers, $antennas antenna violations"

@@ -253,9 +253,42 @@ puts $file "{\n  \"generator\": \"flow/scripts/scan.tcl\",\n  \"chains\": \[\n[j
 close $file
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer beside its pin, so that the port
+# budgets are timed through one cell and the chip sees one load or driver.
+# The chains are stitched first, as the scan ports gain their nets there.
+# buffer_ports skips inputs held by case analysis, so test_mode and
+# scan_enable are released while it runs. The buffers are kept from repair,
+# which would otherwise remove them on a short path.
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+
+set test_controls [get_ports {test_mode scan_enable}]
+unset_case_analysis $test_controls
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 $test_controls
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Kept after global_connect, which skips cells kept from change
+set port_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr port_buffers
+}
+puts "scan: $port_buffers port buffers"
+
+# ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
+check_port_buffers
+check_idle_buffers
 check_supply_pins
 check_constrained $reports/4_scan.unconstrained.rpt
 

@@ -135,6 +135,39 @@ def supply_pin_unconnected():
     return code != 0 and "supply pins not on a supply net" in log, "pdn stops on an unconnected VDDARRAY! pin"
 
 
+def netlist_check(name, stage, edit_tcl, check, message):
+    folder = scratch(name)
+    shutil.copy(BUILD / f"{stage}.odb", folder)
+    script = folder / "plant.tcl"
+    script.write_text(f"""set input {stage}.odb
+source {SCRIPTS}/common.tcl
+source {SCRIPTS}/checks.tcl
+set block [ord::get_db_block]
+{edit_tcl}
+{check}
+""")
+    code, log = openroad(folder, script)
+    return code != 0 and message in log, f"{check} stops on {message}"
+
+
+def idle_buffer():
+    return netlist_check("idle_buffer", "2_floorplan", """
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] planted_idle_buffer]
+[$buffer findITerm A] connect [[$block findBTerm clk_chan] getNet]
+[$buffer findITerm X] connect [odb::dbNet_create $block planted_idle_net]
+""", "check_idle_buffers", "buffers or inverters drive nothing")
+
+
+def port_without_buffer():
+    # The output port moves from its buffer's output to the buffer's input
+    return netlist_check("port_without_buffer", "4_scan", """
+set port [$block findBTerm det_level_valid]
+set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+$port disconnect
+$port connect [[$buffer findITerm A] getNet]
+""", "check_port_buffers", "ports without a buffer of their own")
+
+
 # ----------------------------------------------------------------------------
 # Faults in the placement facts, caught by check_floorplan.py
 # ----------------------------------------------------------------------------
@@ -203,6 +236,8 @@ FAULT_LIST = [
     macro_off_grid,
     macro_overlap,
     supply_pin_unconnected,
+    idle_buffer,
+    port_without_buffer,
     lambda: facts_check("flipped_sram", flipped_sram, "u_learner_2.u_bank_1.u_macro in R0"),
     lambda: facts_check("pin_on_wrong_edge", pin_on_wrong_edge, "det_.* on the south edge"),
     lambda: facts_check("pin_on_metal1", pin_on_metal1, "signal pins on Metal2 to Metal5"),
