@@ -128,7 +128,9 @@ by a register, so no port-to-port or long port path exists.
 Every port apart from the two clocks meets one buffer of its own
 (``sg13g2_buf_4``), placed beside its pin, so that each budget is timed
 through one cell and the chip sees one load or one driver per pin. The test
-controls and scan ports are buffered in the same way.
+controls and scan ports are buffered in the same way. Hold repair may place a
+delay cell between an input pin and its buffer, and that cell is then the
+pin's one load.
 
 3 Number formats
 ================
@@ -753,6 +755,17 @@ of the frozen RTL, as listed in the table below.
 buffers are routed on Metal4 and Metal5 only, at twice the minimum width and
 spacing. Clock-pin transition is at most 120 ps at the typical corner. The
 targets are a skew of at most 0.6 ns and an insertion delay of at most 3.0 ns.
+
+The pins of the tree's cells are on Metal1, so each of them is reached from
+Metal4 by a via stack whose landing pads lie on Metal2 and Metal3. A clock port
+whose pin lies below Metal4 is reached the same way, by a via stack standing on
+the pin. At each cell the net may also carry a stub of Metal2 and Metal3 wire,
+at most 1.0 um in all, that lies within the cell's outline. The bound is two
+Metal4 pitches (0.96 um) rounded up, enough to step from the pin's access point
+to a neighbouring Metal4 track where the one above it is taken. A stub inside
+the cell stays off the signal tracks between cells and adds next to nothing to
+the tree's wire. Every other Metal2 or Metal3 wire, via or patch on these nets
+is a fault.
 
 The grid has Metal1 rails, vertical TopMetal1 straps that are also the
 block's supply pins, and horizontal Metal5 straps over each SRAM column that

@@ -287,13 +287,13 @@ proc scan_facts {} {
 }
 
 # ----------------------------------------------------------------------------
-# Every buffer and inverter drives a pin or a port
+# Every buffer, inverter and delay cell drives a pin or a port
 # ----------------------------------------------------------------------------
 
 proc idle_buffers {} {
   set idle {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net ne "NULL"} {
       if {[llength [$net getBTerms]] > 0} continue
@@ -324,8 +324,9 @@ proc check_idle_buffers {} {
 # Every switching port meets a buffer
 # ----------------------------------------------------------------------------
 
-# A port's net joins the port and one buffer or inverter pin, and nothing
-# else. Clock ports feed their tree roots and are not counted.
+# A port's net joins the port and one buffer, inverter or delay cell pin, and
+# nothing else. Hold repair may put a delay cell between an input and its
+# buffer. Clock ports feed their tree roots and are not counted.
 proc check_port_buffers {} {
   set faults {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -341,7 +342,7 @@ proc check_port_buffers {} {
       set iterm
     }]
     if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1 ||
-        ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
       lappend faults "$name meets [join [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] {, }]"
     }
   }

@@ -260,8 +260,11 @@ close $file
 # budgets are timed through one cell and the chip sees one load or driver.
 # The chains are stitched first, as the scan ports gain their nets there.
 # buffer_ports skips inputs held by case analysis, so test_mode and
-# scan_enable are released while it runs. The buffers are kept from repair,
-# which would otherwise remove them on a short path.
+# scan_enable are released while it runs. The buffers are not kept from
+# repair: with the input buffers kept, hold repair failed on a scan input
+# (RSZ-3009), and with the output buffers kept, slew repair could not buffer
+# the nets that they load (RSZ-3006). check_port_buffers stops any later
+# stage whose repair took one away.
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 
@@ -274,12 +277,9 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Kept after global_connect, which skips cells kept from change
 set port_buffers 0
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  incr port_buffers
+  if {![dict exists $cells_before [$inst getName]]} { incr port_buffers }
 }
 puts "scan: $port_buffers port buffers"
 
