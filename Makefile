@@ -295,25 +295,29 @@ power-sources: $(BUILD)/3_pdn.odb $(SCRIPTS)/power_sources.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views interface-check
 
-# Abstract, netlist, SDC of both modes, and Liberty and SPEF for each corner.
-# VIEWS_SOURCE=4_scan VIEWS_EARLY=1 gives early views from placement, with
-# ideal clocks and no SPEF.
+# GDS, abstract, netlist, standalone SDC of both modes, and Liberty and SPEF
+# for each corner. VIEWS_SOURCE=4_scan VIEWS_EARLY=1 gives early views from
+# placement, with ideal clocks, no SPEF and no GDS.
 VIEWS_SOURCE  ?= 6_final
 VIEWS_EARLY   ?=
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_RCX     := $(PLATFORM)/IHP_rcx_patterns.rules
 VIEWS_CORNERS := slow typ fast
+VIEWS_MODES   := func shift
 VIEWS_SRAM    := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_MASTER)_$(corner).lib)
-VIEWS_SDC     := $(foreach mode,func shift common,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
                    $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN)_$(corner).spef))
+VIEWS_GDS     := $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN).gds)
 
 export VIEWS_SOURCE VIEWS_EARLY VIEWS_DIR VIEWS_RCX
 
-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_TIMING) $(VIEWS_SDC)
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_GDS)
+	$(PYTHON) scripts/check_lef.py $(VIEWS_DIR)/$(DESIGN).lef doc/specification.rst doc/integration.rst \
+	  $(if $(VIEWS_EARLY),,$(BUILD)/$(VIEWS_SOURCE).def)
 
 $(STAMPS)/views.sum: $(BUILD)/$(VIEWS_SOURCE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/views_corner.tcl \
                      $(KIT_LIBS) $(VIEWS_SRAM) $(VIEWS_RCX) $(wildcard constraints/*.sdc) FORCE
@@ -322,17 +326,49 @@ $(STAMPS)/views.sum: $(BUILD)/$(VIEWS_SOURCE).odb $(SCRIPTS)/views.tcl $(SCRIPTS
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS)/views.sum
 	$(call openroad_stage,views,views.tcl)
 
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # One session a corner, which also extracts a routed source
 CORNER_VIEWS := $(VIEWS_DIR)/$(DESIGN)_%.lib $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN)_%.spef)
 
 $(CORNER_VIEWS): export CORNER = $*
 $(CORNER_VIEWS): $(STAMPS)/views.sum
 	$(call openroad_stage,views_$*,views_corner.tcl)
-	@tail -1 $(LOGS)/views_$*.log
+	@tail -2 $(LOGS)/views_$*.log
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# One session a mode, after the corners, whose SPEF places the reference pins
+$(VIEWS_SDC): export VIEWS_MODE = $*
+$(VIEWS_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/views.sum $(VIEWS_TIMING)
+	$(call openroad_stage,views_$*,views.tcl)
+
+# Each Liberty view timed at its ports against the final netlist and SPEF of
+# its corner. INTERFACE_VIEWS takes views from elsewhere, for example a faulty copy.
+STA             ?= sta
+INTERFACE_VIEWS ?= $(VIEWS_DIR)
+INTERFACE_WORK  ?= $(REPORTS)/interface
+
+interface-check: $(foreach corner,$(VIEWS_CORNERS),$(INTERFACE_VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS_SDC)
+	@mkdir -p $(INTERFACE_WORK)
+	@failed=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  rm -f $(INTERFACE_WORK)/block_$$corner.arcs $(INTERFACE_WORK)/interface_$$corner.rpt; \
+	  for side in block view; do \
+	    CORNER=$$corner INTERFACE_SIDE=$$side INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) \
+	      $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/interface_check.tcl \
+	      > $(INTERFACE_WORK)/$${side}_$$corner.log 2>&1 || { failed=1; break; }; \
+	  done; \
+	  grep -h '^PASS\|^FAIL' $(INTERFACE_WORK)/interface_$$corner.rpt 2>/dev/null \
+	    || { failed=1; echo "$$corner: no result, $(INTERFACE_WORK)/$${side}_$$corner.log ends:"; tail -3 $(INTERFACE_WORK)/$${side}_$$corner.log; }; \
+	done; \
+	for mode in $(VIEWS_MODES); do \
+	  INTERFACE_SIDE=sdc INTERFACE_MODE=$$mode INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/interface_check.tcl \
+	    > $(INTERFACE_WORK)/sdc_$$mode.log 2>&1 || failed=1; \
+	  if grep -E '^(Warning|Error)' $(INTERFACE_WORK)/sdc_$$mode.log; then failed=1; else tail -1 $(INTERFACE_WORK)/sdc_$$mode.log; fi; \
+	done; \
+	test $$failed -eq 0 || { echo "interface-check: failed, see $(INTERFACE_WORK)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -344,8 +380,19 @@ check-floorplan: $(BUILD)/4_place.odb
 ci-flow: place check-floorplan scan check-chains scan-sim xcheck
 
 # Each check seen to fail once, on a fault planted in a scratch copy
-ci-faults: $(BUILD)/4_place.odb
+ci-faults: $(BUILD)/4_scan.odb
 	$(PYTHON) tests/cases/layout/plant_faults.py
+
+# Results document of one sign-off run, for example RUN=signoff-3 COMMIT=abc1234
+.PHONY: results results-faults
+results:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "results: set RUN and COMMIT"; exit 1; }
+	$(PYTHON) scripts/results.py --run $(RUN) --commit $(COMMIT) --signoff build/signoff/$(DESIGN) \
+	  --reports $(REPORTS) --require-verdict
+
+# The results generator seen to fail on each bad copy of the sign-off output
+results-faults:
+	$(PYTHON) tests/cases/results/cases.py check
 
 # ----------------------------------------------------------------------------
 # Continuous integration

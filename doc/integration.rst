@@ -21,9 +21,9 @@ from the block's origin at its south-west corner, with the block unrotated.
 +----------------------+-----------------------------------------------+
 | Item                 | Value                                         |
 +======================+===============================================+
-| Die                  | 3,245.76 x 903.42 um (2.932 mm2)              |
+| Die                  | 3,274.56 x 903.42 um (2.958 mm2)              |
 +----------------------+-----------------------------------------------+
-| Core                 | (10.08, 11.34) to (3,235.68, 892.08)          |
+| Core                 | (10.08, 11.34) to (3,264.48, 892.08)          |
 +----------------------+-----------------------------------------------+
 | Layers taken         | Metal1 to TopMetal1, obstructed over the      |
 |                      | whole outline apart from the pins             |
@@ -44,16 +44,16 @@ specification, section 2.1, sets out. The pins are 0.2 um wide and 0.72 um
 deep, at a pitch of 0.96 um on Metal4 along the north and south edges and
 0.84 um on Metal3 along the east and west edges. Their positions are listed
 in the table below, as x for the north and south edges and y for the east and
-west edges.
+west edges, from pin centre to pin centre.
 
 +-------+--------+------+-------------------+--------------------------------------------------+
 | Edge  | Layer  | Pins | Span (um)         | Ports                                            |
 +=======+========+======+===================+==================================================+
-| North | Metal4 | 35   | 1,606.56 to       | ``fe_sample[31:0]``, ``fe_valid``, ``clk_chan``, |
-|       |        |      | 1,639.20          | ``rst_chan_n``                                   |
+| North | Metal4 | 35   | 1,620.96 to       | ``fe_sample[31:0]``, ``fe_valid``, ``clk_chan``, |
+|       |        |      | 1,653.60          | ``rst_chan_n``                                   |
 +-------+--------+------+-------------------+--------------------------------------------------+
-| South | Metal4 | 59   | 1,595.04 to       | ``det_decision[3:0]``, ``det_decision_valid``,   |
-|       |        |      | 1,650.72          | ``det_eq_sample[31:0]``, ``det_eq_valid``,       |
+| South | Metal4 | 59   | 1,609.44 to       | ``det_decision[3:0]``, ``det_decision_valid``,   |
+|       |        |      | 1,665.12          | ``det_eq_sample[31:0]``, ``det_eq_valid``,       |
 |       |        |      |                   | ``det_level[9:0]``, ``det_level_index[7:0]``,    |
 |       |        |      |                   | ``det_level_last``, ``det_level_valid``,         |
 |       |        |      |                   | ``det_level_ready``                              |
@@ -65,8 +65,23 @@ west edges.
 |       |        |      |                   | ``scan_out[7:0]``                                |
 +-------+--------+------+-------------------+--------------------------------------------------+
 
-``clk_chan`` enters at x = 1,622.88 um, the centre of the north edge. The
-exact position of every pin is in the abstract LEF (section 6).
+The clock and reset pins are placed as listed in the table below. The exact
+position of every pin is in the abstract LEF (section 8).
+
++----------------+-------+--------------+
+| Port           | Edge  | Centre (um)  |
++================+=======+==============+
+| ``clk_chan``   | North | x = 1,637.28 |
++----------------+-------+--------------+
+| ``rst_chan_n`` | North | x = 1,647.84 |
++----------------+-------+--------------+
+| ``clk_ctrl``   | East  | y = 468.30   |
++----------------+-------+--------------+
+| ``rst_ctrl_n`` | East  | y = 456.54   |
++----------------+-------+--------------+
+
+``clk_chan`` enters at the centre of the north edge, and ``clk_ctrl`` is the
+northernmost pin of the east edge.
 
 2.2 Supply pins
 ---------------
@@ -156,21 +171,38 @@ power grid stage. Their number is given in the table below.
 | VSS | 65     | 9              | 585         |
 +-----+--------+----------------+-------------+
 
-The block's limit of 3% per rail (36 mV at 1.2 V, the specification, section
-10.3) covers the drop from the feed points down to the cells: the TopMetal1
-straps, the via stacks, the Metal5 straps and the Metal1 rails. The drop in
-the chip's TopMetal2, its TopVia2 cuts and everything from the pads to the
-TopMetal2 lines is the chip's budget and comes on top of the block's (the
-design review, section 1, DR-11). The sign-off analysis runs the functional
-workload at the typical corner.
+The limit of 3% per rail (36 mV at 1.2 V, the specification, section 10.3)
+is the block's own. It covers the drop from the feed points down to the
+cells: the TopMetal1 straps, the via stacks, the Metal5 straps and the Metal1
+rails. The drop in the chip's TopMetal2 lines, their TopVia2 cuts and
+everything from the pads to the TopMetal2 lines is the chip's budget and
+comes on top of the block's (the design review, section 1, DR-11). The chip
+must therefore keep the supply at every crossing of the grid within its own
+budget while the block draws its workload current.
 
-The block's power and its drop with these feed points have not been run yet.
+The sign-off analysis drives the drop with the power of the functional
+workload (the bench's ``test=workload``, ``clk_chan`` at 7.1428 ns and
+560 Msample/s) at the typical corner. Run signoff-2 gave the figures in the
+table below, and the IR drop and power checks of that run passed.
 
-4 Clocks, resets and test
-=========================
++---------------------------+-------------------------------------------+
+| Figure                    | Run signoff-2 (c2c80a9)                   |
++===========================+===========================================+
+| Workload power            | 106.5 mW, about 89 mA at 1.2 V            |
++---------------------------+-------------------------------------------+
+| Worst static drop, VDD    | 0.750 mV (0.062%)                         |
++---------------------------+-------------------------------------------+
+| Worst static drop, VSS    | 0.851 mV (0.071%)                         |
++---------------------------+-------------------------------------------+
 
-4.1 Clocks
-----------
+The block's own drop is 2.1% of its 36 mV on VDD and 2.4% on VSS. The
+figures of the release run are given in the sign-off results, section 5.
+
+4 Clocks
+========
+
+4.1 Clock domains
+-----------------
 
 The two clocks are asynchronous to each other. Every crossing between them
 is made inside the block (the specification, section 6.3), so the chip needs
@@ -185,59 +217,49 @@ table below.
 | ``clk_ctrl`` | E    | 50 MHz    | 25 MHz    | Configuration and link     |
 +--------------+------+-----------+-----------+----------------------------+
 
-The block's clock trees are built inside it, with an insertion delay target
-of at most 3.0 ns and a skew of at most 0.6 ns (the specification, section
-10.3). The chip balances its own tree to the latency that the Liberty models
-give at each clock pin. The latency of the built trees has not been run yet.
+The block's clock trees are built inside it, with an insertion delay of at
+most 3.0 ns and a skew of at most 0.6 ns at every corner (the specification,
+section 10.3).
 
-4.2 Resets
-----------
+4.2 Insertion delay
+-------------------
 
-``rst_chan_n`` and ``rst_ctrl_n`` are active low. Each may be asserted at any
-time, asynchronously to its clock, and is released inside the block through
-a two-flop synchronizer in its own clock, so the chip needs no release
-timing. The port paths are bounded to one channel period (7.1428 ns) and
-their removal is not timed. The release takes effect only on clock edges, so
-each clock must be running when its reset is released.
+The clock reports of the routed block give the arrival of each clock at its
+registers and SRAM clock pins, with the port driven by ``sg13g2_buf_4``, the
+late derates of each corner (at the slow corner 5% OCV and 6% aging on
+cells) and extracted parasitics. Run signoff-2 gave the arrivals in the table
+below.
 
-The two resets are independent. A channel reset returns the datapath, the
-taps and the level learner to their reset state and clears both SRAM banks
-in 256 ``clk_chan`` cycles after release, while the controller domain keeps
-running. A controller reset returns the configuration registers to their
-reset values, which the channel then reloads, while the channel datapath
-keeps running. After either reset ``ctl_in_ready`` stays low until the
-channel is ready again, and ``STATUS.channel_ready`` reads 1 once it is. The
-specification, section 6.2, and the port and register behaviour notes,
-section 4, give the full behaviour.
++--------+--------------+-------+---------------+----------------+-----------+
+| Corner | Clock        | Pins  | Earliest (ns) | Insertion (ns) | Skew (ns) |
++========+==============+=======+===============+================+===========+
+| slow   | ``clk_chan`` | 4,365 | 2.098         | 2.695          | 0.597     |
++--------+--------------+-------+---------------+----------------+-----------+
+| slow   | ``clk_ctrl`` | 120   | 0.740         | 1.028          | 0.288     |
++--------+--------------+-------+---------------+----------------+-----------+
+| typ    | ``clk_chan`` | 4,365 | 1.296         | 1.698          | 0.403     |
++--------+--------------+-------+---------------+----------------+-----------+
+| typ    | ``clk_ctrl`` | 120   | 0.471         | 0.675          | 0.204     |
++--------+--------------+-------+---------------+----------------+-----------+
+| fast   | ``clk_chan`` | 4,365 | 0.889         | 1.203          | 0.314     |
++--------+--------------+-------+---------------+----------------+-----------+
+| fast   | ``clk_ctrl`` | 120   | 0.328         | 0.488          | 0.160     |
++--------+--------------+-------+---------------+----------------+-----------+
 
-4.3 Test
---------
+The ``clk_chan`` pins include the 20 clock pins of the ten SRAMs. The port
+budgets of section 5.1 count from the mean arrival at the block's registers,
+which lies between the earliest arrival and the insertion delay. A front
+end, detector or controller whose registers are clocked at that latency
+meets the budgets as specified, and any difference between the two
+latencies comes out of the budget. The chip balances its own tree to the
+latency that the Liberty models give at each clock pin (section 8.2). The
+figures of the release run are given in the sign-off results, section 4.
 
-``test_mode`` is static. It is held at 0 in functional operation and at 1
-for scan test, where it opens every clock gate and lets the reset pins drive
-the flops directly, bypassing the synchronizers. ``scan_enable`` selects
-shift. Every flop of the block is on one of 8 chains, each clocked by a
-single domain, as listed in the table below.
+5 Interfaces
+============
 
-+-----------------+------------------+--------------+-------+
-| Chains          | Ports            | Clock        | Flops |
-+=================+==================+==============+=======+
-| 0               | ``scan_in[0]``,  | ``clk_chan`` | 600   |
-|                 | ``scan_out[0]``  |              |       |
-+-----------------+------------------+--------------+-------+
-| 1 to 6          | ``scan_in[6:1]``,| ``clk_chan`` | 601   |
-|                 | ``scan_out[6:1]``|              | each  |
-+-----------------+------------------+--------------+-------+
-| 7               | ``scan_in[7]``,  | ``clk_ctrl`` | 120   |
-|                 | ``scan_out[7]``  |              |       |
-+-----------------+------------------+--------------+-------+
-
-The chains hold 4,326 flops, and a full load takes 601 shift cycles (24 us
-at 25 MHz). The scan ports are timed with 2.9 ns of input and output delay
-against their chain's clock in both modes.
-
-5 Port budgets
-==============
+5.1 Port budgets
+----------------
 
 The functional port budgets are given in the table below (the specification,
 section 2.2). Delays count from the mean clock arrival at the block's
@@ -258,10 +280,162 @@ chip must drive and load the pins no worse than that.
 +-------------+-------------+--------------+--------------+
 
 Every input of a group is captured by a register and every output is driven
-by a register, so no path runs from port to port.
+by a register, so no path runs from port to port. Every valid/ready pair
+transfers a word at a rising edge of its clock at which both are high.
 
-6 Hand-off views
+5.2 Controller link
+-------------------
+
+The link carries 16-bit packets in both directions, framed by a first-word
+flag (the specification, section 5.2). A word offered with ``ctl_in_first``
+high is a header and always starts a new packet, abandoning any write packet
+in progress. A word without the flag that arrives outside a packet is
+discarded. The controller must therefore raise ``ctl_in_first`` on the first
+word of every packet, and only there.
+
+The rule is what lets the link recover from a reset at either end. After a
+controller reset the block discards words until the next header, so a packet
+cut by the reset is never read as a new one. In the other direction every
+readback header, an error header included, is offered with
+``ctl_out_first`` high, and a readback cut by a controller reset is never
+resumed. The controller recognises the next readback by its flag.
+
+5.3 Level table and context index
+---------------------------------
+
+At the end of every epoch the block streams a table of 256 levels on
+``det_level``, in index order 0 to 255, with ``det_level_last`` on index 255.
+Each level is a signed 10-bit mean in quarter-LSB units. The detector may
+hold ``det_level_ready`` low for any time, and keeps the table it has while
+no epoch ends (the port and register behaviour notes, section 2).
+
+The detector applies level k to the context whose index is k, so it must
+form the context index exactly as the block does (the specification, section
+4.5). The definition is given in the table below, where d[s] is the decision
+of sample s, 1 standing for symbol +1.
+
++---------------------------+-------------------------------------------------+
+| Field                     | Definition                                      |
++===========================+=================================================+
+| Index bits 4:0, pattern   | Bit j = d[s-j], j = 0 to 4, bit 0 the newest    |
++---------------------------+-------------------------------------------------+
+| Index bits 7:5, class     | r(s-2) - 1, where the run length so far r(s) is |
+|                           | 1 if d[s] differs from d[s-1], else             |
+|                           | min(r(s-1) + 1, 8), with no lookahead           |
++---------------------------+-------------------------------------------------+
+| Run restart               | r = 1 at the first decision after a row with no |
+|                           | decision word                                   |
++---------------------------+-------------------------------------------------+
+
+``det_level_index`` carries the index of each level with the same bit order,
+class in bits 7:5 and pattern in bits 4:0.
+
+6 Resets
+========
+
+6.1 Reset pins
+--------------
+
+``rst_chan_n`` and ``rst_ctrl_n`` are active low. Each may be asserted at any
+time, asynchronously to its clock, and is released inside the block through
+a two-flop synchronizer in its own clock, so the chip needs no release
+timing. The port paths are bounded to one channel period (7.1428 ns) and
+their removal is not timed. The release takes effect only on clock edges, so
+each clock must be running when its reset is released.
+
+6.2 Each domain alone
+---------------------
+
+The two resets are independent, and each domain may be reset while the
+other keeps running (the specification, section 6.2). What the neighbours
+see during each reset alone is listed in the table below.
+
++---------------------------+------------------------------+------------------------------+
+| Item                      | ``rst_chan_n`` alone         | ``rst_ctrl_n`` alone         |
++===========================+==============================+==============================+
+| State returned to reset   | Datapath, taps, level        | Configuration registers,     |
+|                           | learner and sweep; both SRAM | which the channel then       |
+|                           | banks cleared in 256         | reloads                      |
+|                           | ``clk_chan`` cycles after    |                              |
+|                           | release                      |                              |
++---------------------------+------------------------------+------------------------------+
+| Other domain              | Controller keeps running and | Channel datapath keeps       |
+|                           | sets                         | running with its taps and    |
+|                           | ``STATUS.channel_reset_seen``| banks. Learning and training |
+|                           |                              | pause until the reload.      |
++---------------------------+------------------------------+------------------------------+
+| Sample path               | ``det_eq_valid`` low in      | Unaffected                   |
+|                           | reset                        |                              |
++---------------------------+------------------------------+------------------------------+
+| Level table               | ``det_level_valid`` low in   | Learning pauses until the    |
+|                           | reset                        | reload, so no epoch ends     |
+|                           |                              | meanwhile                    |
++---------------------------+------------------------------+------------------------------+
+| Link                      | ``ctl_in_ready`` low until   | ``ctl_out_valid`` low in     |
+|                           | the reload is done. A read   | reset. A packet in progress  |
+|                           | of a channel register ends   | is dropped, and              |
+|                           | with an error header within  | ``ctl_in_ready`` stays low   |
+|                           | four ``clk_ctrl`` edges of   | until the reload is done.    |
+|                           | the assertion.               |                              |
++---------------------------+------------------------------+------------------------------+
+
+``STATUS.channel_ready`` reads 1 once the post-reset clear and the reload
+are both done. The state of every register after each reset is given in the
+port and register behaviour notes, section 4.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+``test_mode`` is static. It is held at 0 in functional operation and at 1
+for scan test, where it opens every clock gate and lets the reset pins drive
+the flops directly, bypassing the synchronizers. ``scan_enable`` selects
+shift. Every flop of the block is on one of 8 chains, each clocked by a
+single domain. The chains of run signoff-2, as the chain check found them on
+the final layout, are listed in the table below.
+
++-----------------+-------------------------+--------------+-------+
+| Chains          | Ports                   | Clock        | Flops |
++=================+=========================+==============+=======+
+| 0 and 3         | ``scan_in[0]``,         | ``clk_chan`` | 620   |
+|                 | ``scan_in[3]``,         |              | each  |
+|                 | ``scan_out[0]``,        |              |       |
+|                 | ``scan_out[3]``         |              |       |
++-----------------+-------------------------+--------------+-------+
+| 1, 2, 4, 5, 6   | ``scan_in[2:1]``,       | ``clk_chan`` | 621   |
+|                 | ``scan_in[6:4]``,       |              | each  |
+|                 | ``scan_out[2:1]``,      |              |       |
+|                 | ``scan_out[6:4]``       |              |       |
++-----------------+-------------------------+--------------+-------+
+| 7               | ``scan_in[7]``,         | ``clk_ctrl`` | 120   |
+|                 | ``scan_out[7]``         |              |       |
++-----------------+-------------------------+--------------+-------+
+
+The chains hold 4,465 flops, and a full load takes 621 shift cycles
+(24.84 us at 25 MHz). Both clocks must run during shift, because chain 7 is
+clocked by ``clk_ctrl``. The scan ports are timed with 2.9 ns of input and
+output delay against their chain's clock in both modes. In run signoff-2
+``scan_in[0]`` missed hold by 0.042 ns at the slow corner against the 0 ns
+minimum input delay, in both modes. Until the block is repaired, the chip
+must keep that input stable for at least that long after the mean clock
+arrival.
+
+7.2 SRAM test pins
+------------------
+
+The SRAMs' BIST ports are not brought out. Inside the block every
+``A_BIST_*`` and ``B_BIST_*`` input of the ten SRAMs is tied inactive, the
+bit masks are tied to all ones and ``A_DLY`` and ``B_DLY`` to 1 (the
+specification, section 7), so the chip has no pin to hold and no access to
+the SRAMs' own test. The SRAM arrays are outside the scan chains.
+
+8 Hand-off views
 ================
+
+8.1 Files
+---------
 
 ``make views`` writes the views from the final database into
 ``build/prml_adapt/views``. The files are listed in the table below.
@@ -295,53 +469,111 @@ CORNER stands for one of the corners listed in the table below.
 | ``fast``  | fast_1p32V_m40C           | fast_1p32V_m55C               |
 +-----------+---------------------------+-------------------------------+
 
-Each timing model is written in an OpenROAD session that holds its corner
-alone. With several corners loaded, every model would take the slow corner's
-clock-to-output delays, which hides hold misses at the chip. The models are
-written from the functional constraints without their port driving cell,
-because the model would otherwise count that cell into every arc, and the
-chip drives the pins with cells of its own.
-
-The models carry no timing derate. The chip's derates apply to their
-clock-to-output arcs as to any other cell, but not to their setup and hold
-arcs, so the block's paths behind those arcs miss the 5% OCV and the 6% aging
-that the block's own SDC applies at the slow corner.
-
-The platform ships one set of nominal extraction rules. The typical SPEF
-holds them as extracted, and the slow and fast SPEF files scale every
-capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, as the block's
-sign-off does. Wire resistance is the same in all three. The SDC files read the
-``at_mean_arrival`` procedure of the sign-off tool's SDC helpers for their
-port delays, which the chip's timing session must also provide.
-
 Early views for a chip floorplan can be written from the placed database with
 ``make views VIEWS_SOURCE=4_scan VIEWS_EARLY=1``. They have ideal clocks and
 wire parasitics estimated from placement, and no SPEF.
 
-7 Figures of the routed block
+8.2 Limits of each view
+-----------------------
+
+Each view serves one purpose and leaves out what the others carry. The
+limits are listed in the table below.
+
++------------------+-----------------------------------------------------------+
+| View             | Limits                                                    |
++==================+===========================================================+
+| Abstract LEF     | Metal1 to TopMetal1 are obstructed over the whole         |
+|                  | outline, so the chip may route over the block on          |
+|                  | TopMetal2 only. The pins carry no antenna areas, so the   |
+|                  | chip's antenna check sees none of the block's gates or    |
+|                  | diodes behind them.                                       |
++------------------+-----------------------------------------------------------+
+| Liberty, one per | Written from the functional constraints alone, so the     |
+| corner           | scan shift mode is not modelled. Each model comes from an |
+|                  | OpenROAD session that holds its corner alone, because     |
+|                  | with several corners every model would take the slow      |
+|                  | corner's clock-to-output delays and hide hold misses at   |
+|                  | the chip. The port driving cell is left out, because the  |
+|                  | model would count it into every arc, and the chip drives  |
+|                  | the pins with cells of its own. The clock latency is      |
+|                  | given by the clock pins' minimum and maximum clock-tree   |
+|                  | arcs. The models carry no timing derate (section 8.3).    |
++------------------+-----------------------------------------------------------+
+| Netlist          | Filler cells are left out, and no cell has supply         |
+|                  | connections. Antenna diodes and tie cells stay in.        |
++------------------+-----------------------------------------------------------+
+| SPEF, one per    | The platform ships one set of nominal extraction rules.   |
+| corner           | The typical SPEF holds them as extracted, and the slow    |
+|                  | and fast files scale every capacitance by 1.12 and 0.88   |
+|                  | through their ``*C_UNIT`` line, as the block's sign-off   |
+|                  | does, so a reader must honour that line. Wire resistance  |
+|                  | is the same in all three.                                 |
++------------------+-----------------------------------------------------------+
+| SDC, one per     | Each mode file creates its clocks, sets its case analysis |
+| mode             | and sources the common part from its own folder, so it    |
+|                  | stands alone when ``prml_adapt_common.sdc`` lies beside   |
+|                  | it. The common part needs ``SIGNOFF_ROLE`` set to         |
+|                  | ``slow``, ``typical`` or ``fast`` in the environment,     |
+|                  | which selects the derates, and reads the sign-off tool's  |
+|                  | SDC helpers (``/opt/signoff/sdc.tcl``) for the            |
+|                  | ``at_mean_arrival`` procedure of its port delays. The     |
+|                  | clocks are propagated only when the Tcl variable          |
+|                  | ``clock_tree_built`` is 1. The port delays, driving cell  |
+|                  | and loads stand for the neighbours and apply to the block |
+|                  | timed as top.                                             |
++------------------+-----------------------------------------------------------+
+
+8.3 Liberty models: OCV and aging margin
+----------------------------------------
+
+The chip's derates apply to the models' clock-to-output arcs as to any other
+cell, but not to their setup and hold arcs, so the block's paths behind those
+arcs miss the 5% OCV and the 6% aging that the block's own SDC applies at the
+slow corner. The margin that the chip must add to those arcs at each corner
+has not been measured yet. It is given here once the interface check of the
+views has compared the models with the block's own timing.
+
++-----------+-------------------------------+-------------------------------+
+| CORNER    | Setup margin                  | Hold margin                   |
++===========+===============================+===============================+
+| ``slow``  | not yet measured              | not yet measured              |
++-----------+-------------------------------+-------------------------------+
+| ``typ``   | not yet measured              | not yet measured              |
++-----------+-------------------------------+-------------------------------+
+| ``fast``  | not yet measured              | not yet measured              |
++-----------+-------------------------------+-------------------------------+
+
+9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-1, on the layout that
-the route stage gives (the eco stage is not part of the chain yet). Run
-signoff-2, on the layout of the current flow, whose route stage repairs with
-margins, left setup at -0.022 ns and hold at -0.093 ns (slow) and -0.049 ns
-(fast), with a clock skew of 0.597 ns at the slow corner.
+The figures in the table below come from run signoff-2, on the layout built
+at commit c2c80a9, whose route stage repairs with margins. The run's DRC had
+not finished when its state was recorded, so the run has no verdict. The
+figures of each later sign-off run are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Power of the functional workload         | 106.1 mW at the typical corner  |
+| Worst setup slack, slow corner           | -0.022 ns, 2 endpoints          |
+|                                          | (open item)                     |
 +------------------------------------------+---------------------------------+
-| Static IR drop at the feed points of     | 0.068% on VDD, 0.072% on VSS    |
+| Worst hold slack                         | -0.093 ns slow, -0.049 ns fast, |
+|                                          | met at typical (open items)     |
++------------------------------------------+---------------------------------+
+| Slew over its limit, slow corner         | 116 pins, 115 of them over      |
+|                                          | 1.2 ns, worst 1.941 ns (open    |
+|                                          | item)                           |
++------------------------------------------+---------------------------------+
+| ``clk_chan`` insertion delay and skew    | 2.695 ns and 0.597 ns at the    |
+|                                          | slow corner                     |
++------------------------------------------+---------------------------------+
+| Power of the functional workload         | 106.5 mW at the typical corner  |
++------------------------------------------+---------------------------------+
+| Static IR drop at the feed points of     | 0.062% on VDD, 0.071% on VSS    |
 | section 3.2                              |                                 |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.070 to 2.656 ns, 0.586 ns at  |
-|                                          | the slow corner                 |
+| LVS and antenna checks                   | pass                            |
 +------------------------------------------+---------------------------------+
-| Worst setup slack, slow corner           | -0.775 ns (open item)           |
-+------------------------------------------+---------------------------------+
-| Worst hold slack                         | -0.103 ns slow, -0.054 ns fast  |
-|                                          | (open items)                    |
-+------------------------------------------+---------------------------------+
-| DRC, LVS and antenna checks of the GDS   | pass                            |
+| DRC                                      | not finished in this run; the   |
+|                                          | layout of run signoff-1 passed  |
 +------------------------------------------+---------------------------------+

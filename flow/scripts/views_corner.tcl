@@ -92,8 +92,173 @@ if {$routed} {
 }
 
 # ----------------------------------------------------------------------------
+# Arcs as write_timing_model measures them
+# ----------------------------------------------------------------------------
+
+# write_timing_model sets the SDC's derates aside while it measures, so its
+# arcs would leave out the block's OCV and aging. Every arc is measured here
+# as the tool measures it, with derates and without. Without them it must
+# give the model's own value, and with them it replaces that value.
+proc clock_pin {clock} {
+  return [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+proc keep {name value} {
+  upvar #0 measured measured
+  if {![dict exists $measured $name] || $value > [dict get $measured $name]} { dict set measured $name $value }
+}
+
+proc measure {} {
+  global measured
+  set measured {}
+
+  foreach clock [all_clocks] {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 6
+    set text [sta::redirect_string_end]
+    foreach transition {rise fall} {
+      if {![regexp "$transition -> $transition\\n.*?\\n\\s*(\\S+)\\s+(\\S+)\\s+latency\\n" $text -> early late]} {
+        error "no $transition latency for [get_name $clock] in report_clock_latency"
+      }
+      dict set measured [list [clock_pin $clock] {} min_clock_tree_path $transition] $early
+      dict set measured [list [clock_pin $clock] {} max_clock_tree_path $transition] $late
+    }
+  }
+
+  # Setup is data delay less capture clock delay plus the check, hold the
+  # reverse, each the worst over all path ends of the port and transition
+  set clock_pins [lmap clock [all_clocks] { clock_pin $clock }]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_pins} continue
+    foreach transition {rise fall} {
+      foreach end [find_timing_paths -${transition}_from $port -path_delay min_max \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set edge [$end target_clk_edge]
+        if {$edge eq "NULL"} continue
+        set data [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e9}]
+        set latency [expr {[$end target_clk_delay] * 1e9}]
+        set margin [expr {[$end margin] * 1e9}]
+        set active [dict get {^ rising v falling} [$edge transition]]
+        if {[$end min_max] eq "max"} {
+          keep [list $name [clock_pin [$edge clock]] setup_$active $transition] [expr {$data - $latency + $margin}]
+        } else {
+          keep [list $name [clock_pin [$edge clock]] hold_$active $transition] [expr {$latency - $data + $margin}]
+        }
+      }
+    }
+  }
+
+  # Clock-to-output is the late output arrival less its launch edge
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach end [find_timing_paths -${transition}_to $port -path_delay max \
+                     -group_path_count 1000 -endpoint_path_count 1000] {
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> clock launch]} continue
+        set clock [sta::find_clock $clock]
+        set edge [dict get {^ rise v fall} $launch]
+        keep [list $name [clock_pin $clock] [dict get {rise rising_edge fall falling_edge} $edge] $transition] \
+          [expr {([$end data_arrival_time] - [$clock time $edge]) * 1e9}]
+      }
+    }
+  }
+  return $measured
+}
+
+# The late cell derate also scales each output's load slope, and each output
+# is loaded as the SDC loads it
+set written $sdc_copy/written.sdc
+write_sdc -no_timestamp $written
+set file [open $written]
+set late_cell 1.0
+set loads {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_timing_derate\s+(.*)\s+(\S+)$} $line -> options factor] && "-late" in $options
+      && "-net_delay" ni $options} {
+    if {[llength [lsearch -all -not -regexp $options {^-(late|cell_delay)$}]]} {
+      error "$line: only global early and late derates can be carried into the model"
+    }
+    set late_cell $factor
+  }
+  if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+    dict set loads $port $load
+  }
+}
+close $file
+
+proc interpolate {axis values x} {
+  set index 0
+  while {$index < [llength $axis] - 2 && $x > [lindex $axis $index+1]} { incr index }
+  lassign [lrange $axis $index $index+1] x0 x1
+  lassign [lrange $values $index $index+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# The model leaves the SDC's port loads out of the session after it is
+# written, so the arcs are measured first
+set derated [measure]
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set plain [measure]
+
+# ----------------------------------------------------------------------------
 # Liberty model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-puts "views: ${design}_$corner.lib from $source.odb, parasitics $parasitics"
+set lib $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+# Each value is replaced in place, found by pin, related pin, type and edge
+set file [open $lib]
+set lines [split [read $file] \n]
+close $file
+set result {}
+set patched {}
+set worst 0.0
+set pin ""
+set related ""
+set type ""
+set table ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*capacitance\s*:\s*([\d.]+)} $line -> capacitance]} {
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\(\S*\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]
+            && [regexp {^(rise|fall)_constraint$|^cell_(rise|fall)$} $table -> check_edge delay_edge]} {
+    set name [list $pin $related $type "$check_edge$delay_edge"]
+    if {![dict exists $plain $name]} { error "$lib: $name is not measured" }
+    set value [dict get $plain $name]
+    set target [dict get $derated $name]
+    if {[string match *_edge $type]} {
+      # The model's own value at the SDC's load moves to the derated one, and
+      # its slope over the load takes the late cell derate
+      set axis [split [string map {" " ""} $axis] ,]
+      set reference [interpolate $axis [split $values ,] [expr {[dict get $loads $pin] + $capacitance}]]
+      set values [join [lmap model [split $values ,] { format %.5f [expr {$late_cell * ($model - $reference) + $target}] }] ,]
+    } else {
+      set worst [expr {max($worst, abs($values - $value))}]
+      set values [format %.5f $target]
+    }
+    set line $head$values$tail
+    dict set patched $name 1
+  }
+  lappend result $line
+}
+if {$worst > 0.001} {
+  error "$lib: model and measured arcs differ by up to [format %.1f [expr {$worst * 1000}]] ps without derates"
+}
+foreach name [dict keys $derated] {
+  if {![dict exists $patched $name]} { error "$lib: measured $name is not in the model" }
+}
+set file [open $lib w]
+puts -nonewline $file [join $result \n]
+close $file
+
+puts "views: ${design}_$corner.lib from $source.odb, parasitics $parasitics, [dict size $patched] arcs derated"

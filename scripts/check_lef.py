@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_lef.py : abstract LEF against the specification's pin plan
+# ============================================================================
+
+import re
+import sys
+from pathlib import Path
+
+# Signal routing layers of the block. TopMetal1 carries only the supply
+# straps, which are pins, and TopMetal2 is the chip's.
+OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER = "TopMetal1"
+
+
+def table_rows(text):
+    for line in text.splitlines():
+        if line.startswith("|") and not line.startswith("|="):
+            yield [cell.strip() for cell in line.strip("|").split("|")]
+
+
+def expand(name):
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+    if not match:
+        return [name]
+    base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+    return [f"{base}[{bit}]" for bit in range(low, high + 1)]
+
+
+# ----------------------------------------------------------------------------
+# Specification and integration notes
+# ----------------------------------------------------------------------------
+
+def read_plan(specification, integration):
+    spec_text = Path(specification).read_text()
+    edges = {}
+    die = None
+    for row in table_rows(spec_text):
+        if len(row) >= 4 and row[0].startswith("``") and row[3] in ("north", "south", "east", "west"):
+            for port in expand(row[0].strip("`")):
+                edges[port] = row[3]
+        if len(row) >= 2 and row[0] == "Die":
+            size = re.fullmatch(r"([\d,.]+) x ([\d,.]+)", row[1])
+            if size:
+                die = tuple(float(value.replace(",", "")) for value in size.groups())
+    if not edges or die is None:
+        sys.exit(f"FAIL: no port table or die size found in {specification}")
+
+    notes_text = Path(integration).read_text()
+    layers = {}
+    supplies = {}
+    for row in table_rows(notes_text):
+        if len(row) >= 2 and row[0].lower() in ("north", "south", "east", "west"):
+            layers[row[0].lower()] = row[1]
+        if len(row) >= 6 and row[0] in ("VDD", "VSS") and row[5].isdigit():
+            supplies[row[0]] = (row[1], int(row[5]))
+    if set(layers) != {"north", "south", "east", "west"} or set(supplies) != {"VDD", "VSS"}:
+        sys.exit(f"FAIL: no pin layer or supply strap table found in {integration}")
+    return edges, die, layers, supplies
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+def read_lef(path):
+    text = Path(path).read_text()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        sys.exit(f"FAIL: no SIZE in {path}")
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        body = match.group(2)
+        use = re.search(r"USE (\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            line = line.strip()
+            if line.startswith("LAYER"):
+                layer = line.split()[1]
+            elif line.startswith("RECT"):
+                shapes.append((layer, tuple(float(value) for value in line.split()[1:5])))
+        pins[match.group(1)] = (use.group(1) if use else "SIGNAL", shapes)
+    obstructions = {}
+    block = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if block:
+        layer = None
+        for line in block.group(1).splitlines():
+            line = line.strip()
+            if line.startswith("LAYER"):
+                layer = line.split()[1]
+                obstructions.setdefault(layer, [])
+            elif line.startswith("RECT"):
+                obstructions[layer].append(tuple(float(value) for value in line.split()[1:5]))
+    return (float(size.group(1)), float(size.group(2))), pins, obstructions
+
+
+def edge_of(rect, die):
+    left, bottom, right, top = rect
+    width, height = die
+    touched = [name for name, hit in (("west", left == 0), ("south", bottom == 0),
+                                      ("east", abs(right - width) < 1e-3),
+                                      ("north", abs(top - height) < 1e-3)) if hit]
+    return touched[0] if len(touched) == 1 else None
+
+
+def overlap(first, second):
+    return (min(first[2], second[2]) - max(first[0], second[0]) > 0 and
+            min(first[3], second[3]) - max(first[1], second[1]) > 0)
+
+
+# ----------------------------------------------------------------------------
+# DEF: TopMetal1 outside the supply nets
+# ----------------------------------------------------------------------------
+
+def signal_layers(path):
+    layers = set()
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", line))
+    if not in_nets:
+        sys.exit(f"FAIL: no NETS section in {path}")
+    return layers
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: check_lef.py LEF SPECIFICATION INTEGRATION [ROUTED_DEF]")
+    lef, specification, integration = sys.argv[1:4]
+    layout = sys.argv[4] if len(sys.argv) == 5 else None
+    edges, die, layers, supplies = read_plan(specification, integration)
+    size, pins, obstructions = read_lef(lef)
+    errors = []
+
+    if abs(size[0] - die[0]) > 1e-3 or abs(size[1] - die[1]) > 1e-3:
+        errors.append(f"die {size[0]} x {size[1]} um, specified {die[0]} x {die[1]} um")
+
+    signals = {name: shapes for name, (use, shapes) in pins.items() if use == "SIGNAL"}
+    for port in sorted(set(edges) - set(signals)):
+        errors.append(f"{port}: no pin")
+    for port in sorted(set(signals) - set(edges)):
+        errors.append(f"{port}: pin not in the specification")
+    for port in sorted(set(edges) & set(signals)):
+        edge = edges[port]
+        for layer, rect in signals[port] or [(None, None)]:
+            if rect is None or layer != layers[edge] or edge_of(rect, size) != edge:
+                errors.append(f"{port}: {layer} {rect}, specified {layers[edge]} on the {edge} edge")
+
+    for net, (layer, straps) in supplies.items():
+        if net not in pins or pins[net][0] != ("POWER" if net == "VDD" else "GROUND"):
+            errors.append(f"{net}: no supply pin")
+            continue
+        shapes = pins[net][1]
+        wrong = [shape for shape in shapes if shape[0] != layer]
+        full = {rect for shape_layer, rect in shapes if rect[1] == 0 and abs(rect[3] - size[1]) < 1e-3}
+        if wrong:
+            errors.append(f"{net}: {len(wrong)} shapes off {layer}, first {wrong[0]}")
+        if len(full) != straps:
+            errors.append(f"{net}: {len(full)} full-height straps on {layer}, specified {straps}")
+
+    if sorted(obstructions) != OBSTRUCTED:
+        errors.append(f"obstructions on {' '.join(sorted(obstructions)) or 'no layer'}, expected {' '.join(OBSTRUCTED)}")
+    outline = size[0] * size[1]
+    for layer, rects in sorted(obstructions.items()):
+        covered = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in rects)
+        if covered < 0.999 * outline:
+            errors.append(f"{layer}: obstructions cover {100 * covered / outline:.2f}% of the outline")
+        for name, shapes in signals.items():
+            for shape_layer, rect in shapes:
+                if shape_layer == layer and any(overlap(rect, obstruction) for obstruction in rects):
+                    errors.append(f"{name}: pin under an obstruction on {layer}")
+
+    # Early views from placement have no signal wires yet
+    if layout:
+        stray = signal_layers(layout) & {SUPPLY_LAYER, "TopMetal2"}
+        if stray:
+            errors.append(f"signal wires on {' '.join(sorted(stray))} in {layout}, which the abstract leaves open")
+    else:
+        print(f"  signal wires on {SUPPLY_LAYER} not checked: no routed DEF")
+
+    for error in errors:
+        print(f"  {error}")
+    print(f"{'FAIL' if errors else 'PASS'} {Path(lef).name}: {len(signals)} signal pins, "
+          f"supply {' '.join(sorted(supplies))}, obstructions {' '.join(sorted(obstructions))}, "
+          f"die {size[0]} x {size[1]} um, {len(errors)} errors")
+    sys.exit(1 if errors else 0)
+
+
+if __name__ == "__main__":
+    main()
