@@ -203,6 +203,8 @@ RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patte
 CELL_GDS     := $(PLATFORM)/gds/sg13g2_stdcell.gds \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds
 
+ROUTING_TCL  := $(SCRIPTS)/routing.tcl $(SCRIPTS)/clock_routing.tcl
+
 # Detailed routing alone runs wider
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
@@ -213,17 +215,17 @@ $(STAMPS)/cts.sum: $(BUILD)/4_scan.odb $(SCRIPTS)/cts.tcl $(TREE_TCL) $(PLATFORM
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	$(call openroad_stage,5_cts,cts.tcl)
 
-$(STAMPS)/route.sum: $(BUILD)/5_cts.odb $(SCRIPTS)/route.tcl $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) FORCE
+$(STAMPS)/route.sum: $(BUILD)/5_cts.odb $(SCRIPTS)/route.tcl $(ROUTING_TCL) $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,6_route,route.tcl)
 	@echo "6_route detailed routing at $(ROUTE_THREADS) threads" >> $(LOGS)/times.txt
 
-# Repair on the extracted layout, with its own detailed route. Not yet
-# part of the chain to GDS: the layout routed again after repair missed
-# setup by 2.5 ns where the routed layout missed by 0.78 ns (run route-2).
-$(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) \
+# Repair on the extracted layout, with an incremental detailed route. Not
+# part of the chain to GDS: its detailed route stops on pins without access
+# points (DRT-1231) on nets that repair did not touch (run route-4).
+$(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(ROUTING_TCL) $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) \
                    $(RCX_RULES) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
 

@@ -3,26 +3,36 @@
 # clock_route_check.py : layers and widths of the clock nets above the leaves
 # ============================================================================
 #
-# clock_route_check.py FINAL.def TECH.lef
+# clock_route_check.py FINAL.def TECH.lef [CELL.lef]
+#
+# The cell LEF defaults to $KIT_CELL_LEF, which the Makefile exports.
 #
 # A clock net is above the leaves when it feeds no register or SRAM and
 # feeds at least one buffer or inverter, antenna diodes aside. A net that
 # feeds only clock gates is a leaf net of the tree above them, which is not
 # checked, and the trace goes on through each gate into the tree below it.
 #
-# Lists every clock net above the leaves with the layers and widths of its
-# wires. Fails on a wire off Metal4 and Metal5, on one narrower than twice the
-# layer's minimum width, and on a net without wires, then sums up the
-# off-layer wires by layer and length.
+# Pin access of a cell on such a net may use Metal2 and Metal3 inside the
+# cell's outline: the via stack with its landing pads, and wires of at most
+# STUB_LIMIT um in all. A port's pin may carry a via stack. Any other wire,
+# via or patch off Metal4 and Metal5, a wire there narrower than twice the
+# layer's minimum width, and a net without wires are faults. The report
+# lists every net with its driver, layers and result, and ends with its
+# verdict.
 
 import math
+import os
 import re
 import sys
 from collections import defaultdict
 
 CLOCK_PORTS = ("clk_chan", "clk_ctrl")
 CLOCK_LAYERS = ("Metal4", "Metal5")
+ACCESS_LAYERS = ("Metal2", "Metal3")
 WIDTH_FACTOR = 2
+
+# Pin-access stub: Metal2 and Metal3 wire at one cell, in um
+STUB_LIMIT = 1.0
 
 # Clock-tree cells: input pin, output pin
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
@@ -34,7 +44,6 @@ DIODE = re.compile(r"^sg13g2_antennanp$")
 # Off-layer summary
 LENGTH_CLASSES = (("up to 3 um", 3.0), ("3 to 10 um", 10.0), ("over 10 um", math.inf))
 LONGEST = 5
-STACK_RADIUS = 5.0
 
 
 def fail(message):
@@ -65,6 +74,15 @@ def read_lef(path):
     return widths, vias, rules
 
 
+def read_cell_sizes(path):
+    text = open(path).read()
+    sizes = {name: (float(width), float(height)) for name, width, height in
+             re.findall(r"^MACRO (\S+)\s*$.*?^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M | re.S)}
+    if not sizes:
+        fail(f"{path} has no cell sizes")
+    return sizes
+
+
 # ----------------------------------------------------------------------------
 # DEF: components, pins, vias and nets
 # ----------------------------------------------------------------------------
@@ -83,7 +101,13 @@ def read_def(path, lef_vias, widths):
         fail(f"{path} has no UNITS")
     dbu = int(units.group(1))
 
-    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section(text, "COMPONENTS"), re.M))
+    masters = {}
+    places = {}
+    for name, master, body in re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section(text, "COMPONENTS"), re.M):
+        masters[name] = master
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
+        if place:
+            places[name] = (int(place.group(1)), int(place.group(2)), place.group(3))
 
     vias = dict(lef_vias)
     if re.search(r"^VIAS \d+ ;", text, re.M):
@@ -98,6 +122,15 @@ def read_def(path, lef_vias, widths):
     if re.search(r"^NONDEFAULTRULES \d+ ;", text, re.M):
         for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section(text, "NONDEFAULTRULES"), re.M | re.S):
             rules[name] = {layer: int(width) / dbu for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", body)}
+
+    ports = {}
+    for statement in section(text, "PINS").split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if name and shape and place:
+            ports[name.group(1)] = port_box([int(value) for value in shape.groups()],
+                                            int(place.group(1)), int(place.group(2)), place.group(3))
 
     nets = {}
     for statement in section(text, "NETS").split(";"):
@@ -114,7 +147,21 @@ def read_def(path, lef_vias, widths):
             "rule": rule.group(1) if rule else None,
             "wiring": wiring,
         }
-    return dbu, masters, vias, rules, nets
+    return dbu, masters, places, ports, vias, rules, nets
+
+
+# DEF orientations as maps of a pin shape's offsets
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def port_box(shape, x, y, orient):
+    corners = [ORIENTATIONS[orient](*corner) for corner in ((shape[0], shape[1]), (shape[2], shape[3]))]
+    xs = [x + corner[0] for corner in corners]
+    ys = [y + corner[1] for corner in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
 
 
 # ----------------------------------------------------------------------------
@@ -126,7 +173,8 @@ TOKEN = re.compile(r"\(|\)|[^\s()]+")
 
 def wires(wiring, vias):
     """Yield (kind, layer, taper, start, end) in DEF units for each wire,
-    patch and via. A via gives the tuple of its metal layers as its layer."""
+    patch and via. A patch gives the point it is anchored at, and a via the
+    tuple of its metal layers as its layer."""
     for path in re.split(r"\bNEW\b|\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", wiring):
         tokens = TOKEN.findall(path)
         if not tokens or tokens[0] == "+":
@@ -220,16 +268,60 @@ def clock_nets_above_leaves(masters, nets):
     return above
 
 
-def distance(point, other):
-    return math.hypot(point[0] - other[0], point[1] - other[1])
+# ----------------------------------------------------------------------------
+# Cell outlines and drivers
+# ----------------------------------------------------------------------------
+
+ROTATED = ("E", "W", "FE", "FW")
 
 
-def summarize(off_layer):
+def outlines(net, masters, places, sizes, dbu):
+    """Outline of each cell on the net, by instance name"""
+    found = {}
+    for instance, _ in net["connections"]:
+        if instance == "PIN":
+            continue
+        if instance not in places:
+            fail(f"{instance} is not placed")
+        if masters[instance] not in sizes:
+            fail(f"the cell LEF has no size for {masters[instance]}")
+        x, y, orient = places[instance]
+        width, height = sizes[masters[instance]]
+        if orient in ROTATED:
+            width, height = height, width
+        found[instance] = (x, y, x + round(width * dbu), y + round(height * dbu))
+    return found
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def cell_holding(start, end, boxes):
+    return next((instance for instance, box in boxes.items() if inside(start, box) and inside(end, box)), None)
+
+
+def driver(net, masters):
+    for instance, pin in net["connections"]:
+        if instance == "PIN":
+            return f"port {pin}"
+        master = masters[instance]
+        buffer = BUFFER.match(master)
+        if (buffer and pin == BUFFER_PINS[buffer.group(1)][1]) or (GATE.match(master) and pin == GATE_PINS[1]):
+            return f"{instance}/{pin}"
+    return "-"
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def summarize(off_layer, stubs):
     columns = [title for title, _ in LENGTH_CLASSES] + ["all"]
-    rows = sorted({layer for _, layer, _, _ in off_layer}) + ["all"]
+    rows = sorted({layer for _, layer, _ in off_layer}) + ["all"]
     counts = defaultdict(int)
     totals = defaultdict(float)
-    for length, layer, _, _ in off_layer:
+    for length, layer, _ in off_layer:
         column = next(title for title, limit in LENGTH_CLASSES if length <= limit)
         for key in ((layer, column), (layer, "all"), ("all", column), ("all", "all")):
             counts[key] += 1
@@ -240,21 +332,24 @@ def summarize(off_layer):
     for row in rows:
         print(f"{row:8}" + "".join(f"{counts[row, column]:>8}{totals[row, column]:>12.1f}" for column in columns))
 
-    print("\nLongest off-layer wires")
-    for length, layer, name, _ in sorted(off_layer, key=lambda fault: -fault[0])[:LONGEST]:
+    print("\nLongest off-layer wire faults")
+    for length, layer, name in sorted(off_layer, key=lambda fault: -fault[0])[:LONGEST]:
         print(f"{length:10.2f} um  {layer:8} {name}")
 
-    near = sum(1 for fault in off_layer if fault[3])
-    print(f"\n{near} of {len(off_layer)} off-layer wire faults lie within {STACK_RADIUS:g} um "
-          "of a via stack of their own net down to Metal1")
+    over = sum(1 for length in stubs.values() if length > STUB_LIMIT + 1e-9)
+    print(f"\n{over} of {len(stubs)} pin-access stubs are longer than {STUB_LIMIT:.2f} um")
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: clock_route_check.py FINAL.def TECH.lef")
-    def_path, lef_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        fail("usage: clock_route_check.py FINAL.def TECH.lef [CELL.lef]")
+    def_path, lef_path = sys.argv[1:3]
+    cell_lef = sys.argv[3] if len(sys.argv) == 4 else os.environ.get("KIT_CELL_LEF")
+    if not cell_lef:
+        fail("no cell LEF given and KIT_CELL_LEF is not set")
     widths, lef_vias, lef_rules = read_lef(lef_path)
-    dbu, masters, vias, def_rules, nets = read_def(def_path, lef_vias, widths)
+    sizes = read_cell_sizes(cell_lef)
+    dbu, masters, places, ports, vias, def_rules, nets = read_def(def_path, lef_vias, widths)
     rules = dict(lef_rules, **def_rules)
 
     above = clock_nets_above_leaves(masters, nets)
@@ -263,49 +358,79 @@ def main():
 
     faults = []
     off_layer = []
-    print(f"{'Net':48} {'Rule':12} Layers (width um: length um)")
+    stubs = {}
+    rows = []
     for name in sorted(above):
         net = nets[name]
+        net_faults = []
         rule = rules.get(net["rule"], {}) if net["rule"] else {}
         if net["rule"] and not rule:
-            faults.append(f"{name}: rule {net['rule']} is not defined")
-        segments = list(wires(net["wiring"], vias))
-        stacks = [start for kind, layer, _, start, _ in segments if kind == "via" and "Metal1" in layer]
+            net_faults.append(f"{name}: rule {net['rule']} is not defined")
+        boxes = outlines(net, masters, places, sizes, dbu)
+        stacks = dict(boxes, **{f"port {pin}": ports[pin] for instance, pin in net["connections"]
+                                if instance == "PIN" and pin in ports})
+        stub = defaultdict(float)
         lengths = defaultdict(float)
         patches = defaultdict(int)
-        for kind, layer, taper, start, end in segments:
+        for kind, layer, taper, start, end in wires(net["wiring"], vias):
+            where = f"({start[0] / dbu:.2f}, {start[1] / dbu:.2f})"
             if kind == "via":
+                if not set(layer) <= set(CLOCK_LAYERS) and cell_holding(start, end, stacks) is None:
+                    net_faults.append(f"{name}: via {'-'.join(layer)} at {where} outside the net's cells and ports")
                 continue
             if kind == "patch":
                 patches[layer] += 1
+                if layer not in CLOCK_LAYERS and cell_holding(start, end, stacks) is None:
+                    net_faults.append(f"{name}: patch on {layer} at {where} outside the net's cells and ports")
                 continue
             width = widths[layer] if taper or layer not in rule else rule[layer]
             length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / dbu
             lengths[(layer, width)] += length
-            where = f"({start[0] / dbu:.2f}, {start[1] / dbu:.2f}) to ({end[0] / dbu:.2f}, {end[1] / dbu:.2f})"
-            if layer not in CLOCK_LAYERS:
-                faults.append(f"{name}: {length:.2f} um of wire on {layer} at {where}")
-
-                # Pin-access jog: the whole wire lies near one Metal1 via of the net
-                near = any(distance(start, stack) <= STACK_RADIUS * dbu and distance(end, stack) <= STACK_RADIUS * dbu
-                           for stack in stacks)
-                off_layer.append((length, layer, name, near))
-            elif width < WIDTH_FACTOR * widths[layer] - 1e-9:
-                faults.append(f"{name}: {length:.2f} um of wire on {layer} only {width:.3f} um wide at {where}")
+            where += f" to ({end[0] / dbu:.2f}, {end[1] / dbu:.2f})"
+            if layer in CLOCK_LAYERS:
+                if width < WIDTH_FACTOR * widths[layer] - 1e-9:
+                    net_faults.append(f"{name}: {length:.2f} um of wire on {layer} only {width:.3f} um wide at {where}")
+                continue
+            cell = cell_holding(start, end, boxes) if layer in ACCESS_LAYERS else None
+            if cell is None:
+                net_faults.append(f"{name}: {length:.2f} um of wire on {layer} at {where}, "
+                                  "not a pin-access stub inside one of the net's cells")
+                off_layer.append((length, layer, name))
+            else:
+                stub[cell] += length
+        for cell, length in sorted(stub.items()):
+            stubs[(name, cell)] = length
+            if length > STUB_LIMIT + 1e-9:
+                net_faults.append(f"{name}: {length:.2f} um of Metal2 and Metal3 stub at {cell}, "
+                                  f"over the {STUB_LIMIT:.2f} um limit")
         if not lengths:
-            faults.append(f"{name}: no wires")
+            net_faults.append(f"{name}: no wires")
         layers = ", ".join(f"{layer} {width:.3f}: {length:.1f}" for (layer, width), length in sorted(lengths.items()))
         if patches:
             layers += "; patches " + ", ".join(f"{layer} {count}" for layer, count in sorted(patches.items()))
-        print(f"{name:48} {net['rule'] or '-':12} {layers}")
+        result = f"FAIL {len(net_faults)}" if net_faults else "pass"
+        rows.append((name, driver(net, masters), net["rule"] or "-", result, layers))
+        faults += net_faults
 
-    print(f"\n{len(above)} clock nets above the leaf buffers")
+    print(f"# Generated by scripts/clock_route_check.py from {os.path.basename(def_path)}; do not edit")
+    print(f"\nMetal2 and Metal3 only in pin-access stubs inside the net's cells, "
+          f"at most {STUB_LIMIT:.2f} um of wire at each cell\n")
+    print(f"{'Net':48} {'Driver':44} {'Rule':12} {'Result':8} Layers (width um: length um)")
+    for row in rows:
+        print(f"{row[0]:48} {row[1]:44} {row[2]:12} {row[3]:8} {row[4]}")
+
+    used = [length for length in stubs.values() if length > 0]
+    print(f"\n{len(above)} clock nets above the leaf buffers, {len(used)} pin-access stubs, "
+          f"{sum(used):.1f} um in all, longest {max(used, default=0):.2f} um")
     if faults:
-        print(f"FAIL: {len(faults)} faults")
+        print(f"\n{len(faults)} faults")
         print("\n".join(faults))
-        summarize(off_layer)
+        summarize(off_layer, stubs)
+        failed = sum(1 for row in rows if row[3] != "pass")
+        print(f"\nFAIL: {len(faults)} faults on {failed} of {len(above)} clock nets above the leaf buffers")
         sys.exit(1)
-    print(f"PASS: every wire on {' or '.join(CLOCK_LAYERS)}, at least {WIDTH_FACTOR} times the minimum width")
+    print(f"\nPASS: every wire on {' or '.join(CLOCK_LAYERS)}, at least {WIDTH_FACTOR} times the minimum width, "
+          f"or in a pin-access stub of at most {STUB_LIMIT:.2f} um")
 
 
 if __name__ == "__main__":

@@ -18,6 +18,7 @@ source scripts/steps.sh
 
 step build make finish THREADS="$threads"
 step views make views THREADS="$threads"
+step interface make interface-check THREADS="$threads"
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
@@ -41,5 +42,8 @@ whole_run() {
 }
 step signoff whole_run
 grep -E '^SIGNOFF ' "$out/signoff.log" || echo "signoff: no verdict line"
+
+# Results document of this run, named by RUN (for example signoff-3)
+step results make results RUN="${RUN:-signoff}" COMMIT="$(git rev-parse --short HEAD)"
 
 tally signoff

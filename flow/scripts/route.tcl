@@ -52,10 +52,59 @@ proc timing_met {setup_floor hold_floor} {
 set setup_margin 0.5
 set hold_margin  0.12
 
+# A net of a millimetre or more, driven by a small repair buffer, read
+# 0.5 ns of slew at global route and 1.2 to 1.7 ns extracted, and two such
+# nets made the worst path of run route-4 (-0.597 ns extracted against
+# +0.478 ns at global route). Repair therefore splits long wires and keeps
+# margin on slew and capacitance. The functional constraints hold test_mode
+# and scan_enable, whose nets repair would otherwise leave alone.
+set max_wire_length 500
+set test_controls [get_ports {test_mode scan_enable}]
+proc repair_nets {max_wire_length test_controls} {
+  unset_case_analysis $test_controls
+  repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 $test_controls
+}
+
+# Hold at the SRAM inputs, which the macro's own hold time of up to 1.03 ns
+# at slow sets, read 0.21 ns better at global route than extracted (run
+# route-3, +0.12 against -0.093 ns at B_DIN). An input under
+# sram_hold_margin gets delay cells at its pin, as long as its setup slack
+# stays above sram_setup_floor.
+set sram_hold_margin 0.3
+set sram_setup_floor 1.0
+proc sram_input_hold {margin setup_floor} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  foreach name $::sram_names {
+    set inst   [$block findInst $name]
+    set facing [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $pin_name in {A_CLK B_CLK}} continue
+      set pin [get_pins $name/$pin_name]
+      set box [$iterm getBBox]
+      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu + $facing * 15}]
+      for {set cells 0} {$cells < 3} {incr cells} {
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= $margin || $setup < $setup_floor} break
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $name/$pin_name] \
+          -location [list $x $y] -buffer_name sram_hold -net_name sram_hold_net
+        incr added
+      }
+    }
+  }
+  puts "route: $added delay cells at SRAM inputs"
+}
+
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_design
+  repair_nets $max_wire_length $test_controls
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
+  sram_input_hold $sram_hold_margin $sram_setup_floor
   detailed_placement
   check_placement -verbose
   global_route -critical_nets_percentage $critical_nets -verbose \
@@ -64,7 +113,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   report_corners "global route, repaired"
 
   global_route -start_incremental
-  repair_design
+  repair_nets $max_wire_length $test_controls
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_route.congestion_setup.rpt

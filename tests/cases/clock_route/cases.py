@@ -3,8 +3,8 @@
 # cases.py : small clock-route DEFs for clock_route_check.py
 # ============================================================================
 #
-# cases.py write          writes the DEFs beside this file
-# cases.py check TECH.lef  the clean DEF must pass, each fault must fail
+# cases.py write                     writes the DEFs beside this file
+# cases.py check TECH.lef [CELL.lef]  the clean DEFs must pass, each fault must fail
 
 import re
 import subprocess
@@ -46,6 +46,20 @@ TREE_BRANCH_WIRES = [
     "Metal5 ( 20480 60480 ) ( 30480 60480 )",
 ]
 
+# Pin access at the leaf buffer, whose outline spans (60, 30) to (63.84, 33.78):
+# the trunk comes down on Metal4 and steps along Metal3 to the via stack on
+# the pin. The check allows 1 um of such stub inside the cell's outline.
+def pin_access(via_x, stack_x):
+    return [
+        f"Metal5 ( {via_x} 35280 ) Via4_YX",
+        f"Metal4 ( {via_x} 35280 ) ( {via_x} 31920 )",
+        f"Metal4 ( {via_x} 31920 ) Via3_XY",
+        f"Metal3 ( {via_x} 31920 ) ( {stack_x} 31920 )",
+        f"Metal3 ( {stack_x} 31920 ) Via2_YX",
+        f"Metal2 ( {stack_x} 31920 ) Via1_YY",
+    ]
+
+
 GATE_INPUT_NET = "clknet_leaf_gate"
 GATE_INPUT_WIRES = [
     "Metal2 ( 30960 60000 ) ( 30960 61680 )",
@@ -73,6 +87,11 @@ CASES = {
     "unrouted": ([], True, None, rf"{TREE_NET}: no wires"),
     "gate_input": (TREE_WIRES, True, GATED_WIRES, None),
     "gated_off_layer": (TREE_WIRES, True, GATED_OFF_LAYER, rf"{GATED_NET}: 10\.00 um of wire on Metal3"),
+    "stub_inside": (TREE_WIRES + pin_access(60480, 61440), True, None, None),
+    "stub_over": (TREE_WIRES + pin_access(60480, 61560), True, None,
+                  rf"{TREE_NET}: 1\.08 um of Metal2 and Metal3 stub at leaf, over the 1\.00 um limit"),
+    "stub_outside": (TREE_WIRES + pin_access(59760, 60480), True, None,
+                     rf"{TREE_NET}: 0\.72 um of wire on Metal3 at \(59\.76, 31\.92\) .* not a pin-access stub"),
 }
 
 
@@ -124,10 +143,10 @@ def write():
         print(f"wrote {HERE / f'{name}.def'}")
 
 
-def check(lef):
+def check(lefs):
     failures = []
     for name, (_, _, _, message) in CASES.items():
-        result = subprocess.run([sys.executable, str(CHECK), str(HERE / f"{name}.def"), lef],
+        result = subprocess.run([sys.executable, str(CHECK), str(HERE / f"{name}.def"), *lefs],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if message is None:
             verdict = "passes" if result.returncode == 0 else "FAILS"
@@ -147,7 +166,7 @@ def check(lef):
 if __name__ == "__main__":
     if sys.argv[1:2] == ["write"]:
         write()
-    elif sys.argv[1:2] == ["check"] and len(sys.argv) == 3:
-        check(sys.argv[2])
+    elif sys.argv[1:2] == ["check"] and len(sys.argv) in (3, 4):
+        check(sys.argv[2:])
     else:
-        sys.exit("usage: cases.py write | cases.py check TECH.lef")
+        sys.exit("usage: cases.py write | cases.py check TECH.lef [CELL.lef]")
