@@ -82,14 +82,18 @@ foreach name $sram_names {
     string cat $name / [[$iterm getMTerm] getName]
   }]
   foreach scene {slow fast} {
-    set read [find_timing_paths -path_delay max -scenes $scene -through [get_pins $name/A_DOUT*]]
-    set hold [find_timing_paths -path_delay min -scenes $scene -to [get_pins $inputs]]
-    if {[llength $read] == 0 || [llength $hold] == 0} {
-      close $file
-      error "$name: no read path or no input hold check at $scene"
+    # A path search frees the paths of the one before, so each slack is
+    # read at once
+    set slacks {}
+    foreach {side through} [list max [list -through [get_pins $name/A_DOUT*]] min [list -to [get_pins $inputs]]] {
+      set paths [find_timing_paths -path_delay $side -scenes $scene {*}$through]
+      if {[llength $paths] == 0} {
+        close $file
+        error "$name: no $side path at $scene"
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
     }
-    puts $file [format "%-34s %-6s %12.3f %12.3f" $name $scene \
-      [get_property [lindex $read 0] slack] [get_property [lindex $hold 0] slack]]
+    puts $file [format "%-34s %-6s %12.3f %12.3f" $name $scene {*}$slacks]
   }
 }
 close $file
