@@ -641,7 +641,8 @@ estimate_parasitics -placement
 report_corners cts
 
 set timing $reports/5_cts.timing.rpt
-report_design_area > $timing
+close [open $timing w]
+report_design_area >> $timing
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $timing
   report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 3 >> $timing
