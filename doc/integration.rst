@@ -25,8 +25,8 @@ from the block's origin at its south-west corner, with the block unrotated.
 +----------------------+-----------------------------------------------+
 | Core                 | (10.08, 11.34) to (3,264.48, 892.08)          |
 +----------------------+-----------------------------------------------+
-| Layers taken         | Metal1 to TopMetal1, obstructed over the      |
-|                      | whole outline apart from the pins             |
+| Layers taken         | Metal1 to TopMetal1; the abstract obstructs   |
+|                      | Metal1 to Metal5 apart from the pins          |
 +----------------------+-----------------------------------------------+
 | Layers free          | TopMetal2                                     |
 +----------------------+-----------------------------------------------+
@@ -438,13 +438,18 @@ the SRAMs' own test. The SRAM arrays are outside the scan chains.
 ---------
 
 ``make views`` writes the views from the final database into
-``build/prml_adapt/views``. The files are listed in the table below.
+``build/prml_adapt/views`` and checks the abstract against the
+specification (outline, pin edges and layers, obstruction layers, supply
+pins). The files are listed in the table below.
 
 +------------------------------+----------------------------------------------+
 | File                         | Content                                      |
 +==============================+==============================================+
-| ``prml_adapt.lef``           | Abstract with the outline, signal and supply |
-|                              | pins, and obstructions on Metal1 to TopMetal1|
+| ``prml_adapt.gds``           | Layout, the finish stage's stream            |
++------------------------------+----------------------------------------------+
+| ``prml_adapt.lef``           | Abstract with the outline, signal pins on    |
+|                              | Metal3 and Metal4, supply pins on TopMetal1  |
+|                              | and obstructions on Metal1 to Metal5         |
 +------------------------------+----------------------------------------------+
 | ``prml_adapt.v``             | Netlist, filler cells left out               |
 +------------------------------+----------------------------------------------+
@@ -452,9 +457,8 @@ the SRAMs' own test. The SRAM arrays are outside the scan chains.
 +------------------------------+----------------------------------------------+
 | ``prml_adapt_CORNER.spef``   | Extracted parasitics                         |
 +------------------------------+----------------------------------------------+
-| ``prml_adapt_func.sdc``,     | Constraints of the functional and scan shift |
-| ``prml_adapt_shift.sdc``,    | modes, and their common part                 |
-| ``prml_adapt_common.sdc``    |                                              |
+| ``prml_adapt_func.sdc``,     | Standalone constraints of the functional and |
+| ``prml_adapt_shift.sdc``     | scan shift modes                             |
 +------------------------------+----------------------------------------------+
 
 CORNER stands for one of the corners listed in the table below.
@@ -470,8 +474,15 @@ CORNER stands for one of the corners listed in the table below.
 +-----------+---------------------------+-------------------------------+
 
 Early views for a chip floorplan can be written from the placed database with
-``make views VIEWS_SOURCE=4_scan VIEWS_EARLY=1``. They have ideal clocks and
-wire parasitics estimated from placement, and no SPEF.
+``make views VIEWS_SOURCE=4_scan VIEWS_EARLY=1``. They have ideal clocks,
+wire parasitics estimated from placement, plain-number port delays, and no
+SPEF or GDS.
+
+``make interface-check`` times every input's setup and hold and every
+output's clock-to-output with each Liberty model, in a shell netlist, and
+with the block's own final netlist and SPEF at that corner alone, and fails
+on a difference over 10 ps or on a missing arc. It also reads both SDC files
+in a plain STA session with the views' netlist and the kit's libraries.
 
 8.2 Limits of each view
 -----------------------
@@ -482,11 +493,11 @@ limits are listed in the table below.
 +------------------+-----------------------------------------------------------+
 | View             | Limits                                                    |
 +==================+===========================================================+
-| Abstract LEF     | Metal1 to TopMetal1 are obstructed over the whole         |
-|                  | outline, so the chip may route over the block on          |
-|                  | TopMetal2 only. The pins carry no antenna areas, so the   |
-|                  | chip's antenna check sees none of the block's gates or    |
-|                  | diodes behind them.                                       |
+| Abstract LEF     | Metal1 to Metal5 are obstructed over the outline, apart   |
+|                  | from a cut-out one track wide round each signal pin, so   |
+|                  | the chip routes over the block on TopMetal2 only. The     |
+|                  | pins carry no antenna areas, so the chip's antenna check  |
+|                  | sees none of the block's gates or diodes behind them.     |
 +------------------+-----------------------------------------------------------+
 | Liberty, one per | Written from the functional constraints alone, so the     |
 | corner           | scan shift mode is not modelled. Each model comes from an |
@@ -497,7 +508,8 @@ limits are listed in the table below.
 |                  | model would count it into every arc, and the chip drives  |
 |                  | the pins with cells of its own. The clock latency is      |
 |                  | given by the clock pins' minimum and maximum clock-tree   |
-|                  | arcs. The models carry no timing derate (section 8.3).    |
+|                  | arcs. The block's derates are measured into every arc     |
+|                  | (section 8.3).                                            |
 +------------------+-----------------------------------------------------------+
 | Netlist          | Filler cells are left out, and no cell has supply         |
 |                  | connections. Antenna diodes and tie cells stay in.        |
@@ -509,16 +521,13 @@ limits are listed in the table below.
 |                  | does, so a reader must honour that line. Wire resistance  |
 |                  | is the same in all three.                                 |
 +------------------+-----------------------------------------------------------+
-| SDC, one per     | Each mode file creates its clocks, sets its case analysis |
-| mode             | and sources the common part from its own folder, so it    |
-|                  | stands alone when ``prml_adapt_common.sdc`` lies beside   |
-|                  | it. The common part needs ``SIGNOFF_ROLE`` set to         |
-|                  | ``slow``, ``typical`` or ``fast`` in the environment,     |
-|                  | which selects the derates, and reads the sign-off tool's  |
-|                  | SDC helpers (``/opt/signoff/sdc.tcl``) for the            |
-|                  | ``at_mean_arrival`` procedure of its port delays. The     |
-|                  | clocks are propagated only when the Tcl variable          |
-|                  | ``clock_tree_built`` is 1. The port delays, driving cell  |
+| SDC, one per     | Written by the STA from the block's constraints, one      |
+| mode             | session a mode. Each file creates its clocks, sets its    |
+|                  | case analysis, and gives every port delay against a       |
+|                  | register's clock pin (``-reference_pin``) near the mean   |
+|                  | clock arrival of all three corners. It sources nothing    |
+|                  | and reads no environment variable. Derates belong to the  |
+|                  | corner and are left out. The port delays, driving cell    |
 |                  | and loads stand for the neighbours and apply to the block |
 |                  | timed as top.                                             |
 +------------------+-----------------------------------------------------------+
@@ -526,22 +535,38 @@ limits are listed in the table below.
 8.3 Liberty models: OCV and aging margin
 ----------------------------------------
 
-The chip's derates apply to the models' clock-to-output arcs as to any other
-cell, but not to their setup and hold arcs, so the block's paths behind those
-arcs miss the 5% OCV and the 6% aging that the block's own SDC applies at the
-slow corner. The margin that the chip must add to those arcs at each corner
-has not been measured yet. It is given here once the interface check of the
-views has compared the models with the block's own timing.
+``write_timing_model`` sets the constraints' derates aside while it
+measures, so the flow measures each setup, hold and clock-to-output arc, and
+the clock-tree latency at each clock pin, again at its corner with the
+block's derates (0.95 early and 1.05 late on cells and nets, and 1.11 late on
+cells at the slow corner) and writes the derated values into the model. The
+chip must therefore not derate the block instance again, and sets its
+derates on that instance to 1.0 early and late. The setup and hold arcs of
+the inputs hold the block's OCV on both data and clock paths and need no
+margin.
+
+A Liberty arc holds one clock-to-output value for each output and clock
+edge. The model holds the late value, which the chip's hold checks on the
+block's outputs then use as well. The block's early clock-to-output is
+shorter, by the figures in the table below, which the chip must add to the
+hold requirement of every register that captures a block output. The
+``clock_to_output_min`` rows of the interface check's report give the figure
+of each output.
 
 +-----------+-------------------------------+-------------------------------+
-| CORNER    | Setup margin                  | Hold margin                   |
+| CORNER    | Hold margin, ``clk_chan``     | Hold margin, ``clk_ctrl``     |
+|           | outputs (worst)               | outputs (worst)               |
 +===========+===============================+===============================+
-| ``slow``  | not yet measured              | not yet measured              |
+| ``slow``  | 575 ps (``det_eq_valid``)     | 299 ps (``scan_out[7]``)      |
 +-----------+-------------------------------+-------------------------------+
-| ``typ``   | not yet measured              | not yet measured              |
+| ``typ``   | 224 ps                        | 129 ps                        |
 +-----------+-------------------------------+-------------------------------+
-| ``fast``  | not yet measured              | not yet measured              |
+| ``fast``  | 146 ps                        | 89 ps                         |
 +-----------+-------------------------------+-------------------------------+
+
+These figures come from the interface check of the views written from the
+layout of run signoff-2 (c2c80a9). The release figures are in the report of
+``make interface-check`` of the release run.
 
 9 Figures of the routed block
 =============================
