@@ -87,6 +87,23 @@ without a load. The finish report of this run began with the -2.468 ns path
 of run route-2e, because ``report_design_area`` takes no redirection and the
 report had been appended to since then. Commit 6b90076 empties it first.
 
+Sign-off checks on the layout
+=============================
+
+``signoff run --only slack,electrical,clocks,parasitics`` judged the layout
+(a partial run, so no sign-off). Every port now meets a buffer, and the
+pending row of the port buffers fails as no longer needed:
+
+.. code-block:: text
+
+   fail pending/port_buffers: nothing fails under the pending row prml_adapt:electrical:port_buffers: remove the row
+   fail slew/func/slow_1p08V_125C: 167 pins over; worst u_sweep.lane_word_1[3]/D 2.225 ns (at most 1.2)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place10032/X 348.7 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.5972 ns (at least 0), in_row[0]/Q to u_equalizer_2.low_product[41]/D; 8 of 9457 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.005382 ns (at least 0), u_equalizer_1.eq_sample[3]/Q to u_delay_line.u_eq_sram.u_macro/B_DIN[11]
+   fail hold/func/fast_1p32V_m40C: -0.004054 ns (at least 0), in_row[28]/Q to u_delay_line.u_raw_sram.u_macro/B_DIN[28]
+   PASS  clocks       16 of 16 items passed
+
 Eco trial (route-4e)
 ====================
 
@@ -139,5 +156,5 @@ check on the old tree database before writing a layout.
 Not checked in this run
 =======================
 
-The layout of this run was not streamed to DRC and was not judged by a whole
-sign-off run. The clock report was not run on it.
+The layout of this run was not judged by DRC or by a whole sign-off run. The
+project's clock report was not run on it.
