@@ -37,3 +37,9 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-2 | c2c80a9     | sign-off  | -0.022   | -0.033    | -0.093   | 0     | not done  | 2,866,280  | route-3.rst                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-4   | 1800b62     | sign-off  | -0.597   | -3.051    | -0.005   | 0     | not run   | 2,866,280  | route-4.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-4e  | c2c80a9+    | eco, est. | +0.081   | 0         | +0.050   | 0     | no route  | 2,866,280  | route-4.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-4c  | c2c80a9+    | clock nets| not timed| not timed | not timed| 0     | 0 markers | 2,866,280  | route-4.rst                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
