@@ -89,8 +89,9 @@ A fresh global route finds detours of its own, so the repaired design is
 timed on wires that it was not repaired for. Commit 651b8b3 starts the
 global router from the route stage's guides, which the database keeps, and
 routes incrementally only the nets that repair changed; every wire is then
-removed and the design routed along the guides. The result of that version
-is in the record of the sign-off run.
+removed and the design routed along the guides. That version was not run
+to the end; the eco trial of run route-4 found the causes of the failures
+above.
 
 The finish stage of the cddeb8a run also showed that the GDS stream lost
 its vias: KLayout resolved the relative path of the tightened technology

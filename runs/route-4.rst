@@ -6,8 +6,8 @@
 Run route-4: port buffers; eco and clock routing trials
 =========================================================
 
-Commit 1800b62 buffers every port at scan stitching and removes the clock
-buffers that the tree stage left driving nothing. The flow ran in the main
+Commits a6e44e7 and 1800b62 buffer every port at scan stitching and remove
+the clock buffers that the tree stage left driving nothing. The flow ran in the main
 build from the floorplan to the finish stage at 4 threads (6 for detailed
 routing). Two trials ran beside it on copies of the route-3 databases: the
 eco stage on the routed layout (route-4e) and a clock-only detailed route
@@ -28,7 +28,8 @@ kept the buffers from repair, and each stopped the tree stage:
 
 Free for repair, the buffers stayed, and hold repair put a delay cell
 between 27 inputs and their buffers. The tree stage removed three buffers
-left without a load, the same three that run signoff-2 found:
+left without a load, a delay buffer and two split buffers as in run
+signoff-2, where they stayed in the layout:
 
 .. code-block:: text
 
@@ -49,7 +50,9 @@ Route and finish
    finish:                             slow setup WNS  -0.597 TNS -3.051  hold WNS  -0.005
    finish:                             fast                               hold WNS  -0.044
 
-The route stage took 4,005 s. Global-route parasitics read this layout
+The route stage took 4,005 s. The finish stage read -0.044 ns of hold at
+the fast corner, where sign-off read -0.004 ns (below); the cause of that
+difference was not found. Global-route parasitics read this layout
 1.08 ns better in setup than extraction, twice the gap of run route-3. The
 worst path runs from ``in_row[0]`` to ``u_equalizer_2.low_product[41]``
 through two ``sg13g2_buf_1`` repair buffers, each driving a net of a

@@ -13,33 +13,33 @@ clock tree the clocks are ideal. Overflow is that of a trial global route. A com
 scripts that were committed later, as the run's record says.
 
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| Run       | Commit      | Stage     | WNS (ns) | TNS (ns)  | Hold (ns)| Overfl| DRC       | Core (um2) | Record                       |
+| Run       | Commit      | Stage     | WNS (ns) | TNS (ns)  | Hold (ns)| Overfl| DRC       | Core (um2) | Record (run record)          |
 +===========+=============+===========+==========+===========+==========+=======+===========+============+==============================+
-| place-1   | 3a4bb33     | placement | +0.011   | 0         | -0.616   | 0     | not routed| 2,707,747  | place-1.rst                  |
+| place-1   | 3a4bb33     | placement | +0.011   | 0         | -0.616   | 0     | not routed| 2,707,747  | Run place-1                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| place-2   | 7f37605     | placement | +0.173   | 0         | -0.532   | 0     | not routed| 2,840,915  | place-2.rst                  |
+| place-2   | 7f37605     | placement | +0.173   | 0         | -0.532   | 0     | not routed| 2,840,915  | Run place-2                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| cts-1     | f494d17+    | clock tree| +0.032   | 0         | +0.072   | 0     | not routed| 2,840,915  | cts-1.rst                    |
+| cts-1     | f494d17+    | clock tree| +0.032   | 0         | +0.072   | 0     | not routed| 2,840,915  | Run cts-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| cts-1 GR  | f494d17+    | global rt.| -5.056   | not read  | not read | 0     | not routed| 2,840,915  | cts-1.rst                    |
+| cts-1 GR  | f494d17+    | global rt.| -5.056   | not read  | not read | 0     | not routed| 2,840,915  | Run cts-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-1   | 9896b68+    | global rt.| -9.5     | -2902     | +0.027   | GRT232| not routed| 2,840,915  | route-1.rst                  |
+| route-1   | 9896b68+    | global rt.| -9.5     | -2902     | +0.027   | GRT232| not routed| 2,840,915  | Run route-1                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-2a  | 75c4349+    | global rt.| -1.023   | -9.200    | -0.038   | 0     | not routed| 2,840,915  | route-2.rst                  |
+| route-2a  | 75c4349+    | global rt.| -1.023   | -9.200    | -0.038   | 0     | not routed| 2,840,915  | Run route-2                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-2   | cddeb8a     | extracted | -0.775   | -10.175   | -0.103   | 0     | 0 markers | 2,866,280  | route-2.rst                  |
+| route-2   | cddeb8a     | extracted | -0.775   | -10.175   | -0.103   | 0     | 0 markers | 2,866,280  | Run route-2                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-2e  | cddeb8a     | extracted | -2.468   | -88.896   | +0.066   | 0     | 0 markers | 2,866,280  | route-2.rst                  |
+| route-2e  | cddeb8a     | extracted | -2.468   | -88.896   | +0.066   | 0     | 0 markers | 2,866,280  | Run route-2                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| signoff-1 | b262b0c     | sign-off  | -0.775   | -10.18    | -0.103   | 0     | clean     | 2,866,280  | signoff-1.rst                |
+| signoff-1 | b262b0c     | sign-off  | -0.775   | -10.18    | -0.103   | 0     | clean     | 2,866,280  | Run signoff-1                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-3   | c2c80a9     | extracted | -0.022   | -0.033    | -0.093   | 0     | 0 markers | 2,866,280  | route-3.rst                  |
+| route-3   | c2c80a9     | extracted | -0.022   | -0.033    | -0.093   | 0     | 0 markers | 2,866,280  | Run route-3                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| signoff-2 | c2c80a9     | sign-off  | -0.022   | -0.033    | -0.093   | 0     | not done  | 2,866,280  | route-3.rst                  |
+| signoff-2 | c2c80a9     | sign-off  | -0.022   | -0.033    | -0.093   | 0     | not done  | 2,866,280  | Run route-3                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-4   | 1800b62     | sign-off  | -0.597   | -3.051    | -0.005   | 0     | not run   | 2,866,280  | route-4.rst                  |
+| route-4   | 1800b62+    | extracted | -0.597   | -3.051    | -0.005   | not rd| not run   | 2,866,280  | Run route-4                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-4e  | c2c80a9+    | eco, est. | +0.081   | 0         | +0.050   | 0     | no route  | 2,866,280  | route-4.rst                  |
+| route-4e  | c2c80a9+    | eco, extr.| +0.081   | 0         | +0.090   | not rd| no route  | 2,866,280  | Run route-4                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| route-4c  | c2c80a9+    | clock nets| not timed| not timed | not timed| 0     | 0 markers | 2,866,280  | route-4.rst                  |
+| route-4c  | c2c80a9+    | clock nets| not timed| not timed | not timed| not rd| 0 markers | 2,866,280  | Run route-4                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -39,7 +39,7 @@ Own checks
 +================+========================================================+
 | floorplan      | passes: 52.0% at the floorplan, 52.76% placed          |
 +----------------+--------------------------------------------------------+
-| chains         | passes: 7 chains of 600 to 601 flops on clk_chan and   |
+| chains         | passes: 7 chains of 620 to 621 flops on clk_chan and   |
 |                | one of 120 on clk_ctrl                                 |
 +----------------+--------------------------------------------------------+
 | scan-sim       | passes on 6_final.v: flush and per-flop pattern, 8 of  |
