@@ -332,6 +332,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract check seen to fail on bad copies of the built abstract
+.PHONY: views-faults
+views-faults: $(VIEWS_DIR)/$(DESIGN).lef
+	$(PYTHON) tests/cases/views/plant_lef.py $< $(BUILD)/faults/views
+
 # One session a corner, which also extracts a routed source
 CORNER_VIEWS := $(VIEWS_DIR)/$(DESIGN)_%.lib $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN)_%.spef)
 

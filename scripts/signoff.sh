@@ -18,6 +18,7 @@ source scripts/steps.sh
 
 step build make finish THREADS="$threads"
 step views make views THREADS="$threads"
+step views-faults make views-faults
 step interface make interface-check THREADS="$threads"
 
 # ----------------------------------------------------------------------------
