@@ -271,7 +271,8 @@ def read_clock_report(path, corner):
 
 def read_clock_route(path):
     text = read_text(path)
-    nets = search(r"^(\d+) clock nets above the leaf buffers$", text, path, "count of clock nets")
+    nets = search(r"^(\d+) clock nets above the leaf buffers, (\d+) pin-access stubs", text, path,
+                  "count of clock nets")
     verdict = search(r"^(PASS|FAIL)(?:: (\d+) faults)?", text, path, "PASS or FAIL line")
     result = {"nets": int(nets[1]), "verdict": verdict[1], "faults": int(verdict[2] or 0), "off_layer": None}
     if verdict[1] == "FAIL":
@@ -708,7 +709,8 @@ def write_document(data, run, commit, folder, reports):
     else:
         count, length = route["off_layer"]
         add(f"The clock-route check fails on the {route['nets']} clock nets above the leaf buffers, with "
-            f"{route['faults']} faults, {count} of them wires off Metal4 and Metal5 ({length:,.1f} um).")
+            f"{route['faults']} faults, {count} of them Metal2 and Metal3 wires outside the pin-access "
+            f"stubs ({length:,.1f} um).")
     add("")
 
     # Power and IR

@@ -63,19 +63,23 @@ in the table below.
 
 | Check | Seen to fail on |
 |---|---|
-| Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placed layout, in CI (`flow-faults`) |
+| Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing, ports without a buffer of their own | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`) |
+| Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placement facts, in CI (`flow-faults`) |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
-| Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, in CI (`clock-route-faults`) |
+| Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults and pin-access stubs over the bound or outside the cell, in CI (`clock-route-faults`) |
 | Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
+| Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, a narrower die and a TopMetal1 obstruction (`make views-faults`, a step of `make signoff`) |
+| Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
+| Results document (`scripts/results.py`) | ten damaged copies of a sign-off folder (`make results-faults`); needs a finished sign-off run, so not in CI |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from a whole run signs the block off. It also needs Yosys
-(with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
-and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in
-`$FLOW_HOME`.
+(with `read_slang`), OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout, Python 3.11 or later and the IHP SG13G2 kit in `$PDK_ROOT` with the
+OpenROAD flow platform in `$FLOW_HOME`.
 
 ## Test command
 
@@ -83,13 +87,13 @@ and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in
 
 It runs `make ci`: a check that the committed vectors equal the generator's
 output, `signoff run --only lock,design,bench,mutants,coverage`, the flow through
-placement and scan stitching with its own checks (floorplan, chains, scan
-shift simulation, four-state simulation), the planted faults that each of
-those checks and the clock-route check must reject, and `signoff run --early`
-on the stitched database.
-It closes with a line of passed and failed counts. A run from a fresh clone
-at b262b0c, with an empty `HOME`, took 21 minutes 9 seconds and passed 7 of
-7 steps.
+placement and scan stitching with its own checks (stage checks, floorplan,
+chains, scan shift simulation, four-state simulation), the planted faults
+that each of those checks and the clock-route check must reject, and
+`signoff run --early` on the stitched database. It closes with a line of
+passed and failed counts. A run from a fresh clone at b262b0c, with an empty
+`HOME`, took 21 minutes 9 seconds and passed 7 of 7 steps; the CI steps have
+not been timed since port buffering and the new stage checks came in.
 
 ## Build
 
@@ -100,21 +104,18 @@ The targets are listed in the table below.
 
 | Target | Result |
 |---|---|
-| `make scan` | Synthesis, floorplan, power grid, placement and scan stitching (`4_scan.odb`) |
-| `make route` | Clock tree (`5_cts.odb`), global route with repair, detailed route and antenna repair (`6_route.odb`) |
-| `make finish` | Extraction, final reports, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
-| `make views` | Hand-off abstract, netlist, SDC, and Liberty and SPEF for each corner |
-| `make eco` | Repair on extracted parasitics with a new detailed route (`6_eco.odb`); not part of the chain to GDS, see run route-2 |
-| `make signoff` | Everything above from the RTL, then the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report, the clock-route check and the whole `signoff run` with `--record` |
+| `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
+| `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); clock nets routed first on Metal4 and Metal5 in a session of their own; detailed route and antenna repair (`6_route.odb`) |
+| `make finish` | Extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
+| `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
+| `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
+| `make eco` | Repair on extracted parasitics with an incremental detailed route (`6_eco.odb`); not part of the chain to GDS, as its detailed route stops on pins without access points (run route-4) |
+| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report, the clock-route check, the whole `signoff run` with `--record`, and the results document (`RUN=name`) |
+| `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
 `make signoff` prints one line a step and ends with a count of passed and
-failed steps. Only `SIGNOFF PASS` from its last step signs the block off.
-In a fresh clone the flow took 56 minutes from synthesis to the extracted
-layout at 4 threads, and the sign-off run 68 minutes, nearly all of it DRC
-(run signoff-1). The route stage's repair margins of c2c80a9 add about 27
-minutes (run route-3). `runs/signoff.csv` holds the figures that the sign-off
-run of signoff-1 wrote with `--record`.
+failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 
 ## Repository
 
@@ -126,8 +127,8 @@ run of signoff-1 wrote with `--record`.
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Kit-tightening script and the Yosys and OpenROAD stage scripts |
-| `scripts/` | Floorplan and chain check, netlist simulations, clock report and clock-route check, CI and sign-off scripts |
+| `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract and interface checks, results generator, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes, generated sign-off results |
 | `runs/` | Table of runs and their records |
