@@ -15,9 +15,13 @@ proc clock_rule_nets {} {
   return $nets
 }
 
+# A clock port's own net is left to the full route: routed from Metal4 up,
+# clk_ctrl never reached its Metal3 pin, and the full route then stopped on
+# the open net (DRT-0206) instead of completing it.
 proc unrouted_clock_nets {} {
   set nets {}
   foreach net [clock_rule_nets] {
+    if {[llength [$net getBTerms]] > 0} continue
     if {[$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} { lappend nets $net }
   }
   return $nets
