@@ -203,7 +203,7 @@ RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patte
 CELL_GDS     := $(PLATFORM)/gds/sg13g2_stdcell.gds \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds
 
-ROUTING_TCL  := $(SCRIPTS)/routing.tcl $(SCRIPTS)/clock_routing.tcl
+ROUTING_TCL  := $(SCRIPTS)/routing.tcl
 
 # Detailed routing alone runs wider
 ROUTE_THREADS ?= 8

@@ -2,8 +2,6 @@
 # routing.tcl : layer settings and detailed routing with antenna repair
 # ============================================================================
 
-source [file dirname [info script]]/clock_routing.tcl
-
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Constraints on the built tree and both corners. Estimates take the
@@ -43,7 +41,6 @@ proc detailed_routing {drc_report} {
   check_placement -verbose
 
   set_thread_count $::env(ROUTE_THREADS)
-  route_clock_nets $drc_report
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   set antenna_rounds 0
   while {[check_antennas] > 0 && $antenna_rounds < 3} {
