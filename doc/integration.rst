@@ -416,11 +416,9 @@ the final layout, are listed in the table below.
 The chains hold 4,465 flops, and a full load takes 621 shift cycles
 (24.84 us at 25 MHz). Both clocks must run during shift, because chain 7 is
 clocked by ``clk_ctrl``. The scan ports are timed with 2.9 ns of input and
-output delay against their chain's clock in both modes. In run signoff-2
-``scan_in[0]`` missed hold by 0.042 ns at the slow corner against the 0 ns
-minimum input delay, in both modes. Until the block is repaired, the chip
-must keep that input stable for at least that long after the mean clock
-arrival.
+output delay against their chain's clock in both modes. In run route-5
+every scan port meets hold at every corner, with the delay cells that hold
+repair put between some inputs and their buffers.
 
 7.2 SRAM test pins
 ------------------
@@ -571,34 +569,28 @@ layout of run signoff-2 (c2c80a9). The release figures are in the report of
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-2, on the layout built
-at commit c2c80a9, whose route stage repairs with margins. The run's DRC had
-not finished when its state was recorded, so the run has no verdict. The
-figures of each later sign-off run are generated into the sign-off results.
+The figures in the table below come from run route-5, on the layout of
+commit 5cc186a, which sign-off judged for slack, electrical, parasitics,
+routing, LVS and clocks. The release run (signoff-3) left 74 clock nets
+open and is not a layout to integrate. The figures of each sign-off run
+are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | -0.022 ns, 2 endpoints          |
+| Worst setup slack, slow corner           | -0.140 ns, 4 endpoints, all     |
+|                                          | ``A_ADDR`` of one learner SRAM  |
 |                                          | (open item)                     |
 +------------------------------------------+---------------------------------+
-| Worst hold slack                         | -0.093 ns slow, -0.049 ns fast, |
-|                                          | met at typical (open items)     |
+| Worst hold slack                         | met at every corner, both modes |
 +------------------------------------------+---------------------------------+
-| Slew over its limit, slow corner         | 116 pins, 115 of them over      |
-|                                          | 1.2 ns, worst 1.941 ns (open    |
+| Slew over its limit, slow corner         | 4 pins, worst 1.206 ns (open    |
 |                                          | item)                           |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.695 ns and 0.597 ns at the    |
-|                                          | slow corner                     |
+| ``clk_chan`` insertion delay and skew    | 2.760 ns and 0.675 ns at the    |
+|                                          | slow corner (skew open)         |
 +------------------------------------------+---------------------------------+
-| Power of the functional workload         | 106.5 mW at the typical corner  |
+| Routing opens and shorts                 | none                            |
 +------------------------------------------+---------------------------------+
-| Static IR drop at the feed points of     | 0.062% on VDD, 0.071% on VSS    |
-| section 3.2                              |                                 |
-+------------------------------------------+---------------------------------+
-| LVS and antenna checks                   | pass                            |
-+------------------------------------------+---------------------------------+
-| DRC                                      | not finished in this run; the   |
-|                                          | layout of run signoff-1 passed  |
+| DRC                                      | not run on this layout          |
 +------------------------------------------+---------------------------------+

@@ -43,3 +43,7 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | route-4c  | c2c80a9+    | clock nets| not timed| not timed | not timed| not rd| 0 markers | 2,866,280  | Run route-4                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-3 | c952cae     | sign-off  | -0.019   | -0.019    | met      | 0     | 149 fails | 2,866,280  | Run signoff-3                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-5   | 5cc186a     | extracted | -0.140   | -0.334    | met      | 0     | not run   | 2,866,280  | Run route-5                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

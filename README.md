@@ -9,52 +9,57 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout (run signoff-2)](doc/images/prml_adapt_routed.png)
+![Routed layout (run route-5, commit 5cc186a)](doc/images/prml_adapt_routed.png)
 
-The block is **not signed off**. It is routed to GDS. `make signoff`, which
-rebuilds it from the RTL and runs the project's checks and the whole
-sign-off run, ran from a fresh clone at b262b0c and ended with `SIGNOFF OPEN`:
-26 checks passed, DRC and LVS among them, and slack and electrical stayed
-open (run signoff-1). The route stage then repaired with margins for the gap
-between global-route and extracted parasitics (c2c80a9), and `make signoff`
-on that layout left setup 22 ps short (run signoff-2); its DRC had not
-finished when this state was recorded. Every open item stands in
-`signoff/pending` with its figure and cause. The sign-off tool accepts one
-list of open items, so there is no separate `tb/pending`; the bench has no
-open item.
+The block is **not signed off**, and release 1.0 has not been made. The
+release run (signoff-3), a `make signoff` from a fresh clone at commit
+c952cae, ended with `SIGNOFF FAIL`: its route stage routed the clock nets in
+a first pass on Metal4 and Metal5, and the full detailed route then cut 74
+of them open, so routing, parasitics, LVS and DRC failed on those nets. The
+pass is out of the flow since commit 5cc186a, and the same flow without it
+(run route-5, sign-off items slack, electrical, parasitics, routing, LVS and
+clocks) leaves setup 0.140 ns short at four SRAM address pins and four pins
+6 ps over the slew limit; hold, capacitance, port buffers, routing and
+clocks pass. Every open item stands in `signoff/pending` with its figure and
+cause. The sign-off tool accepts one list of open items, so there is no
+separate `tb/pending`; the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Each result names the run that produced it. Runs are recorded in `runs/`.
+Each result names the run that produced it. Runs are recorded in `runs/`,
+and the sign-off figures of run signoff-3 are generated into the sign-off
+results (`doc/results.rst`), read with its 74 open clock nets.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 26 checks pass | signoff-1 (b262b0c) |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup -0.022 ns extracted, 2 endpoints | signoff-2 (c2c80a9) |
-| Hold at every corner, both modes | no violation | -0.093 ns slow, -0.049 ns fast, met at typical | signoff-2 (c2c80a9) |
-| Slew | 1.2 ns (SDC) | 116 pins over at slow, worst 1.941 ns | signoff-2 (c2c80a9) |
-| Capacitance | 300 fF (SDC) | met | signoff-2 (c2c80a9) |
-| Buffer at each port | every switching port | 60 ports without a buffer | signoff-2 (c2c80a9) |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, all runs (b262b0c) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload` (b262b0c) |
-| Cells | about 31,000 | 30,449 logic cells (5 taps) | synthesis of signoff-1 (b262b0c) |
-| Starting utilization | 52% | 52.0% at the floorplan, 52.8% placed, 54.5% routed | signoff-1 (b262b0c) |
-| Outline | about 4:1 | die 3,274.56 x 903.42 um (2,958,303 um2), core 3,254.4 x 880.7 um | signoff-1 (b262b0c) |
-| Global route overflow | 0 | 0 | signoff-2 (c2c80a9) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-2 (c2c80a9) |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | sign-off `mutants` (b262b0c) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | sign-off `coverage` (b262b0c) |
-| Scan | 8 chains, one domain each | 7 x 600-601 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-2 (c2c80a9) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.597 ns, 2.695 ns at slow (own clock report, extracted) | signoff-2 (c2c80a9) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | signoff-2 (c2c80a9) |
-| Clock nets above the leaves on Metal4 and Metal5 | every segment | 740 segments on Metal2 and Metal3 (1,941 um), 537 of them pin access | signoff-2 (c2c80a9) |
-| SRAM clock ahead of its read registers (DR-5) | up to 0.3 ns | -0.022 to +0.167 ns at typical | signoff-2 (c2c80a9) |
-| Static IR drop | 3% per rail | 0.068% VDD, 0.072% VSS | signoff-1 (b262b0c) |
-| Power, functional workload | none set | 106.1 mW at typical | signoff-1 (b262b0c) |
-| DRC, LVS | clean | both pass | signoff-1 (b262b0c) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS, parasitics and electrical fail, slack open, 22 checks pass | signoff-3 (c952cae) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup -0.140 ns, 4 endpoints (TNS -0.334) | route-5 (5cc186a) |
+| Hold at every corner, both modes | no violation | met | route-5 (5cc186a) |
+| Slew | 1.2 ns (SDC) | 4 pins over at slow, worst 1.206 ns | route-5 (5cc186a) |
+| Capacitance | 300 fF (SDC) | met | route-5 (5cc186a) |
+| Buffer at each port | every switching port | met (149 port buffers) | route-5 (5cc186a) |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-3 (c952cae) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-3 (c952cae) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-3 (c952cae) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-3 (c952cae) |
+| Starting utilization | 52% | 52% at the floorplan, 56% routed | route-5 (5cc186a) |
+| Global route overflow | 0 | 0 | route-5 (5cc186a) |
+| Router markers, antenna | 0 | 0, antenna check passes | route-5 (5cc186a) |
+| Routing and LVS | no open or short | routing and LVS pass | route-5 (5cc186a) |
+| DRC | clean | not run on this flow; 149 Metal4/Metal5 markers at the cut clock wires of signoff-3 | signoff-3 (c952cae) |
+| Mutants caught | 85% of 30, 70% of 20 control | passes (sign-off `mutants`) | signoff-3 (c952cae) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-3 (c952cae) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-3 (c952cae) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.675 ns, 2.760 ns at slow (own clock report, extracted) | route-5 (5cc186a) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | route-5 (5cc186a) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | 840 faults on 176 of 267 nets, Metal3 wires up to 82.6 um | route-5 (5cc186a) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.432 ns (slow), input hold +0.030 ns (fast) | route-5 (5cc186a) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-3 (c952cae) |
+| Static IR drop | 3% per rail | 0.062% VDD, 0.105% VSS | signoff-3 (c952cae) |
+| Power, functional workload | none set | 107.38 mW at typical | signoff-3 (c952cae) |
 
 ## Own checks
 
