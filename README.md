@@ -110,7 +110,7 @@ The targets are listed in the table below.
 | Target | Result |
 |---|---|
 | `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
-| `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); clock nets routed first on Metal4 and Metal5 in a session of their own; detailed route and antenna repair (`6_route.odb`) |
+| `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make finish` | Extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
 | `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
