@@ -140,8 +140,8 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sum
 	klayout -zz -r $(SCRIPTS)/place_image.py -rd layout_def=$(BUILD)/4_place.def -rd png=$(REPORTS)/4_place.png \
 	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))"
 
-# Later stages follow the same pattern: cts (5_cts.odb), route (6_route.odb)
-# and finish (6_final.odb, 6_final.gds), with eco (6_eco.odb) beside them.
+# Later stages follow the same pattern: cts (5_cts.odb), route (6_route.odb),
+# eco (6_eco.odb) and finish (6_final.odb, 6_final.gds).
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -222,9 +222,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,6_route,route.tcl)
 	@echo "6_route detailed routing at $(ROUTE_THREADS) threads" >> $(LOGS)/times.txt
 
-# Repair on the extracted layout, with an incremental detailed route. Not
-# part of the chain to GDS: its detailed route stops on pins without access
-# points (DRT-1231) on nets that repair did not touch (run route-4).
+# Clock skew, slew, setup and hold repaired on the extracted layout
 $(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(ROUTING_TCL) $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) \
                    $(RCX_RULES) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
@@ -232,7 +230,7 @@ $(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(ROUTING_TCL) $(TREE
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,6_eco,eco.tcl)
 
-$(STAMPS)/finish.sum: $(BUILD)/6_route.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
+$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 

@@ -12,6 +12,7 @@ routed_session
 routing_layers
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -57,20 +58,10 @@ report_corners "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco.before.rpt
 report_design_area
 
-# Cells and net pins before repair
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
-}
-
+# Cells before repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,6 +79,98 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
 }
 set_case_analysis 0 $test_controls
+
+# repair_design leaves some misses on the extracted wires, where a long
+# wire hangs on a small gate (run eco-2: an xnor2_1 into 390 um of wire to
+# its flop, 1.28 ns at slow). A strong buffer at the driver takes the wire.
+proc slew_nets {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {[llength $pin] != 1} {
+      puts "eco: slew miss at $name left to sign-off, the pin is not found by name"
+      continue
+    }
+    lappend nets [get_nets -of_objects $pin]
+  }
+  return [lsort -unique $nets]
+}
+
+# The wires are drawn again after repair, so a net within a tenth of the
+# specification's 1.2 ns counts as a miss here
+set_max_transition 1.08 [current_design]
+set slew_cells 0
+foreach net [slew_nets] {
+  set driver {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} { set driver $pin }
+  }
+  if {$driver eq ""} continue
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+  incr slew_cells
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_$slew_cells -net_name eco_slew_net_$slew_cells
+}
+puts "eco: $slew_cells buffers at drivers of long wires, [sta::max_slew_violation_count] nets left over 1.08 ns"
+set_max_transition 1.2 [current_design]
+
+# A few registers hang high in the tree, on nets that otherwise drive
+# buffers, and arrive ahead of the rest of the clock's window (run route-5:
+# one at 2.085 ns, the others from 2.169 to 2.760 ns at slow in the clock
+# report). The pins of a net that arrive more than skew_target ahead of
+# their clock's latest pin get one buffer in front of them, until none
+# does. The target holds on this session's slow parasitics, whose
+# capacitance is scaled by 1.12 and which read clk_chan's skew 0.036 ns
+# wider than the clock report (0.711 against 0.675 ns, run route-5).
+set skew_target 0.62
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return $arrivals
+}
+
+proc clock_rule_needed {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+set clock_rule [[ord::get_db_tech] findNonDefaultRule CLOCK_2W2S]
+set skew_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set early [dict create]
+  dict for {clock list} [clock_arrivals] {
+    set values [lmap entry $list { lindex $entry 0 }]
+    set latest [tcl::mathfunc::max {*}$values]
+    puts [format "eco: %s arrives from %.3f to %.3f ns, skew %.3f ns" $clock \
+      [tcl::mathfunc::min {*}$values] $latest [expr {$latest - [tcl::mathfunc::min {*}$values]}]]
+    foreach entry $list {
+      lassign $entry arrival pin
+      if {$arrival < $latest - $skew_target} {
+        dict lappend early [[sta::sta_to_db_pin $pin] getNet] $pin
+      }
+    }
+  }
+  if {[dict size $early] == 0} break
+  dict for {net pins} $early {
+    incr skew_cells
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -buffer_name eco_clock_$skew_cells -net_name eco_clock_net_$skew_cells
+    if {[clock_rule_needed $net]} { $net setNonDefaultRule $clock_rule }
+  }
+  puts "eco: round [expr {$round + 1}], clock pins of [dict size $early] nets more than $skew_target ns early get a buffer"
+}
+puts "eco: $skew_cells buffers for clock skew"
 
 set setup_margin 0.03
 set hold_margin  0.05
@@ -122,7 +205,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -137,167 +220,31 @@ global_connect
 puts "eco: $added cells added, $resized resized"
 
 # ----------------------------------------------------------------------------
-# Nets to route again
+# Wires drawn again
 # ----------------------------------------------------------------------------
 
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    dict set changed_cells $name 1
-  }
-}
-
-# A net keeps its wire unless its pins changed or one of its cells moved
-# or took another master
-set touched {}
+# Repair leaves the nets that it changes without wires. A detailed route of
+# those nets alone, with the other wires in place, did not finish in two
+# runs: its first iteration drew 19,048 and 6,412 markers on nets that
+# repair had not touched, and a later one stopped on pins of clock buffers
+# and flops without access points (DRT-1231, runs route-4e and eco-1). Every
+# signal wire is therefore removed, and the router draws the block again on
+# the route stage's guides, which keep each net's layers and course.
+set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$moved} break
-    set moved [dict exists $changed_cells [[$iterm getInst] getName]]
-  }
-  if {$moved} { lappend touched $net }
-}
-
-# Nets of a non-default rule whose own wire pieces stand closer than the
-# rule's spacing without touching. The router that drew them counted no
-# marker, but a router reading them back counts one at each such gap (92
-# clock nets of run route-3, 184 markers) and cannot clear them without
-# drawing the nets anew.
-proc crowded_rule_nets {} {
-  set crowded {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    set wire [$net getWire]
-    if {$rule eq "NULL" || $wire eq "NULL"} continue
-    set boxes [dict create]
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} continue
-        dict lappend boxes [$piece cget -layer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-    set crowded_net 0
-    dict for {layer list} $boxes {
-      set spacing [[$rule getLayerRule $layer] getSpacing]
-      set count [llength $list]
-      for {set i 0} {$i < $count && !$crowded_net} {incr i} {
-        lassign [lindex $list $i] ax0 ay0 ax1 ay1
-        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-          lassign [lindex $list $j] bx0 by0 bx1 by1
-          set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
-          set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
-          if {($dx > 0 || $dy > 0) && $dx < $spacing && $dy < $spacing} {
-            set crowded_net 1
-            break
-          }
-        }
-      }
-      if {$crowded_net} break
-    }
-    if {$crowded_net} { lappend crowded $net }
-  }
-  return $crowded
-}
-
-set crowded [lmap net [crowded_rule_nets] { if {$net in $touched} continue; set net }]
-foreach net [concat $touched $crowded] {
   odb::dbWire_destroy [$net getWire]
+  incr removed
 }
-puts "eco: wires of [llength $touched] changed nets and [llength $crowded] crowded rule nets removed"
-
+puts "eco: wires of $removed signal nets removed, guides kept"
 
 global_route -end_incremental -congestion_report_file $reports/6_eco.congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route of the removed wires
+# Detailed route
 # ----------------------------------------------------------------------------
 
-# The router can stop on the wires of untouched nets: on a pin whose access
-# the new cells or their wires have taken (DRT-1231), or on a non-orthogonal
-# wire (DRT-1010). A stopped route leaves part of its wiring in the
-# database and its markers in the router, so that a second attempt in the
-# same session counted twice the markers. Its first pass is therefore tried
-# in sessions of their own, and the wires of the nets named, with those of
-# the named pins' cells, are removed until the pass runs through.
-proc probe_detailed_route {} {
-  set block [ord::get_db_block]
-  set probe $::build/6_eco_probe
-  set file [open $probe.tcl w]
-  puts $file "read_db $probe.odb"
-  puts $file "detailed_route -droute_end_iter 0 -verbose 0"
-  close $file
-  for {set round 1} {1} {incr round} {
-    write_db $probe.odb
-    if {![catch {exec openroad -no_init -exit -threads $::env(ROUTE_THREADS) $probe.tcl > $probe.log 2>@1}]} {
-      puts "eco: first routing pass ran through in round $round"
-      return
-    }
-    set file [open $probe.log]
-    set text [read $file]
-    close $file
-    set nets {}
-    foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-      lappend nets [$block findNet $name]
-    }
-    foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      foreach iterm [$inst getITerms] {
-        lappend nets [$iterm getNet]
-      }
-    }
-    set nets [lsort -unique [lmap net $nets {
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      set net
-    }]]
-    if {[llength $nets] == 0 || $round == 6} {
-      error "first routing pass stopped in round $round, see $probe.log"
-    }
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: first routing pass stopped in round $round, wires of [llength $nets] more nets removed: [join [lmap net $nets { $net getName }] {, }]"
-  }
-}
-
-# Antennas, filler and detailed route, as in the route stage. With the
-# wires in place, the antenna repair takes one iteration (GRT-0121).
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-check_placement -verbose
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-probe_detailed_route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/6_eco.drc.rpt -drc_report_iter_step 10 -verbose 1
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement $fillers
-  global_connect
-  detailed_route -output_drc $reports/6_eco.drc.rpt -verbose 1
-  incr antenna_rounds
-}
-set_thread_count $::env(THREADS)
-
-set markers 0
-if {[file exists $reports/6_eco.drc.rpt]} {
-  set file [open $reports/6_eco.drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set markers [detailed_routing $reports/6_eco.drc.rpt]
 
 # ----------------------------------------------------------------------------
 # Results
