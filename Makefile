@@ -71,7 +71,7 @@ define openroad_stage
 	@mkdir -p $(LOGS)
 	@echo "$(1): openroad, $(THREADS) threads, log $(LOGS)/$(1).log"
 	@start=$$(date +%s); \
-	$(OPENROAD) -no_init -exit -threads $(THREADS) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 \
+	$(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(SCRIPTS)/$(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -20 $(LOGS)/$(1).log; echo "$(1): openroad failed"; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s $(THREADS) threads" >> $(LOGS)/times.txt
 	@if grep -E '$(EMPTY_MATCH)' $(LOGS)/$(1).log; then \
@@ -222,13 +222,28 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,6_route,route.tcl)
 	@echo "6_route detailed routing at $(ROUTE_THREADS) threads" >> $(LOGS)/times.txt
 
-# Clock skew, slew, setup and hold repaired on the extracted layout
-$(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(ROUTING_TCL) $(TREE_TCL) $(PLATFORM)/setRC.tcl $(STAGE_VIEWS) $(FAST_VIEWS) \
-                   $(RCX_RULES) FORCE
+# Clock skew, slew, setup and hold repaired on the extracted layout. The
+# clock nets above the leaves are then routed alone on Metal4 and Metal5
+# and held as special nets while the rest is routed, and the DEF with both
+# spliced is read back as 6_eco.odb.
+CLOCK_HOLD := $(SCRIPTS)/clock_hold.tcl $(addprefix scripts/,def_special.py def_wiring.py clock_route_check.py)
+ECO_FILES  := $(addprefix $(BUILD)/6_eco,_clocks.def _held_nets.txt _held.def _held_routed.def _spliced.def)
+
+$(STAMPS)/eco.sum: $(BUILD)/6_route.odb $(SCRIPTS)/eco.tcl $(CLOCK_HOLD) $(ROUTING_TCL) $(TREE_TCL) $(PLATFORM)/setRC.tcl \
+                   $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
+	@rm -f $(ECO_FILES) $(BUILD)/6_eco_repaired.odb
 	$(call openroad_stage,6_eco,eco.tcl)
+	$(call openroad_stage,6_eco_clocks,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=clocks)
+	$(PYTHON) scripts/def_special.py special $(BUILD)/6_eco_clocks.def $(BUILD)/6_eco_held_nets.txt $(KIT_TECH_LEF) \
+	  $(BUILD)/6_eco_held.def
+	$(call openroad_stage,6_eco_route,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=route)
+	$(PYTHON) scripts/def_special.py splice $(BUILD)/6_eco_held_routed.def $(BUILD)/6_eco_clocks.def \
+	  $(BUILD)/6_eco_held_nets.txt $(BUILD)/6_eco_spliced.def
+	$(call openroad_stage,6_eco_import,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=import)
+	$(call openroad_stage,6_eco_timing,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=timing)
 
 $(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE

@@ -47,3 +47,11 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | route-5   | 5cc186a     | extracted | -0.140   | -0.334    | met      | 0     | not run   | 2,866,280  | Run route-5                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-1     | ba8ffe1+    | eco, extr.| +0.044   | 0         | +0.189   | not rd| no route  | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-2     | ba8ffe1+    | extracted | +0.018   | 0         | +0.141   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| clock-1   | 5cc186a+    | extracted | -0.209   | -0.783    | +0.137   | not rd| 0 markers | 2,866,280  | Run clock-1                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-3     | 4641a57+    | extracted | -0.154   | -0.291    | +0.143   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

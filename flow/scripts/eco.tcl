@@ -172,7 +172,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $skew_cells buffers for clock skew"
 
-set setup_margin 0.03
+# Every wire is drawn again after repair, which moved the worst setup path
+# (u_sweep.active_bank to an SRAM address pin, mostly wire) by -0.198 to
+# +0.008 ns from its repaired slack (runs eco-2, eco-3 and signoff-4).
+set setup_margin 0.25
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -239,21 +242,13 @@ foreach net [$block getNets] {
 puts "eco: wires of $removed signal nets removed, guides kept"
 
 global_route -end_incremental -congestion_report_file $reports/6_eco.congestion.rpt
+diodes_and_filler
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Repaired layout
 # ----------------------------------------------------------------------------
 
-set markers [detailed_routing $reports/6_eco.drc.rpt]
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-
-# Written ahead of the extraction, which rewrites the wires
+# The detailed route runs in the clock-hold sessions that follow, which
+# draw the clock nets first and hold them while the router draws the rest
 report_design_area
-write_routed 6_eco $markers $reports/6_eco.antenna.rpt
-
-read_extracted $build/6_eco.spef
-report_corners "eco, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco.after.rpt
+write_db $build/6_eco_repaired.odb

@@ -26,11 +26,10 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
 
-# Antennas from the global route, filler, detailed route, then antenna
-# rounds. A diode needs room, so the filler makes way while antennas are
-# repaired, and the router then mends the nets around them. Returns the
-# router's marker count.
-proc detailed_routing {drc_report} {
+# Antennas from the global route, then filler. A diode needs room, so the
+# filler makes way while antennas are repaired, and the router then mends
+# the nets around them.
+proc diodes_and_filler {} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   check_placement -verbose
 
@@ -39,7 +38,12 @@ proc detailed_routing {drc_report} {
   filler_placement $::fillers
   global_connect
   check_placement -verbose
+}
 
+# Detailed route, then antenna rounds on the routed wires. Returns the
+# router's marker count.
+proc route_and_mend {drc_report} {
+  file delete $drc_report
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   set antenna_rounds 0
@@ -52,13 +56,22 @@ proc detailed_routing {drc_report} {
     incr antenna_rounds
   }
   set_thread_count $::env(THREADS)
+  return [count_markers $drc_report]
+}
 
-  set markers 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
+proc detailed_routing {drc_report} {
+  diodes_and_filler
+  return [route_and_mend $drc_report]
+}
+
+# The router writes its report, empty when clean, after every run
+proc count_markers {drc_report} {
+  if {![file exists $drc_report]} {
+    error "$drc_report not written"
   }
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
   return $markers
 }
 

@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. eco-1.rst : the eco stage on the route-5 layout
+.. ===========================================================================
+
+=========================================
+Runs eco-1 to eco-3: the eco stage
+=========================================
+
+Both runs took the routed database of run route-5 (commit 5cc186a) and ran
+the eco stage of commit ba8ffe1 with two additions that were committed in
+4641a57: the clock-skew buffers and a choice of reroute. Run eco-1 routed
+only the nets that repair left without wires, eco-2 removed every signal
+wire and routed the block again on the route stage's guides. Each ran from a
+copy of the scripts at 4 threads, detailed routing at 6, side by side. The
+slew buffers of 4641a57 were added afterwards and ran only as far as repair
+(probe below).
+
+Repair on the extracted layout
+==============================
+
+Both runs repaired identically. The extracted route-5 layout read 0.711 ns of
+``clk_chan`` skew on the stage's slow parasitics, from one register at
+2.140 ns hanging on a level-5 tree net and three on level-6 nets. Four
+buffers, one per net in front of those pins, brought the skew to 0.585 ns.
+``repair_timing`` then removed the SRAM hold delay cell on the
+``u_sweep.active_bank`` path and met setup.
+
+.. code-block:: text
+
+   routed, extracted:         slow setup WNS  -0.140 TNS   -0.334  hold WNS   0.141
+                              fast setup WNS   2.341                hold WNS  -0.003
+   eco: 4 buffers for clock skew
+   repaired, extracted wires: slow setup WNS   0.044 TNS    0.000  hold WNS   0.189
+                              fast setup WNS   2.341                hold WNS   0.051
+   eco: 21 cells added, 2 resized
+
+Repair left every net that it changed without a wire, so the list of
+changed nets with wires was empty in both runs.
+
+Run eco-1: changed nets alone
+=============================
+
+With the other wires in place, the first routing pass was probed in sessions
+of its own. Each of the first three probes stopped on pins without access
+points (DRT-1231) of two clock nets, whose wires were then removed too; the
+fourth ran through. The detailed route itself then found 6,412 markers in
+its first iteration and stopped in the next:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin clkbuf_6_40__f_clk_chan_regs/X does not have access point
+   [ERROR DRT-1231] Pin u_tap_trainer.accumulator\[159\]/SCD does not have access point
+   [ERROR DRT-1231] Pin clkbuf_4_15__f_u_tap_trainer.gated_clk/X does not have access point
+
+This is the second time that an incremental route of this block has failed
+(run route-4e: 19,048 markers, then DRT-1231), so the stage no longer tries it.
+
+Run eco-2: every wire drawn again
+=================================
+
+The wires of all 41,386 routed signal nets were removed and the guides
+kept. The router took 12,532 markers in its first iteration to 0 in its
+eighth, and one antenna round added five diodes. The stage took 3,255 s and
+the finish stage 152 s.
+
++-------------------------------+-----------------+-----------------+
+| Figure                        | route-5         | eco-2           |
++===============================+=================+=================+
+| Router markers, antennas      | 0, 0            | 0, 0            |
++-------------------------------+-----------------+-----------------+
+| Setup WNS, slow (extracted)   | -0.140 ns       | +0.018 ns       |
++-------------------------------+-----------------+-----------------+
+| Hold WNS, slow / fast         | +0.141/-0.003 ns| +0.141/+0.022 ns|
++-------------------------------+-----------------+-----------------+
+| Slew over 1.2 ns (slow)       | 4 pins          | 4 pins, 1.28 ns |
++-------------------------------+-----------------+-----------------+
+| clk_chan skew slow/typ/fast   | 0.675/0.458/    | 0.553/0.387/    |
+| (clock report)                | 0.364 ns        | 0.316 ns        |
++-------------------------------+-----------------+-----------------+
+| Clock report                  | FAIL (slow)     | PASS            |
++-------------------------------+-----------------+-----------------+
+| Clock-route check             | 840 faults      | 813 faults      |
++-------------------------------+-----------------+-----------------+
+| Design area                   | 1,599,711 um2   | 1,600,030 um2   |
++-------------------------------+-----------------+-----------------+
+
+The four slew misses of eco-2 are two nets, each a long wire on a small
+gate: ``_29650_`` (``sg13g2_xnor2_1``) drives 0.09 pF over about 390 um to
+``u_equalizer_0.product[8]/D`` and reads 1.15 ns at nominal and 1.28 ns at
+the stage's slow parasitics. ``repair_design`` counted these nets as
+repaired without changing them. The stage therefore now puts an
+``sg13g2_buf_8`` at the driver of every net over 1.08 ns after
+``repair_design``. On the route-5 layout that step placed eight buffers and
+left no net over 1.08 ns (probe at 4641a57, repair only, not routed).
+
+Run eco-3: clock nets held in the eco route
+===========================================
+
+Run clock-1 showed that clock wiring held as special nets stays on Metal4
+and Metal5. Run eco-3 took that method into the eco stage: after repair,
+the stage writes the repaired database with its guides, diodes and filler,
+routes the ``CLOCK_2W2S`` nets alone on Metal4 and Metal5, writes them to a
+DEF as special nets, routes the rest in a session read from that DEF,
+splices the clock nets back as regular wiring with their rule, and reads the
+DEF into ``6_eco.odb``. It ran from the route-5 database at 4 threads, with
+the scripts that were committed later with this record (an own opens count
+on the spliced DEF, since dropped, found no open).
+
+.. code-block:: text
+
+   eco: 8 buffers at drivers of long wires, 0 nets left over 1.08 ns
+   eco: 4 buffers for clock skew
+   repaired, extracted wires: slow setup WNS   0.044  hold WNS   0.189
+   clocks: 277 clock nets routed on Metal4 and Metal5, 0 markers
+   6_eco: 0 router markers, 0 antenna violations
+   finish: slow setup WNS  -0.154 TNS -0.291  hold WNS   0.143
+           fast setup WNS   2.334               hold WNS   0.027
+
+The clock-route check found 2 faults on 1 of 271 nets, both on
+``clk_ctrl``, whose port pin is on Metal3 and whose net is routed with the
+rest (0.48 um of Metal3 beside the pin). The clock report passed at every
+corner (``clk_chan`` skew 0.554, 0.389 and 0.318 ns at slow, typical and
+fast). The stage took 51 minutes: 242 s of repair, 375 s for the clock
+nets, 2,193 s for the rest, and about 5 minutes to convert, splice, import
+and time.
+
+The two setup misses run from ``u_sweep.active_bank`` to ``A_ADDR[2]`` of
+``u_learner_1.u_bank_0``, the path that repair had brought to +0.044 ns on
+the old wires. Drawing every wire again moved it by -0.198 ns here, and by
+-0.026 and +0.008 ns in runs eco-2 and signoff-4, so the stage's setup
+margin was raised from 0.03 to 0.25 ns.
+
+The read-back database was compared with the repaired one: die, rows,
+tracks, blockages, supply wiring, every net with its rule, and every
+instance's master, status, orientation and location are the same, apart
+from the diodes and filler of the antenna round. The ``clk_chan`` port came
+back as a special pin, which the splice now restores (checked on the run's
+files, not rerun through finish).
+
+Not checked
+===========
+
+None of these runs went through sign-off, DRC or LVS. In runs eco-1 and
+eco-2 the clock-route rule still fails, as the stage draws the clock nets
+with the others.
