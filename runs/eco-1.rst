@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-Runs eco-1 to eco-3: the eco stage
+Runs eco-1 to eco-4: the eco stage
 =========================================
 
 Both runs took the routed database of run route-5 (commit 5cc186a) and ran
@@ -137,9 +137,55 @@ from the diodes and filler of the antenna round. The ``clk_chan`` port came
 back as a special pin, which the splice now restores (checked on the run's
 files, not rerun through finish).
 
+Run eco-4: setup margin 0.25 ns
+===============================
+
+Run eco-4 ran the eco stage of commit 0b79c5e (clock nets held, setup
+margin 0.25 ns) from the route-5 database, at 4 threads and detailed routing
+at 6, then the finish stage and the clock checks.
+
+.. code-block:: text
+
+   repaired, extracted wires: slow setup WNS   0.265  hold WNS   0.189
+                              fast setup WNS   2.489  hold WNS   0.051
+   eco: 30 cells added, 6 resized
+   clock hold: 277 clock nets routed on Metal4 and Metal5, 0 markers, 242 s
+   6_eco: 0 router markers, 0 antenna violations
+   finish: slow setup WNS   0.001 TNS 0.000  hold WNS   0.139
+           fast setup WNS   2.500            hold WNS   0.026
+
+The stage took 34 minutes (1,442 s of it in the full route). No net was
+over the slew, capacitance or fanout limits after extraction. The clock
+report passed at every corner (``clk_chan`` skew 0.551, 0.387 and 0.317 ns
+at slow, typical and fast; insertion 2.738 ns at slow), and the clock-route
+check found the same 2 faults on ``clk_ctrl`` as run eco-3. Setup lost
+0.264 ns from repair to the routed layout, against 0.198 ns in eco-3, so
+the margin only just covers the reroute.
+
+``signoff run --only slack,electrical,parasitics,routing,lvs,clocks`` then
+judged this layout (a partial run, with the pending file of commit
+0b79c5e). Setup, hold, slew and capacitance were met, so the only failures
+were the two pending rows of setup and slew, which name items that no
+longer fail:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/slew/*: nothing fails under the pending row prml_adapt:electrical:slew/*: remove the row
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        39 of 40 items passed
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed, 737 s
+
+Its setup slack was +0.0009 ns at slow, and hold +0.139, +0.154 and
++0.034 ns at slow, typical and fast. DRC and the rest of a whole run were
+not run on this layout.
+
 Not checked
 ===========
 
-None of these runs went through sign-off, DRC or LVS. In runs eco-1 and
+Only run eco-4 went through sign-off checks, and none through DRC. In runs eco-1 and
 eco-2 the clock-route rule still fails, as the stage draws the clock nets
 with the others.
