@@ -182,20 +182,21 @@ budget while the block draws its workload current.
 
 The sign-off analysis drives the drop with the power of the functional
 workload (the bench's ``test=workload``, ``clk_chan`` at 7.1428 ns and
-560 Msample/s) at the typical corner. Run signoff-2 gave the figures in the
-table below, and the IR drop and power checks of that run passed.
+560 Msample/s) at the typical corner. Run signoff-4 (release 1.0) gave the
+figures in the table below, and the IR drop and power checks of that run
+passed.
 
 +---------------------------+-------------------------------------------+
-| Figure                    | Run signoff-2 (c2c80a9)                   |
+| Figure                    | Run signoff-4 (4641a57)                   |
 +===========================+===========================================+
-| Workload power            | 106.5 mW, about 89 mA at 1.2 V            |
+| Workload power            | 107.8 mW, about 90 mA at 1.2 V            |
 +---------------------------+-------------------------------------------+
-| Worst static drop, VDD    | 0.750 mV (0.062%)                         |
+| Worst static drop, VDD    | 0.741 mV (0.062%)                         |
 +---------------------------+-------------------------------------------+
-| Worst static drop, VSS    | 0.851 mV (0.071%)                         |
+| Worst static drop, VSS    | 1.269 mV (0.106%)                         |
 +---------------------------+-------------------------------------------+
 
-The block's own drop is 2.1% of its 36 mV on VDD and 2.4% on VSS. The
+The block's own drop is 2.1% of its 36 mV on VDD and 3.5% on VSS. The
 figures of the release run are given in the sign-off results, section 5.
 
 4 Clocks
@@ -227,23 +228,23 @@ section 10.3).
 The clock reports of the routed block give the arrival of each clock at its
 registers and SRAM clock pins, with the port driven by ``sg13g2_buf_4``, the
 late derates of each corner (at the slow corner 5% OCV and 6% aging on
-cells) and extracted parasitics. Run signoff-2 gave the arrivals in the table
-below.
+cells) and extracted parasitics. Run signoff-4 (release 1.0) gave the
+arrivals in the table below.
 
 +--------+--------------+-------+---------------+----------------+-----------+
 | Corner | Clock        | Pins  | Earliest (ns) | Insertion (ns) | Skew (ns) |
 +========+==============+=======+===============+================+===========+
-| slow   | ``clk_chan`` | 4,365 | 2.098         | 2.695          | 0.597     |
+| slow   | ``clk_chan`` | 4,365 | 2.198         | 2.753          | 0.555     |
 +--------+--------------+-------+---------------+----------------+-----------+
-| slow   | ``clk_ctrl`` | 120   | 0.740         | 1.028          | 0.288     |
+| slow   | ``clk_ctrl`` | 120   | 0.780         | 1.071          | 0.291     |
 +--------+--------------+-------+---------------+----------------+-----------+
-| typ    | ``clk_chan`` | 4,365 | 1.296         | 1.698          | 0.403     |
+| typ    | ``clk_chan`` | 4,365 | 1.352         | 1.739          | 0.387     |
 +--------+--------------+-------+---------------+----------------+-----------+
-| typ    | ``clk_ctrl`` | 120   | 0.471         | 0.675          | 0.204     |
+| typ    | ``clk_ctrl`` | 120   | 0.496         | 0.697          | 0.202     |
 +--------+--------------+-------+---------------+----------------+-----------+
-| fast   | ``clk_chan`` | 4,365 | 0.889         | 1.203          | 0.314     |
+| fast   | ``clk_chan`` | 4,365 | 0.927         | 1.243          | 0.316     |
 +--------+--------------+-------+---------------+----------------+-----------+
-| fast   | ``clk_ctrl`` | 120   | 0.328         | 0.488          | 0.160     |
+| fast   | ``clk_ctrl`` | 120   | 0.348         | 0.503          | 0.156     |
 +--------+--------------+-------+---------------+----------------+-----------+
 
 The ``clk_chan`` pins include the 20 clock pins of the ten SRAMs. The port
@@ -393,7 +394,7 @@ port and register behaviour notes, section 4.
 for scan test, where it opens every clock gate and lets the reset pins drive
 the flops directly, bypassing the synchronizers. ``scan_enable`` selects
 shift. Every flop of the block is on one of 8 chains, each clocked by a
-single domain. The chains of run signoff-2, as the chain check found them on
+single domain. The chains of run signoff-4, as the chain check found them on
 the final layout, are listed in the table below.
 
 +-----------------+-------------------------+--------------+-------+
@@ -416,7 +417,7 @@ the final layout, are listed in the table below.
 The chains hold 4,465 flops, and a full load takes 621 shift cycles
 (24.84 us at 25 MHz). Both clocks must run during shift, because chain 7 is
 clocked by ``clk_ctrl``. The scan ports are timed with 2.9 ns of input and
-output delay against their chain's clock in both modes. In run route-5
+output delay against their chain's clock in both modes. In run signoff-4
 every scan port meets hold at every corner, with the delay cells that hold
 repair put between some inputs and their buffers.
 
@@ -555,42 +556,40 @@ of each output.
 | CORNER    | Hold margin, ``clk_chan``     | Hold margin, ``clk_ctrl``     |
 |           | outputs (worst)               | outputs (worst)               |
 +===========+===============================+===============================+
-| ``slow``  | 575 ps (``det_eq_valid``)     | 299 ps (``scan_out[7]``)      |
+| ``slow``  | 590 ps (``det_eq_valid``)     | 499 ps (``scan_out[7]``)      |
 +-----------+-------------------------------+-------------------------------+
-| ``typ``   | 224 ps                        | 129 ps                        |
+| ``typ``   | 233 ps                        | 202 ps                        |
 +-----------+-------------------------------+-------------------------------+
-| ``fast``  | 146 ps                        | 89 ps                         |
+| ``fast``  | 154 ps                        | 134 ps                        |
 +-----------+-------------------------------+-------------------------------+
 
-These figures come from the interface check of the views written from the
-layout of run signoff-2 (c2c80a9). The release figures are in the report of
-``make interface-check`` of the release run.
+These figures come from the interface check of the views of release 1.0,
+written from the layout of run signoff-4 (4641a57).
 
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run route-5, on the layout of
-commit 5cc186a, which sign-off judged for slack, electrical, parasitics,
-routing, LVS and clocks. The release run (signoff-3) left 74 clock nets
-open and is not a layout to integrate. The figures of each sign-off run
-are generated into the sign-off results.
+The figures in the table below come from release 1.0, whose layout run
+signoff-4 built at commit 4641a57. The figures of each sign-off run are
+generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | -0.140 ns, 4 endpoints, all     |
-|                                          | ``A_ADDR`` of one learner SRAM  |
-|                                          | (open item)                     |
+| Worst setup slack, slow corner           | +0.052 ns                       |
 +------------------------------------------+---------------------------------+
-| Worst hold slack                         | met at every corner, both modes |
+| Worst hold slack                         | met at every corner, both       |
+|                                          | modes, +0.030 ns at fast        |
 +------------------------------------------+---------------------------------+
-| Slew over its limit, slow corner         | 4 pins, worst 1.206 ns (open    |
-|                                          | item)                           |
+| Slew over its limit                      | none                            |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.760 ns and 0.675 ns at the    |
-|                                          | slow corner (skew open)         |
+| ``clk_chan`` insertion delay and skew    | 2.753 ns and 0.555 ns at the    |
+|                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
-| Routing opens and shorts                 | none                            |
+| Routing opens and shorts                 | none, LVS clean                 |
 +------------------------------------------+---------------------------------+
-| DRC                                      | not run on this layout          |
+| DRC                                      | clean                           |
++------------------------------------------+---------------------------------+
+| Clock nets above the leaves off Metal4   | 802 faults on 176 of 271 nets   |
+| and Metal5                               | (open item)                     |
 +------------------------------------------+---------------------------------+

@@ -2,9 +2,9 @@
 .. clock-1.rst : clock nets held as special nets in the full route
 .. ===========================================================================
 
-==========================================
+===========================================
 Run clock-1: clock wiring held while routed
-==========================================
+===========================================
 
 The clock pass of commit c952cae routed the nets above the leaf buffers
 alone on Metal4 and Metal5 and left no Metal2 or Metal3 wire, but the full
