@@ -55,3 +55,7 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | eco-3     | 4641a57+    | extracted | -0.154   | -0.291    | +0.143   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-4 | 4641a57     | sign-off  | +0.052   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-4                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-5 | a35b846     | sign-off  | +0.052   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-4                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,20 +9,28 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout (run route-5, commit 5cc186a)](doc/images/prml_adapt_routed.png)
+![Routed layout of release 1.0 (run signoff-4, commit 4641a57)](doc/images/prml_adapt_routed.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The
-release run (signoff-3), a `make signoff` from a fresh clone at commit
-c952cae, ended with `SIGNOFF FAIL`: its route stage routed the clock nets in
-a first pass on Metal4 and Metal5, and the full detailed route then cut 74
-of them open, so routing, parasitics, LVS and DRC failed on those nets. The
-pass is out of the flow since commit 5cc186a, and the same flow without it
-(run route-5, sign-off items slack, electrical, parasitics, routing, LVS and
-clocks) leaves setup 0.140 ns short at four SRAM address pins and four pins
-6 ps over the slew limit; hold, capacitance, port buffers, routing and
-clocks pass. Every open item stands in `signoff/pending` with its figure and
-cause. The sign-off tool accepts one list of open items, so there is no
-separate `tb/pending`; the bench has no open item.
+Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
+`make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
+`make signoff` in a fresh clone at a35b846 on that build (run signoff-5)
+ended with `SIGNOFF PASS`. Commit a35b846 differs from 4641a57 only in
+`signoff/pending`: run signoff-4 met setup and slew, and failed only
+because that file still listed both as open. Commit b5b46f2 adds the
+figures, results document and report excerpts that run signoff-5 recorded
+and generated. Timing, electrical limits, clocks, routing, LVS and DRC all
+pass.
+
+The block is signed off, but not complete: one of the project's own checks
+fails on the release. The clock nets above the leaf buffers must run on
+Metal4 and Metal5 (the closure's completion criterion), and the release's
+layout has 802 faults on 176 of 271 such nets. The flow from commit 0b79c5e on
+routes those nets alone and holds them while the rest is routed, which
+leaves 2 faults at the `clk_ctrl` port pin (run eco-4, from the route-5
+layout), but that flow has not been through a whole sign-off run. The item
+stands in `signoff/pending` with its cause. The sign-off tool accepts one
+list of open items, so there is no separate `tb/pending`; the bench has no
+open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -30,36 +38,36 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-3 are generated into the sign-off
-results (`doc/results.rst`), read with its 74 open clock nets.
+and the sign-off figures of run signoff-5 are generated into the sign-off
+results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS, parasitics and electrical fail, slack open, 22 checks pass | signoff-3 (c952cae) |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup -0.140 ns, 4 endpoints (TNS -0.334) | route-5 (5cc186a) |
-| Hold at every corner, both modes | no violation | met | route-5 (5cc186a) |
-| Slew | 1.2 ns (SDC) | 4 pins over at slow, worst 1.206 ns | route-5 (5cc186a) |
-| Capacitance | 300 fF (SDC) | met | route-5 (5cc186a) |
-| Buffer at each port | every switching port | met (149 port buffers) | route-5 (5cc186a) |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-3 (c952cae) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-3 (c952cae) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-3 (c952cae) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-3 (c952cae) |
-| Starting utilization | 52% | 52% at the floorplan, 56% routed | route-5 (5cc186a) |
-| Global route overflow | 0 | 0 | route-5 (5cc186a) |
-| Router markers, antenna | 0 | 0, antenna check passes | route-5 (5cc186a) |
-| Routing and LVS | no open or short | routing and LVS pass | route-5 (5cc186a) |
-| DRC | clean | not run on this flow; 149 Metal4/Metal5 markers at the cut clock wires of signoff-3 | signoff-3 (c952cae) |
-| Mutants caught | 85% of 30, 70% of 20 control | passes (sign-off `mutants`) | signoff-3 (c952cae) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-3 (c952cae) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-3 (c952cae) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.675 ns, 2.760 ns at slow (own clock report, extracted) | route-5 (5cc186a) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | route-5 (5cc186a) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | 840 faults on 176 of 267 nets, Metal3 wires up to 82.6 um | route-5 (5cc186a) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.432 ns (slow), input hold +0.030 ns (fast) | route-5 (5cc186a) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-3 (c952cae) |
-| Static IR drop | 3% per rail | 0.062% VDD, 0.105% VSS | signoff-3 (c952cae) |
-| Power, functional workload | none set | 107.38 mW at typical | signoff-3 (c952cae) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock compared in the project's checkout) | signoff-5 (a35b846) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.052 ns | signoff-4 (4641a57) |
+| Hold at every corner, both modes | no violation | met, worst +0.030 ns at fast | signoff-4 (4641a57) |
+| Slew | 1.2 ns (SDC) | met | signoff-4 (4641a57) |
+| Capacitance | 300 fF (SDC) | met | signoff-4 (4641a57) |
+| Buffer at each port | every switching port | met | signoff-4 (4641a57) |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-4 (4641a57) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-4 (4641a57) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-4 (4641a57) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-4 (4641a57) |
+| Starting utilization | 52% | 52% at the floorplan, 56% routed | signoff-4 (4641a57) |
+| Global route overflow | 0 | 0 | signoff-4 (4641a57) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-4 (4641a57) |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-4 (4641a57) |
+| DRC | clean | clean (0 violations) | signoff-4 (4641a57) |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-4 (4641a57) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-4 (4641a57) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-4 (4641a57) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.555 ns, 2.753 ns at slow (own clock report, extracted) | signoff-4 (4641a57) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | signoff-4 (4641a57) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | 802 faults on 176 of 271 nets, Metal3 wires up to 53.3 um; 2 faults on `clk_ctrl` with the flow of 0b79c5e | signoff-4 (4641a57); eco-4 (0b79c5e) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.439 ns (slow), input hold +0.022 ns (fast) | signoff-4 (4641a57) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-4 (4641a57) |
+| Static IR drop | 3% per rail | 0.062% VDD, 0.106% VSS | signoff-4 (4641a57) |
+| Power, functional workload | none set | 107.84 mW at typical | signoff-4 (4641a57) |
 
 ## Own checks
 
@@ -96,9 +104,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. A run from a fresh clone at b262b0c, with an empty
-`HOME`, took 21 minutes 9 seconds and passed 7 of 7 steps; the CI steps have
-not been timed since port buffering and the new stage checks came in.
+passed and failed counts. The project's CI ran it at commit ba8ffe1 and passed in 1,198 s.
 
 ## Build
 
@@ -111,10 +117,10 @@ The targets are listed in the table below.
 |---|---|
 | `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
-| `make finish` | Extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
+| `make eco` | Repair on the extracted layout of `6_route.odb`: buffers at the drivers of nets over 1.08 ns, buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.25 ns margin) and hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
+| `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
 | `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make eco` | Repair on extracted parasitics with an incremental detailed route (`6_eco.odb`); not part of the chain to GDS, as its detailed route stops on pins without access points (run route-4) |
 | `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report, the clock-route check, the whole `signoff run` with `--record`, and the results document (`RUN=name`) |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
