@@ -21,8 +21,8 @@ figures, results document and report excerpts that run signoff-5 recorded
 and generated. Timing, electrical limits, clocks, routing, LVS and DRC all
 pass.
 
-The block is signed off, but not complete: one of the project's own checks
-fails on the release. The clock nets above the leaf buffers must run on
+The sign-off tool passes the release, but the block is not signed off as
+complete: one of the project's own checks fails on it. The clock nets above the leaf buffers must run on
 Metal4 and Metal5 (the closure's completion criterion), and the release's
 layout has 802 faults on 176 of 271 such nets. The flow from commit 0b79c5e on
 routes those nets alone and holds them while the rest is routed, which
