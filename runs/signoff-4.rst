@@ -120,3 +120,21 @@ those of run signoff-3:
    FAIL  record       16 of 17 items passed
            fail excepted_endpoints: 9268, recorded as 9266 (within 0.02)
    SIGNOFF FAIL prml_adapt (not signed off): 28 passed; failed: record
+``signoff run --release`` then ran in a fresh clone at b5b46f2, which holds
+the figures that run signoff-5 recorded, with signoff-4's build folder
+copied in (the content stamps matched, so no stage ran again):
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 891 s
+   PASS  drc          3 of 3 items passed, 1029 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS prml_adapt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Not checked
+===========
+
+The layout of the flow after the release (commit 0b79c5e on, clock nets
+held) has not been through a whole sign-off run; run eco-4 judged parts of
+it. The clock-route check fails on the release, as listed in
+``signoff/pending``.

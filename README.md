@@ -18,8 +18,9 @@ ended with `SIGNOFF PASS`. Commit a35b846 differs from 4641a57 only in
 `signoff/pending`: run signoff-4 met setup and slew, and failed only
 because that file still listed both as open. Commit b5b46f2 adds the
 figures, results document and report excerpts that run signoff-5 recorded
-and generated. Timing, electrical limits, clocks, routing, LVS and DRC all
-pass.
+and generated, and `signoff run --release` at b5b46f2 also ended with
+`SIGNOFF PASS` (29 checks). Timing, electrical limits, clocks, routing, LVS
+and DRC all pass.
 
 The sign-off tool passes the release, but the block is not signed off as
 complete: one of the project's own checks fails on it. The clock nets above the leaf buffers must run on
