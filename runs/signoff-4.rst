@@ -120,6 +120,7 @@ those of run signoff-3:
    FAIL  record       16 of 17 items passed
            fail excepted_endpoints: 9268, recorded as 9266 (within 0.02)
    SIGNOFF FAIL prml_adapt (not signed off): 28 passed; failed: record
+
 ``signoff run --release`` then ran in a fresh clone at b5b46f2, which holds
 the figures that run signoff-5 recorded, with signoff-4's build folder
 copied in (the content stamps matched, so no stage ran again):
