@@ -174,8 +174,11 @@ puts "eco: $skew_cells buffers for clock skew"
 
 # Every wire is drawn again after repair, which moved the worst setup path
 # (u_sweep.active_bank to an SRAM address pin, mostly wire) by -0.198 to
-# +0.008 ns from its repaired slack (runs eco-2, eco-3 and signoff-4).
-set setup_margin 0.25
+# +0.008 ns from its repaired slack (runs eco-2, eco-3 and signoff-4), and by
+# -0.264 ns once the clock nets were held on Metal4 and Metal5 (run eco-4,
+# +0.265 repaired, +0.001 routed). The margin is that loss and 0.09 ns for
+# the spread of a new placement.
+set setup_margin 0.35
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

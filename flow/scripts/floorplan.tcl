@@ -202,12 +202,18 @@ set centre_y [snap [expr {$die_height / 2}] 0.42]
 # Clock at the centre of the north edge, its group either side
 place_pin -pin_name clk_chan -layer Metal4 -location [list $centre_x $die_height] \
   -pin_size {0.2 0.72} -force_to_die_boundary
+# clk_ctrl on the east edge, on Metal5, the horizontal clock layer, so that
+# the clock pass reaches it without Metal3 (run eco-4 left the router's Via3
+# 0.24 um beside a Metal3 pin, joined by Metal3 wire). Its y lies on a Metal5
+# track 1.8 um clear of the supply via stacks' Metal5 pads (at 18-row pitch).
+place_pin -pin_name clk_ctrl -layer Metal5 -location [list $die_width $centre_y] \
+  -pin_size {0.72 0.2} -force_to_die_boundary
 set_io_pin_constraint -region top:[expr {$centre_x - 80}]-[expr {$centre_x + 80}] \
   -pin_names [get_ports {fe_* rst_chan_n}]
 set_io_pin_constraint -region bottom:[expr {$centre_x - 120}]-[expr {$centre_x + 120}] \
   -pin_names [get_ports det_*]
 set_io_pin_constraint -region right:[expr {$centre_y - 100}]-[expr {$centre_y + 100}] \
-  -pin_names [get_ports {ctl_* clk_ctrl rst_ctrl_n}]
+  -pin_names [get_ports {ctl_* rst_ctrl_n}]
 
 # Scan pins in the gap between the two western lanes
 set lane_gap_y [expr {$margin_y + ([lindex $lane_bank1_y 0] + $sram_height + [lindex $lane_bank0_y 1]) / 2}]
