@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-Runs eco-1 to eco-4: the eco stage
+Runs eco-1 to eco-5: the eco stage
 =========================================
 
 Both runs took the routed database of run route-5 (commit 5cc186a) and ran
@@ -183,9 +183,41 @@ Its setup slack was +0.0009 ns at slow, and hold +0.139, +0.154 and
 +0.034 ns at slow, typical and fast. DRC and the rest of a whole run were
 not run on this layout.
 
+Run eco-5: clk_ctrl on Metal5, setup margin 0.35 ns
+===================================================
+
+Run eco-5 ran the eco stage of commit 93a1424 (setup margin 0.35 ns) from the
+route-5 database, in which ``clk_ctrl``'s port pin had first been moved by
+``place_pin`` to Metal5 at y = 451.92 um on the east edge, where the
+floorplan of 93a1424 puts it. Stage scripts at 4 threads, detailed routing
+at 8, then the finish stage, the clock-route check and the clock report.
+
+.. code-block:: text
+
+   repaired, extracted wires: slow setup WNS   0.354  hold WNS   0.189
+                              fast setup WNS   2.489  hold WNS   0.051
+   eco: 31 cells added, 12 resized
+   clock hold: 278 clock nets routed on Metal4 and Metal5, 0 markers, 169 s
+   clock hold: full route 0 markers, 1106 s
+   6_eco: 0 router markers, 0 antenna violations
+   finish: slow setup WNS   0.042 TNS 0.000  hold WNS   0.145
+           fast setup WNS   2.502            hold WNS   0.028
+
+The clock-route check passed: every wire of the 271 nets above the leaves on
+Metal4 or Metal5 at twice the minimum width, or in a pin-access stub, and
+``clk_ctrl`` now reaches its Metal5 pin on Metal5 (Metal4 257.5 um, Metal5
+552.5 um). The clock report passed at every corner (``clk_chan`` skew
+0.553, 0.388 and 0.318 ns at slow, typical and fast; insertion 2.739 ns at
+slow). Setup lost 0.312 ns from repair to the routed layout, more than the
+0.264 ns of eco-4; the worst paths after the route are the same
+``u_sweep.active_bank`` to SRAM ``A_ADDR`` path (+0.042 ns) and a learner
+word into an SRAM (+0.028 ns in the flow's own report). No sign-off check
+was run on this layout; the floorplan of 93a1424 goes through a whole run
+instead (run signoff-6).
+
 Not checked
 ===========
 
-Only run eco-4 went through sign-off checks, and none through DRC. In runs eco-1 and
+Only run eco-4 went through sign-off checks, and none through DRC; eco-5 went through the own clock checks only. In runs eco-1 and
 eco-2 the clock-route rule still fails, as the stage draws the clock nets
 with the others.

@@ -59,3 +59,7 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-5 | a35b846     | sign-off  | +0.052   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-4                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-4     | 0b79c5e     | extracted | +0.001   | 0         | +0.139   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-5     | 93a1424+    | extracted | +0.042   | 0         | +0.145   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
