@@ -42,7 +42,8 @@ from the block's origin at its south-west corner, with the block unrotated.
 Each interface has its pins on the edge that faces its partner, as the
 specification, section 2.1, sets out. The pins are 0.2 um wide and 0.72 um
 deep, at a pitch of 0.96 um on Metal4 along the north and south edges and
-0.84 um on Metal3 along the east and west edges. Their positions are listed
+0.84 um on Metal3 along the east and west edges; ``clk_ctrl`` alone lies on
+Metal5. Their positions are listed
 in the table below, as x for the north and south edges and y for the east and
 west edges, from pin centre to pin centre.
 
@@ -58,8 +59,9 @@ west edges, from pin centre to pin centre.
 |       |        |      |                   | ``det_level_last``, ``det_level_valid``,         |
 |       |        |      |                   | ``det_level_ready``                              |
 +-------+--------+------+-------------------+--------------------------------------------------+
-| East  | Metal3 | 40   | 435.54 to 468.30  | ``ctl_in_*``, ``ctl_out_*``, ``clk_ctrl``,       |
-|       |        |      |                   | ``rst_ctrl_n``                                   |
+| East  | Metal3 | 39   | 435.54 to 467.46  | ``ctl_in_*``, ``ctl_out_*``, ``rst_ctrl_n``      |
++-------+--------+------+-------------------+--------------------------------------------------+
+| East  | Metal5 | 1    | 451.92            | ``clk_ctrl``                                     |
 +-------+--------+------+-------------------+--------------------------------------------------+
 | West  | Metal3 | 18   | 448.14 to 480.06  | ``test_mode``, ``scan_enable``, ``scan_in[7:0]``,|
 |       |        |      |                   | ``scan_out[7:0]``                                |
@@ -75,13 +77,16 @@ position of every pin is in the abstract LEF (section 8).
 +----------------+-------+--------------+
 | ``rst_chan_n`` | North | x = 1,647.84 |
 +----------------+-------+--------------+
-| ``clk_ctrl``   | East  | y = 468.30   |
+| ``clk_ctrl``   | East  | y = 451.92   |
 +----------------+-------+--------------+
-| ``rst_ctrl_n`` | East  | y = 456.54   |
+| ``rst_ctrl_n`` | East  | y = 465.78   |
 +----------------+-------+--------------+
 
-``clk_chan`` enters at the centre of the north edge, and ``clk_ctrl`` is the
-northernmost pin of the east edge.
+``clk_chan`` enters at the centre of the north edge on Metal4, and
+``clk_ctrl`` at the middle of the east edge on Metal5, among the Metal3 pins
+of its interface. Both lie on the layers of the block's clock tree
+(specification, section 10.3), so that no Metal2 or Metal3 wire joins either
+clock pin inside the block.
 
 2.2 Supply pins
 ---------------

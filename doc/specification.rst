@@ -751,7 +751,9 @@ of the frozen RTL, as listed in the table below.
 10.3 Clock and power
 --------------------
 
-``clk_chan`` enters at the centre of the north edge. Clock nets above the leaf
+``clk_chan`` enters at the centre of the north edge on Metal4, and ``clk_ctrl``
+at the middle of the east edge on Metal5, so that both clock pins lie on the
+tree's layers and no Metal2 or Metal3 wire joins them. Clock nets above the leaf
 buffers are routed on Metal4 and Metal5 only, at twice the minimum width and
 spacing. Clock-pin transition is at most 120 ps at the typical corner. The
 targets are a skew of at most 0.6 ns and an insertion delay of at most 3.0 ns.

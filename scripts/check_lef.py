@@ -19,6 +19,13 @@ def table_rows(text):
             yield [cell.strip() for cell in line.strip("|").split("|")]
 
 
+def port_matches(port, name):
+    """A port against a name of the pin table: exact, a bus range or a * pattern"""
+    if "*" in name:
+        return re.fullmatch(re.escape(name).replace(r"\*", ".*"), port) is not None
+    return port in expand(name)
+
+
 def expand(name):
     match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
     if not match:
@@ -47,15 +54,32 @@ def read_plan(specification, integration):
         sys.exit(f"FAIL: no port table or die size found in {specification}")
 
     notes_text = Path(integration).read_text()
-    layers = {}
+    # Pin table: one row an edge and layer, whose ports cell may run on over
+    # continuation lines (first cell empty) up to the row's separator
+    pin_rows = []
+    current = None
     supplies = {}
-    for row in table_rows(notes_text):
-        if len(row) >= 2 and row[0].lower() in ("north", "south", "east", "west"):
-            layers[row[0].lower()] = row[1]
+    for line in notes_text.splitlines():
+        if not line.startswith("|") or line.startswith("|="):
+            current = None
+            continue
+        row = [cell.strip() for cell in line.strip("|").split("|")]
+        if len(row) >= 5 and row[0].lower() in ("north", "south", "east", "west"):
+            current = [row[0].lower(), row[1], row[4]]
+            pin_rows.append(current)
+        elif current is not None and row[0] == "" and len(row) >= 5:
+            current[2] += " " + row[4]
+        else:
+            current = None
         if len(row) >= 6 and row[0] in ("VDD", "VSS") and row[5].isdigit():
             supplies[row[0]] = (row[1], int(row[5]))
-    if set(layers) != {"north", "south", "east", "west"} or set(supplies) != {"VDD", "VSS"}:
+    if {edge for edge, _, _ in pin_rows} != {"north", "south", "east", "west"} or set(supplies) != {"VDD", "VSS"}:
         sys.exit(f"FAIL: no pin layer or supply strap table found in {integration}")
+    layers = {}
+    for port, edge in edges.items():
+        named = {layer for row_edge, layer, ports in pin_rows
+                 if row_edge == edge and any(port_matches(port, name) for name in re.findall(r"``([^`]+)``", ports))}
+        layers[port] = named.pop() if len(named) == 1 else None
     return edges, die, layers, supplies
 
 
@@ -153,8 +177,10 @@ def main():
     for port in sorted(set(edges) & set(signals)):
         edge = edges[port]
         for layer, rect in signals[port] or [(None, None)]:
-            if rect is None or layer != layers[edge] or edge_of(rect, size) != edge:
-                errors.append(f"{port}: {layer} {rect}, specified {layers[edge]} on the {edge} edge")
+            if layers[port] is None:
+                errors.append(f"{port}: not named by exactly one row of the pin table of the integration notes")
+            elif rect is None or layer != layers[port] or edge_of(rect, size) != edge:
+                errors.append(f"{port}: {layer} {rect}, specified {layers[port]} on the {edge} edge")
 
     for net, (layer, straps) in supplies.items():
         if net not in pins or pins[net][0] != ("POWER" if net == "VDD" else "GROUND"):

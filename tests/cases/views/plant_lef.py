@@ -17,6 +17,10 @@ def pin_to_metal3(text):
     return re.sub(r"(PIN fe_valid\b.*?LAYER )Metal4", r"\1Metal3", text, count=1, flags=re.S)
 
 
+def clock_pin_to_metal3(text):
+    return re.sub(r"(PIN clk_ctrl\b.*?LAYER )Metal5", r"\1Metal3", text, count=1, flags=re.S)
+
+
 def narrower_die(text):
     return re.sub(r"^(\s*SIZE )[0-9.]+( BY)", r"\g<1>3245.76\2", text, count=1, flags=re.M)
 
@@ -27,6 +31,7 @@ def topmetal1_obstruction(text):
 
 FAULTS = [
     ("pin_to_metal3", pin_to_metal3, "fe_valid: Metal3"),
+    ("clock_pin_to_metal3", clock_pin_to_metal3, "clk_ctrl: Metal3"),
     ("narrower_die", narrower_die, "die 3245.76"),
     ("topmetal1_obstruction", topmetal1_obstruction, "obstructions on"),
 ]
@@ -62,7 +67,22 @@ def main():
         print(f"{'caught' if caught else 'MISSED'}: {name} ({message})")
         failed += not caught
 
-    print(f"lef faults: {len(FAULTS) + 1 - failed} passed, {failed} failed")
+    # The pin table of the integration notes without clk_ctrl's row
+    notes = Path(PLAN[1]).read_text()
+    bad_notes = re.sub(r"^\| East +\| Metal5 .*\n\+[-+]+\n", "", notes, count=1, flags=re.M)
+    if bad_notes == notes:
+        print("MISSED: clock_row_removed changed nothing in the integration notes")
+        failed += 1
+    else:
+        copy = scratch / "integration_no_clock_row.rst"
+        copy.write_text(bad_notes)
+        result = subprocess.run(CHECK + [sys.argv[1], PLAN[0], str(copy)], capture_output=True, text=True)
+        caught = result.returncode != 0 and "clk_ctrl: not named" in result.stdout + result.stderr
+        print(f"{'caught' if caught else 'MISSED'}: clock_row_removed (clk_ctrl: not named)")
+        failed += not caught
+
+    total = len(FAULTS) + 2
+    print(f"lef faults: {total - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -83,7 +83,7 @@ in the table below.
 | Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults and pin-access stubs over the bound or outside the cell, in CI (`clock-route-faults`) |
 | Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
-| Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, a narrower die and a TopMetal1 obstruction (`make views-faults`, a step of `make signoff`) |
+| Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, and integration notes without `clk_ctrl`'s row in the pin table (`make views-faults`, a step of `make signoff`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
 | Results document (`scripts/results.py`) | ten damaged copies of a sign-off folder (`make results-faults`); needs a finished sign-off run, so not in CI |
 
