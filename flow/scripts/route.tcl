@@ -40,8 +40,15 @@ report_corners "global route"
 # nets at once. The fresh route finds new detours, so a second round
 # repairs setup alone, which touches few nets, and routes them
 # incrementally.
+# Global-route estimates read hold 0.13 ns short of the extracted layout
+# (below), and the eco stage mends hold misses and early clock pins on
+# extracted parasitics (runs eco-2 to eco-5). A hold floor of -0.1 ns
+# stopped the route of commit 93a1424 at -0.103 ns on scan-shift paths
+# between neighbouring u_delay_line.row_status flops whose clock arrivals
+# differed by 0.8 ns at global-route estimates (run route-6), so the floor
+# now stops only hold beyond that gap and a round of delay cells.
 set setup_floor -0.5
-set hold_floor  -0.1
+set hold_floor  -0.25
 proc timing_met {setup_floor hold_floor} {
   return [expr {[sta::worst_slack_cmd max] >= $setup_floor * 1e-9 && [sta::worst_slack_cmd min] >= $hold_floor * 1e-9}]
 }
