@@ -63,3 +63,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | eco-5     | 93a1424+    | extracted | +0.042   | 0         | +0.145   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| route-6   | 93a1424     | global rt.| +0.316   | not read  | -0.103   | not rd| not routed| 2,866,280  | Run route-6                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
