@@ -80,13 +80,13 @@ if {$step eq "clocks"} {
     if {![$net isSpecial] && ![dict exists $names [$net getName]]} { $net clearGuides }
   }
 
+  # The full route checks antennas only on regular nets, so the clock nets
+  # get their diodes here: a long Metal4 run into a leaf buffer's input
+  # broke the ratio on two nets of run signoff-6's first eco stage
   set start [clock seconds]
   set drc_report $reports/$stage.clocks_drc.rpt
-  file delete $drc_report
   set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $drc_report -verbose 1
-  set_thread_count $::env(THREADS)
+  route_and_mend $drc_report
 
   set unrouted [lmap net $held { if {[$net getWire] ne "NULL"} continue; $net getName }]
   puts [format "clock hold: %d clock nets routed on Metal4 and Metal5, %d markers, %d s" \
