@@ -209,15 +209,26 @@ Metal4 or Metal5 at twice the minimum width, or in a pin-access stub, and
 552.5 um). The clock report passed at every corner (``clk_chan`` skew
 0.553, 0.388 and 0.318 ns at slow, typical and fast; insertion 2.739 ns at
 slow). Setup lost 0.312 ns from repair to the routed layout, more than the
-0.264 ns of eco-4; the worst paths after the route are the same
-``u_sweep.active_bank`` to SRAM ``A_ADDR`` path (+0.042 ns) and a learner
-word into an SRAM (+0.028 ns in the flow's own report). No sign-off check
-was run on this layout; the floorplan of 93a1424 goes through a whole run
-instead (run signoff-6).
+0.264 ns of eco-4; the worst setup path after the route is the same
+``u_sweep.active_bank`` to SRAM ``A_ADDR`` path (+0.042 ns), and the worst
+hold path a learner word into an SRAM input at fast (+0.028 ns in the
+flow's own report). Of the sign-off checks only DRC was run on this
+layout (``signoff run --only drc``, at 4 jobs), the first DRC of a layout
+whose clock nets were held while the rest was routed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3091 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The floorplan of 93a1424 then went through whole runs (runs route-6,
+signoff-6 and signoff-7).
 
 Not checked
 ===========
 
-Only run eco-4 went through sign-off checks, and none through DRC; eco-5 went through the own clock checks only. In runs eco-1 and
+Only run eco-4 went through sign-off timing and routing checks; eco-5
+went through the own clock checks and DRC only. In runs eco-1 and
 eco-2 the clock-route rule still fails, as the stage draws the clock nets
 with the others.
