@@ -185,7 +185,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold ends that repair_timing leaves at an SRAM input get a delay cell at
 # the pin, as the macro's own hold time sets them
-set delay_cell [get_lib_cells sg13g2_dlygate4sd3_1]
+set delay_cell sg13g2_dlygate4sd3_1
 set hold_cells 0
 foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin / 2}] \
                 -group_path_count 100 -endpoint_path_count 1] {
@@ -197,6 +197,31 @@ foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin /
     -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
 }
 puts "eco: $hold_cells delay cells put at SRAM inputs"
+
+# Output ports are timed for hold against the registers' mean clock
+# arrival, which the clock pass moves once the clock nets are drawn again:
+# det_level_last went from +0.056 ns repaired to -0.089 ns routed at fast
+# (run signoff-6). An output within port_hold_margin gets a delay cell in
+# front of its port buffer, while its setup slack stays above the floor.
+set port_hold_margin 0.2
+set port_setup_floor 1.0
+set port_cells 0
+foreach port_object [all_outputs] {
+  set port  [get_full_name $port_object]
+  set hold  [get_property [get_ports $port] slack_min]
+  set setup [get_property [get_ports $port] slack_max]
+  if {$hold eq "INF" || $hold >= $port_hold_margin || $setup eq "INF" || $setup < $port_setup_floor} continue
+  set bterm [$block findBTerm $port]
+  set driver [lsearch -inline -not [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] {}]
+  if {$driver eq ""} continue
+  incr port_cells
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [[$driver getInst] getName]/A] \
+    -buffer_name eco_port_hold_$port_cells -net_name eco_port_hold_net_$port_cells
+}
+puts "eco: $port_cells delay cells put in front of output port buffers"
 report_corners "repaired, extracted wires"
 
 # ----------------------------------------------------------------------------
