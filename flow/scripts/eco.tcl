@@ -98,9 +98,12 @@ proc slew_nets {} {
   return [lsort -unique $nets]
 }
 
-# The wires are drawn again after repair, so a net within a tenth of the
-# specification's 1.2 ns counts as a miss here
-set_max_transition 1.08 [current_design]
+# The wires are drawn again after repair, so a net within 0.2 ns of the
+# specification's 1.2 ns counts as a miss here: with a tenth (1.08 ns), an
+# xnor2_1 into its flop's D read 1.201 ns once its wire was drawn again
+# (u_equalizer_0.product[12], run signoff-7's layout, sign-off electrical)
+set slew_target 1.0
+set_max_transition $slew_target [current_design]
 set slew_cells 0
 foreach net [slew_nets] {
   set driver {}
@@ -114,7 +117,7 @@ foreach net [slew_nets] {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_slew_$slew_cells -net_name eco_slew_net_$slew_cells
 }
-puts "eco: $slew_cells buffers at drivers of long wires, [sta::max_slew_violation_count] nets left over 1.08 ns"
+puts "eco: $slew_cells buffers at drivers of long wires, [sta::max_slew_violation_count] nets left over $slew_target ns"
 set_max_transition 1.2 [current_design]
 
 # A few registers hang high in the tree, on nets that otherwise drive

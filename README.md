@@ -118,7 +118,7 @@ The targets are listed in the table below.
 |---|---|
 | `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
-| `make eco` | Repair on the extracted layout of `6_route.odb`: buffers at the drivers of nets over 1.08 ns, buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.25 ns margin) and hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
+| `make eco` | Repair on the extracted layout of `6_route.odb`: buffers at the drivers of nets over 1.0 ns, buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
 | `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
 | `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
