@@ -15,6 +15,13 @@ signals and TopMetal1 for its supply straps. TopMetal2 is left to the chip,
 which routes over the block on that layer alone and feeds the block's supply
 from it.
 
+These notes follow the layout of the current flow, in which ``clk_ctrl``
+lies on Metal5 (section 2.1); in release 1.0 it lies on Metal3 at
+y = 468.30 um, and that release's notes are those of its tag. Figures that
+name run signoff-4 are release 1.0's and have not been measured again on the
+current layout, apart from those that name a later run; the sign-off results
+give the figures of the last whole sign-off run.
+
 The outline is listed in the table below. Coordinates are in micrometres
 from the block's origin at its south-west corner, with the block unrotated.
 
