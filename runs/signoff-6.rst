@@ -80,5 +80,55 @@ stage's delay cell was looked up as a library cell, which returns one cell
 a corner with two corners loaded, so ``insert_buffer`` would have refused
 it (STA-0116); it is now named.
 
-The run was stopped here. Its clone continued at 9c91cba as a probe of the
-eco stage alone (below, if recorded), and run signoff-7 is the whole run.
+The run was stopped here, and run signoff-7 is the whole run.
+
+Third eco stage: the clone continued at 9c91cba
+===============================================
+
+The clone then ran ``make finish``, the clock-route check and the clock
+report at 9c91cba, as a probe of the layout that run signoff-7 builds (the
+same inputs at the same thread counts; signoff-7's finish stage printed the
+same figures).
+
+.. code-block:: text
+
+   eco: 8 buffers at drivers of long wires, 0 nets left over 1.08 ns
+   eco: 151 buffers for clock skew
+   eco: 46 delay cells put in front of output port buffers
+   eco: 230 cells added, 9 resized
+   clock pass: 2 antenna violations, 2 diodes, then 0
+   full route: 1 antenna violation, 3 diodes, then 0; 0 markers
+   6_eco: 0 router markers, 0 antenna violations
+   finish:    slow setup WNS   0.236  hold WNS   0.256
+              fast setup WNS   2.247  hold WNS  -0.005 TNS -0.005
+   clock-route check: PASS
+
+The flow's own report still reads three outputs at fast within a few ps of
+hold (``det_level_index[2]`` -0.005 ns), which had no delay cell, so they
+were over 0.2 ns before the clock pass and lost more than that. Sign-off
+reads the same output at +0.217 ns: its mean clock arrival, against which
+outputs are timed, lies 0.22 ns earlier than the reference pin of the
+flow's SDC session. The output delay cells of 9c91cba were therefore set
+from the flow's reading and not needed by sign-off's on this layout; the
+gap between the two readings is not explained yet.
+
+Partial sign-off runs on this layout, at 4 jobs each:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 120 s
+   figures: period_ns=7.1428 setup_slack_ns=0.23623 hold_slack_ns=0.097365
+   PASS  placement    3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_equalizer_0.product[12]/D 1.201 ns (at most 1.2), _29641_/Y 1.201 ns (at most 1.2)
+           fail slew/shift/slow_1p08V_125C: (the same two pins)
+   PASS  clocks       16 of 16 items passed
+
+The slew miss is one net: an ``xnor2_1`` into its flop's ``D``, under the
+eco stage's 1.08 ns before the wires were drawn again. It stands in the
+pending list for run signoff-7 (commit 738d811), and commit c1a843c starts
+the eco stage's driver buffers at 1.0 ns (run eco-6).
