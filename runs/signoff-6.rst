@@ -106,11 +106,12 @@ same figures).
 The flow's own report still reads three outputs at fast within a few ps of
 hold (``det_level_index[2]`` -0.005 ns), which had no delay cell, so they
 were over 0.2 ns before the clock pass and lost more than that. Sign-off
-reads the same output at +0.217 ns: its mean clock arrival, against which
-outputs are timed, lies 0.22 ns earlier than the reference pin of the
-flow's SDC session. The output delay cells of 9c91cba were therefore set
-from the flow's reading and not needed by sign-off's on this layout; the
-gap between the two readings is not explained yet.
+reads the same output at +0.217 ns. The flow times outputs against the
+clock arrival at one reference register of its SDC session
+(``u_register_crossing.cfg_mu_shift[0]``, 1.155 ns at fast); the cause of
+the 0.222 ns between the two readings has not been established. The output
+delay cells of 9c91cba were set from the flow's reading, which on this
+layout is the more pessimistic one.
 
 Partial sign-off runs on this layout, at 4 jobs each:
 
