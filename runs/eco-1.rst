@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =========================================
-Runs eco-1 to eco-5: the eco stage
+Runs eco-1 to eco-6: the eco stage
 =========================================
 
 Both runs took the routed database of run route-5 (commit 5cc186a) and ran
@@ -224,6 +224,41 @@ whose clock nets were held while the rest was routed:
 
 The floorplan of 93a1424 then went through whole runs (runs route-6,
 signoff-6 and signoff-7).
+
+Run eco-6: slew buffers from 1.0 ns
+===================================
+
+Run eco-6 ran the eco stage of commit c1a843c (driver buffers for nets
+over 1.0 ns instead of 1.08 ns) in run signoff-6's clone, from the route
+stage of that run, whose database run signoff-7 builds again. Stage scripts
+at 4 threads, detailed routing at 8, then the finish stage, the clock-route
+check and ``signoff run --only slack,electrical`` at 4 jobs.
+
+.. code-block:: text
+
+   eco: 15 buffers at drivers of long wires, 0 nets left over 1.0 ns
+   eco: 151 buffers for clock skew
+   eco: 46 delay cells put in front of output port buffers
+   eco: 237 cells added, 9 resized
+   6_eco: 0 router markers, 0 antenna violations
+   finish: slow setup WNS   0.231  hold WNS   0.247
+           fast setup WNS   2.243  hold WNS  -0.011
+   clock-route check: PASS
+   PASS  slack        39 of 39 items passed
+   figures: setup_slack_ns=0.23124 hold_slack_ns=0.094005
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_delay_line.u_eq_sram.u_macro/A_DOUT[28] 64.93 fF (at most 64)
+           fail capacitance/shift/slow_1p08V_125C: (the same pin)
+
+The two slew pins of run signoff-7 are gone, and no pin is over the slew
+limit, but an SRAM data output now reads 64.93 fF against its 64 fF limit.
+The stage repairs capacitance with a 10% margin on the route stage's wires
+and then draws every wire again, which moved this net by more than that.
+Each redraw moves a few nets past a margin that held before it (setup in
+eco-2 to eco-5, output hold, slew and now capacitance in runs signoff-6,
+signoff-7 and eco-6): the cause is the full redraw, which the clock pass
+needs as long as the route stage leaves clock nets on Metal2 and Metal3.
+Not run on this layout: the clock report and the rest of sign-off.
 
 Not checked
 ===========

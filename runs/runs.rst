@@ -65,3 +65,9 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | route-6   | 93a1424     | global rt.| +0.316   | not read  | -0.103   | not rd| not routed| 2,866,280  | Run route-6                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-6 | 856c994+    | eco, extr.| +0.236   | 0         | +0.256   | 0     | not run   | 2,866,280  | Run signoff-6                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-7 | 738d811     | sign-off  | +0.236   | 0         | met      | 0     | SIGNOFF_DRC | 2,866,280  | Run signoff-7                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-6     | c1a843c     | extracted | +0.231   | 0         | +0.247   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -22,16 +22,24 @@ and generated, and `signoff run --release` at b5b46f2 also ended with
 `SIGNOFF PASS` (29 checks). Timing, electrical limits, clocks, routing, LVS
 and DRC all pass.
 
-The sign-off tool passes the release, but the block is not signed off as
-complete: one of the project's own checks fails on it. The clock nets above the leaf buffers must run on
-Metal4 and Metal5 (the closure's completion criterion), and the release's
-layout has 802 faults on 176 of 271 such nets. The flow from commit 0b79c5e on
-routes those nets alone and holds them while the rest is routed, which
-leaves 2 faults at the `clk_ctrl` port pin (run eco-4, from the route-5
-layout), but that flow has not been through a whole sign-off run. The item
-stands in `signoff/pending` with its cause. The sign-off tool accepts one
-list of open items, so there is no separate `tb/pending`; the bench has no
-open item.
+The sign-off tool passes the release, but release 1.0 is not complete: its
+layout has 802 faults on 176 of 271 clock nets above the leaf buffers under
+the project's clock-route rule (clock nets above the leaves on Metal4 and
+Metal5 only, the closure's completion criterion).
+
+The flow after the release closes that rule: the eco stage routes the clock
+nets above the leaves alone on Metal4 and Metal5 and holds them while the
+rest is routed, and `clk_ctrl`'s port pin lies on Metal5 (commit 93a1424).
+Run signoff-7 built that layout with `make signoff` in a fresh clone laid at
+commit 21fb9a6; the clone was fast-forwarded to 9c91cba while its route stage
+ran, and to 738d811 during its eco stage, commits that change no input
+of the stages that had already run (run record signoff-7). Its clock-route
+check passes with no fault. SIGNOFF_VERDICT_PLACEHOLDER
+
+The block at the head of this branch is therefore not signed off. The open
+items stand in `signoff/pending` with their figures and causes; the sign-off
+tool accepts one list of open items, so there is no separate `tb/pending`,
+and the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
