@@ -581,27 +581,29 @@ written from the layout of run signoff-4 (4641a57).
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from release 1.0, whose layout run
-signoff-4 built at commit 4641a57. The figures of each sign-off run are
+The figures in the table below come from run signoff-7 (commit 738d811),
+the last whole sign-off run, on the layout of the current flow; release
+1.0's are in the notes of its tag. The figures of each sign-off run are
 generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.052 ns                       |
+| Worst setup slack, slow corner           | +0.236 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
-|                                          | modes, +0.030 ns at fast        |
+|                                          | modes, +0.097 ns at fast         |
 +------------------------------------------+---------------------------------+
-| Slew over its limit                      | none                            |
+| Slew over its limit                      | 2 pins at 1.201 ns against      |
+|                                          | 1.2 ns, one net (open item)     |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.753 ns and 0.555 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.917 ns and 0.580 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
 | Routing opens and shorts                 | none, LVS clean                 |
 +------------------------------------------+---------------------------------+
 | DRC                                      | clean                           |
 +------------------------------------------+---------------------------------+
-| Clock nets above the leaves off Metal4   | 802 faults on 176 of 271 nets   |
-| and Metal5                               | (open item)                     |
+| Clock nets above the leaves off Metal4   | none                            |
+| and Metal5                               |                                 |
 +------------------------------------------+---------------------------------+

@@ -73,4 +73,37 @@ list.
 Sign-off
 ========
 
-SIGNOFF_SECTION_PLACEHOLDER
+The whole sign-off run (``signoff run --record``, 8 jobs) ended with
+``SIGNOFF OPEN``. Every check passed but ``electrical``, whose only failures are
+the slew items of the pending list, and the checks that have nothing to
+judge (``frozen``, ``rebuilt``, and ``lock``, which the clone outside the
+project's checkout cannot compare):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_equalizer_0.product[12]/D 1.201 ns (at most 1.2), _29641_/Y 1.201 ns (at most 1.2)
+           fail slew/shift/slow_1p08V_125C: (the same two pins)
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 3267 s
+   SIGNOFF OPEN prml_adapt (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.236 ns at slow and hold slack +0.097 ns at fast; the
+worst setup path runs from ``u_delay_line.u_eq_sram`` to
+``u_delay_line.eq_read[28]``, and the SRAM margins of the finish stage are
+read +0.236 ns (slow) and input hold +0.108 ns (fast). The figures (``runs/signoff.csv``), results
+document, report excerpts (``runs/signoff-7-excerpts.txt``) and clock-route
+report (``runs/signoff-7-clock-route.rpt``) of this run are committed with
+it. The lock check, not applicable in the clone, passed in the project's
+checkout with the same limit files (``signoff run --only lock``).
+
+Not done
+========
+
+The run did not end with ``SIGNOFF PASS``, so it is not a release, and
+``signoff run --release`` was not run on it. The fix of the slew item (run
+eco-6) brought a capacitance miss of its own and has not been through a
+whole run; the clock report's two misses have no fix yet.

@@ -9,7 +9,7 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of release 1.0 (run signoff-4, commit 4641a57)](doc/images/prml_adapt_routed.png)
+![Routed layout of run signoff-7 (commit 738d811), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
 
 Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
 `make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
@@ -34,7 +34,7 @@ Run signoff-7 built that layout with `make signoff` in a fresh clone laid at
 commit 21fb9a6; the clone was fast-forwarded to 9c91cba while its route stage
 ran, and to 738d811 during its eco stage, commits that change no input
 of the stages that had already run (run record signoff-7). Its clock-route
-check passes with no fault. SIGNOFF_VERDICT_PLACEHOLDER
+check passes with no fault. The whole sign-off run ended with `SIGNOFF OPEN`: 27 checks pass, DRC and LVS among them, and the only failures are the slew items that `signoff/pending` lists (2 pins at 1.201 ns against 1.2 ns, on one net). The project's clock report fails on two items, clock-pin slew at the typical corner (122 ps against 120) and one SRAM's clock lead (0.432 ns against 0.3), both listed as open items too.
 
 The block at the head of this branch is therefore not signed off. The open
 items stand in `signoff/pending` with their figures and causes; the sign-off
@@ -47,36 +47,37 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-5 are generated into the sign-off
+and the sign-off figures of run signoff-7 are generated into the sign-off
 results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock compared in the project's checkout) | signoff-5 (a35b846) |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.052 ns | signoff-4 (4641a57) |
-| Hold at every corner, both modes | no violation | met, worst +0.030 ns at fast | signoff-4 (4641a57) |
-| Slew | 1.2 ns (SDC) | met | signoff-4 (4641a57) |
-| Capacitance | 300 fF (SDC) | met | signoff-4 (4641a57) |
-| Buffer at each port | every switching port | met | signoff-4 (4641a57) |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-4 (4641a57) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-4 (4641a57) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-4 (4641a57) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-4 (4641a57) |
-| Starting utilization | 52% | 52% at the floorplan, 56% routed | signoff-4 (4641a57) |
-| Global route overflow | 0 | 0 | signoff-4 (4641a57) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-4 (4641a57) |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-4 (4641a57) |
-| DRC | clean | clean (0 violations) | signoff-4 (4641a57) |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-4 (4641a57) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-4 (4641a57) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-4 (4641a57) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.555 ns, 2.753 ns at slow (own clock report, extracted) | signoff-4 (4641a57) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 78 ps (own report) | signoff-4 (4641a57) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | 802 faults on 176 of 271 nets, Metal3 wires up to 53.3 um; 2 faults on `clk_ctrl` with the flow of 0b79c5e | signoff-4 (4641a57); eco-4 (0b79c5e) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.439 ns (slow), input hold +0.022 ns (fast) | signoff-4 (4641a57) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-4 (4641a57) |
-| Static IR drop | 3% per rail | 0.062% VDD, 0.106% VSS | signoff-4 (4641a57) |
-| Power, functional workload | none set | 107.84 mW at typical | signoff-4 (4641a57) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (lock compared in the project's checkout, passes); open: electrical (slew, listed in `signoff/pending`) | signoff-7 (738d811) |
+| Sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 (a35b846), b5b46f2 |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.236 ns | signoff-7 (738d811) |
+| Hold at every corner, both modes | no violation | met, worst +0.097 ns at fast | signoff-7 (738d811) |
+| Slew | 1.2 ns (SDC) | 2 pins at 1.201 ns at slow, one net (open item) | signoff-7 (738d811) |
+| Capacitance | 300 fF (SDC) | met | signoff-7 (738d811) |
+| Buffer at each port | every switching port | met | signoff-7 (738d811) |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-7 (738d811) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-7 (738d811) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-7 (738d811) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-7 (738d811) |
+| Starting utilization | 52% | 52% at the floorplan, 56% routed | signoff-7 (738d811) |
+| Global route overflow | 0 | 0 | signoff-7 (738d811) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-7 (738d811) |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-7 (738d811) |
+| DRC | clean | clean (0 violations) | signoff-7 (738d811) |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-7 (738d811) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-7 (738d811) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-7 (738d811) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.580 ns, 2.917 ns at slow (own clock report, extracted) | signoff-7 (738d811) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 122 ps (own report, open item); sign-off's clocks check passes | signoff-7 (738d811) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | no fault on any of the clock nets (clock-route check passes); release 1.0: 802 faults | signoff-7 (738d811); signoff-4 (4641a57) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.236 ns (slow), input hold +0.108 ns (fast); SRAM clock lead 0.432 ns at slow over the 0.3 ns of the review (own report, open item) | signoff-7 (738d811) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-7 (738d811) |
+| Static IR drop | 3% per rail | 0.081% worst rail (0.970 mV) | signoff-7 (738d811) |
+| Power, functional workload | none set | 108.67 mW at typical | signoff-7 (738d811) |
 
 ## Own checks
 
@@ -113,7 +114,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI ran it at commit ba8ffe1 and passed in 1,198 s.
+passed and failed counts. The project's CI command ran in a fresh clone at commit fd2686a with an empty HOME and passed, 7 of 7 steps in 970 s; the later commits change no file that it runs.
 
 ## Build
 
