@@ -36,6 +36,12 @@ ran, and to 738d811 during its eco stage, commits that change no input
 of the stages that had already run (run record signoff-7). Its clock-route
 check passes with no fault. The whole sign-off run ended with `SIGNOFF OPEN`: 27 checks pass, DRC and LVS among them, and the only failures are the slew items that `signoff/pending` lists (2 pins at 1.201 ns against 1.2 ns, on one net). The project's clock report fails on two items, clock-pin slew at the typical corner (122 ps against 120) and one SRAM's clock lead (0.432 ns against 0.3), both listed as open items too.
 
+The head of this branch also carries commit c1a843c, which the whole run
+did not include: the eco stage buffers the drivers of nets over 1.0 ns
+instead of 1.08 ns. Its trial on the same route (run eco-6) met slew but put
+one SRAM output at 64.93 fF against its 64 fF limit, since the stage draws
+every wire again after repairing with a 10% margin.
+
 The block at the head of this branch is therefore not signed off. The open
 items stand in `signoff/pending` with their figures and causes; the sign-off
 tool accepts one list of open items, so there is no separate `tb/pending`,
