@@ -72,10 +72,15 @@ foreach inst [$block getInsts] {
 # then leaves their nets alone. They are released for the slew repair.
 # New buffers are sized on Steiner estimates and then timed on their
 # global routes, so a second pass mends the slews that the first one left.
+# Every wire is drawn again after repair, so the margins hold against that
+# redraw: with a capacitance margin of 10%, an SRAM output
+# (u_delay_line.u_eq_sram A_DOUT[28]) that repair left under 57.6 fF read
+# 64.93 fF against its 64 fF once drawn again (run eco-6), a rise of at
+# least 12.7%; the margins are 20%, as in the route stage.
 set test_controls [get_ports {test_mode scan_enable}]
 unset_case_analysis $test_controls
 for {set pass 0} {$pass < 3} {incr pass} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
 }
 set_case_analysis 0 $test_controls
@@ -128,7 +133,12 @@ set_max_transition 1.2 [current_design]
 # does. The target holds on this session's slow parasitics, whose
 # capacitance is scaled by 1.12 and which read clk_chan's skew 0.036 ns
 # wider than the clock report (0.711 against 0.675 ns, run route-5).
+# The buffers are sg13g2_buf_4: each drives up to eight clock pins, and
+# with sg13g2_buf_2 those pins read up to 122 ps at the typical corner,
+# over the 120 ps that the tree is built to (clock report of run
+# signoff-7, eco_clock_net_6615968 with 8 pins of u_sweep.u_divider).
 set skew_target 0.62
+set skew_buffer sg13g2_buf_4
 proc clock_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -167,7 +177,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[dict size $early] == 0} break
   dict for {net pins} $early {
     incr skew_cells
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+    insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
       -buffer_name eco_clock_$skew_cells -net_name eco_clock_net_$skew_cells
     if {[clock_rule_needed $net]} { $net setNonDefaultRule $clock_rule }
   }
