@@ -187,7 +187,7 @@ netlist-faults: $(BUILD)/4_scan.odb $(BUILD)/1_synth.v
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish clock-report clock-route-check clock-route-faults
+.PHONY: cts route eco finish clock-report clock-report-faults clock-route-check clock-route-faults
 
 cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
@@ -266,7 +266,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 # Clock checks
 # ----------------------------------------------------------------------------
 
-# Skew, insertion, clock-pin slew and SRAM lead, one session a corner.
+# Skew, insertion, clock-pin slew and SRAM clocking, one session a corner.
 # CLOCK_STAGE=5_cts reads the tree stage with estimated wires.
 CLOCK_STAGE ?= 6_final
 
@@ -279,6 +279,28 @@ clock-report: $(BUILD)/$(CLOCK_STAGE).odb $(TYP_VIEWS) $(FAST_VIEWS)
 	  grep -q '^PASS' $(REPORTS)/clock_$$corner.rpt 2>/dev/null || failed=1; \
 	done; \
 	test $$failed -eq 0 || { echo "clock-report: limits missed, see $(REPORTS)/clock_*.rpt"; exit 1; }
+
+# The clock report's DR-5 items seen to fail on the layout read against
+# faulty constraints: a channel period of 6.5 ns (read setup, slow corner)
+# and 0.5 ns of hold uncertainty on clk_chan (input hold, fast corner)
+CLOCK_FAULTS := $(BUILD)/faults/clock_report
+
+clock-report-faults: $(BUILD)/$(CLOCK_STAGE).odb
+	@rm -rf $(CLOCK_FAULTS); mkdir -p $(CLOCK_FAULTS)/setup $(CLOCK_FAULTS)/hold
+	@cp constraints/$(DESIGN)_*.sdc $(CLOCK_FAULTS)/setup; cp constraints/$(DESIGN)_*.sdc $(CLOCK_FAULTS)/hold
+	@sed -i 's/-name clk_chan -period 7.1428 /-name clk_chan -period 6.5 /' $(CLOCK_FAULTS)/setup/$(DESIGN)_func.sdc
+	@grep -q 'clk_chan -period 6.5 ' $(CLOCK_FAULTS)/setup/$(DESIGN)_func.sdc
+	@echo 'set_clock_uncertainty -hold 0.5 [get_clocks clk_chan]' >> $(CLOCK_FAULTS)/hold/$(DESIGN)_func.sdc
+	@for case in setup:slow:'read setup slack -' hold:fast:'input hold slack -'; do \
+	  IFS=: read name corner expected <<< "$$case"; \
+	  if CORNER=$$corner STAGE=$(CLOCK_STAGE) SDC_FUNC=$(CLOCK_FAULTS)/$$name/$(DESIGN)_func.sdc \
+	     CLOCK_REPORT=$(CLOCK_FAULTS)/$$name/clock_$$corner.rpt \
+	     $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl > $(CLOCK_FAULTS)/$$name/run.log 2>&1; then \
+	    echo "clock-report-faults: $$name case passed the clock report"; exit 1; fi; \
+	  grep -q "$$expected" $(CLOCK_FAULTS)/$$name/clock_$$corner.rpt \
+	    || { echo "clock-report-faults: $$name case failed without '$$expected'"; exit 1; }; \
+	  echo "clock-report-faults: $$name case fails as planted: $$(grep -m1 "$$expected" $(CLOCK_FAULTS)/$$name/clock_$$corner.rpt)"; \
+	done
 
 clock-route-check: $(BUILD)/6_final.def
 	$(PYTHON) scripts/clock_route_check.py $< $(KIT_TECH_LEF) > $(REPORTS)/6_final.clock_route.rpt \

@@ -1,15 +1,18 @@
 # ============================================================================
-# clock_report.tcl : clock skew, insertion, slew and SRAM lead at one corner
+# clock_report.tcl : clock skew, insertion, slew and SRAM clocking at one corner
 # ============================================================================
 #
 # openroad -no_init -exit scripts/clock_report.tcl, with CORNER (slow, typ
 # or fast), STAGE (6_final or 5_cts), BUILD, KIT_DIR and SDC_FUNC set.
-# Writes BUILD/reports/clock_CORNER.rpt and fails on a missed limit.
+# Writes BUILD/reports/clock_CORNER.rpt, or CLOCK_REPORT if set, and fails
+# on a missed limit.
 
 set corner $::env(CORNER)
 set stage  $::env(STAGE)
 set build  $::env(BUILD)
 set report $build/reports/clock_$corner.rpt
+if {[info exists ::env(CLOCK_REPORT)]} { set report $::env(CLOCK_REPORT) }
+file mkdir [file dirname $report]
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -119,11 +122,17 @@ if {$corner eq "typ" && $gate_slew > $slew_limit} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins against their read registers
+# SRAM clock pins against their read registers (DR-5)
 # ----------------------------------------------------------------------------
 
-puts $file "\nLead of each SRAM's clock over its read registers (the registers on A_DOUT), in ns.\n"
-puts $file [format "%-34s %9s %9s %9s %9s" SRAM A_CLK B_CLK "Lead min" "Lead max"]
+# The design review's DR-5 planned each SRAM's clock up to 0.3 ns ahead of
+# its read registers, for the requirement behind it: setup of every A_DOUT
+# path and hold at every SRAM input, at every corner. The report judges that
+# requirement, each SRAM's worst slack of both at this corner, and prints
+# the lead beside it; a lead over the plan's 0.3 ns is listed under the
+# table as a departure from the plan, not as a fault.
+# Leads first, on the parasitics of the skew table above
+set rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
@@ -139,16 +148,72 @@ foreach inst [$block getInsts] {
       lappend leads [expr {[get_property $register arrival_max_rise] - $a_clock}]
     }
   }
-  set low  [tcl::mathfunc::min {*}$leads]
-  set high [tcl::mathfunc::max {*}$leads]
-  puts $file [format "%-34s %9.3f %9.3f %9.3f %9.3f" $name $a_clock $b_clock $low $high]
-  if {$high > $lead_limit} {
-    lappend faults [format "%s clocked %.3f ns ahead of a read register, over %.1f ns" $name $high $lead_limit]
-  }
+  lappend rows [list $name $a_clock $b_clock [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
-puts $file "\nLimits: skew $skew_limit ns, insertion $insertion_limit ns, lead $lead_limit ns,\
-clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner."
+# Slacks on the corner's scaled parasitics where the finish stage wrote
+# them (capacitance times 1.12 at slow and 0.88 at fast, as sign-off's max
+# and min RC), since the nominal SPEF read the eq SRAM's read setup 0.05 ns
+# better than that (0.286 against 0.236 ns, run signoff-7's layout)
+set scaled $build/${stage}_$corner.spef
+if {$corner ne "typ" && [file exists $scaled]} {
+  suppress_message STA 1652
+  read_spef $scaled
+  unsuppress_message STA 1652
+  set slack_parasitics "[file tail $scaled]"
+} else {
+  set slack_parasitics $parasitics
+}
+
+puts $file "\nLead of each SRAM's clock over its read registers (the registers on A_DOUT), in ns,"
+puts $file "and each SRAM's worst read setup (through A_DOUT) and input hold slack, in ns, on $slack_parasitics.\n"
+puts $file [format "%-34s %9s %9s %9s %9s %9s %9s" SRAM A_CLK B_CLK "Lead min" "Lead max" "Read" "Hold in"]
+set departures {}
+foreach row $rows {
+  lassign $row name a_clock b_clock low high
+  set inst [$block findInst $name]
+  # A path search frees the paths of the one before, so each slack is read
+  # at once
+  set inputs [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+    string cat $name / [[$iterm getMTerm] getName]
+  }]
+  set slacks {}
+  foreach {side through} [list max [list -through [get_pins $name/A_DOUT*]] min [list -to [get_pins $inputs]]] {
+    set paths [find_timing_paths -path_delay $side {*}$through]
+    if {[llength $paths] == 0} {
+      close $file
+      error "$name: no $side path at $corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {![string is double -strict $slack]} {
+      close $file
+      error "$name: $side slack '$slack' at $corner"
+    }
+    lappend slacks $slack
+  }
+  lassign $slacks read_slack hold_slack
+  puts $file [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $a_clock $b_clock $low $high $read_slack $hold_slack]
+  if {$read_slack < 0} {
+    lappend faults [format "%s read setup slack %.3f ns (DR-5)" $name $read_slack]
+  }
+  if {$hold_slack < 0} {
+    lappend faults [format "%s input hold slack %.3f ns (DR-5)" $name $hold_slack]
+  }
+  if {$high > $lead_limit} {
+    lappend departures [format "%s clocked %.3f ns ahead of a read register, over the plan's %.1f ns" $name $high $lead_limit]
+  }
+}
+if {[llength $rows] != 10} {
+  close $file
+  error "[llength $rows] SRAMs found, not 10"
+}
+if {[llength $departures] > 0} {
+  puts $file "\nDeparture from the plan of DR-5, judged by the slacks above:\n[join $departures \n]"
+}
+
+puts $file "\nLimits: skew $skew_limit ns, insertion $insertion_limit ns,\
+clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner, SRAM read setup and input hold slack 0 ns."
 if {[llength $faults] > 0} {
   puts $file "\nFAIL\n[join $faults \n]"
 } else {

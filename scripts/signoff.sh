@@ -30,6 +30,7 @@ step chains make check-chains
 step scan-sim make scan-sim SCAN_NETLIST=$layout/6_final.v
 step xcheck make xcheck XCHECK_NETLIST=$layout/6_final.v
 step clock-report make clock-report THREADS="$threads"
+step clock-report-faults make clock-report-faults THREADS="$threads"
 step clock-route make clock-route-check
 
 # ----------------------------------------------------------------------------

@@ -96,7 +96,7 @@ in the table below.
 | Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placement facts, in CI (`flow-faults`) |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
 | Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults and pin-access stubs over the bound or outside the cell, in CI (`clock-route-faults`) |
-| Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical |
+| Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical; its DR-5 items on run signoff-7's layout read against faulty constraints (`make clock-report-faults`, a step of `make signoff`): a 6.5 ns channel period (eq SRAM read setup -0.407 ns at slow) and 0.5 ns of hold uncertainty (input hold -0.251 ns at fast) |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
 | Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, and integration notes without `clk_ctrl`'s row in the pin table (`make views-faults`, a step of `make signoff`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
@@ -133,11 +133,11 @@ The targets are listed in the table below.
 |---|---|
 | `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
-| `make eco` | Repair on the extracted layout of `6_route.odb`: buffers at the drivers of nets over 1.0 ns, buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
+| `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
 | `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
 | `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report, the clock-route check, the whole `signoff run` with `--record`, and the results document (`RUN=name`) |
+| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, and the results document (`RUN=name`) |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
