@@ -260,6 +260,51 @@ signoff-7 and eco-6): the cause is the full redraw, which the clock pass
 needs as long as the route stage leaves clock nets on Metal2 and Metal3.
 Not run on this layout: the clock report and the rest of sign-off.
 
+Run eco-7: repair margins of 20%, clock-skew buffers sg13g2_buf_4
+=================================================================
+
+Run eco-7 ran the eco stage of commit bcfa2a5 (slew and capacitance repair
+with 20% margins instead of 10%, clock-skew buffers ``sg13g2_buf_4`` instead
+of ``sg13g2_buf_2``) in run eco-6's clone, from the same route database.
+Stage scripts at 4 threads, detailed routing at 8, then the finish stage,
+the clock report of commit 36ec11c, the clock-route check and
+``signoff run --only timing`` at 4 jobs; with the pending list of commit
+b965722, ``signoff run --only electrical`` again.
+
+.. code-block:: text
+
+   eco: 11 buffers at drivers of long wires, 0 nets left over 1.0 ns
+   eco: clk_chan arrives from 2.125 to 3.028 ns, skew 0.903 ns
+   eco: 150 buffers for clock skew
+   eco: 48 delay cells put in front of output port buffers
+   repaired, extracted wires: slow setup WNS   0.259  hold WNS   0.261
+                              fast setup WNS   2.475  hold WNS   0.054
+   eco: 233 cells added, 12 resized
+   clock hold: 415 clock nets routed on Metal4 and Metal5, 0 markers, 405 s
+   clock hold: full route 0 markers, 911 s
+   finish: slow setup WNS   0.236  hold WNS   0.252
+           fast setup WNS   2.246  hold WNS   0.007
+   clock report: PASS at slow, typical and fast
+     clk_chan skew 0.564 / 0.422 / 0.355 ns, insertion 2.900 ns at slow
+     clock-pin slew 82 ps at typical (124 ps at slow)
+     eq SRAM read setup +0.236 ns (slow), input hold +0.200 ns (fast)
+     eq SRAM lead 0.412 ns at slow, 0.305 ns at typical (departure from the plan)
+   clock-route check: PASS
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/slew/*: nothing fails under the pending row prml_adapt:electrical:slew/*: remove the row
+   figures: setup_slack_ns=0.23575 hold_slack_ns=0.097123
+   with the pending list emptied:
+   PASS  electrical   19 of 19 items passed
+
+No pin is over the slew or the capacitance limit, and the clock pins of the
+skew buffers read 82 ps at typical, under the tree's 120 ps. The eq SRAM's
+A_DOUT[28], 64.93 fF in run eco-6, is under the limit. The route database
+is the one that run signoff-7 built, so a whole run of b965722 is expected to
+rebuild this layout; run signoff-8 is that run. Not run on this layout: DRC,
+LVS and the rest of sign-off.
+
 Not checked
 ===========
 

@@ -67,7 +67,9 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-6 | 856c994+    | eco, extr.| +0.236   | 0         | +0.256   | 0     | not run   | 2,866,280  | Run signoff-6                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
-| signoff-7 | 738d811     | sign-off  | +0.236   | 0         | met      | 0     | clean       | 2,866,280  | Run signoff-7                |
+| signoff-7 | 738d811     | sign-off  | +0.236   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-7                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | eco-6     | c1a843c     | extracted | +0.231   | 0         | +0.247   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-7     | bcfa2a5     | extracted | +0.236   | 0         | +0.252   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -213,7 +213,8 @@ if {[llength $departures] > 0} {
 }
 
 puts $file "\nLimits: skew $skew_limit ns, insertion $insertion_limit ns,\
-clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner, SRAM read setup and input hold slack 0 ns."
+clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner, SRAM read setup and input hold slack 0 ns,\
+SRAM lead planned at most $lead_limit ns."
 if {[llength $faults] > 0} {
   puts $file "\nFAIL\n[join $faults \n]"
 } else {

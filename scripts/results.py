@@ -224,6 +224,7 @@ def read_clock_report(path, corner):
     gates = None
     limits = None
     verdict = None
+    departures = []
     section = None
     for line_number, line in enumerate(lines, 1):
         words = line.split()
@@ -235,13 +236,17 @@ def read_clock_report(path, corner):
             section = "srams"
         elif line.startswith("Lead of"):
             section = None
+        elif line.startswith("Departure from"):
+            section = "departures"
         elif line.startswith("Limits:"):
-            found = re.match(r"Limits: skew (\S+) ns, insertion (\S+) ns, lead (\S+) ns, clock-pin slew (\S+) ps", line)
+            found = re.match(r"Limits: skew (\S+) ns, insertion (\S+) ns, clock-pin slew (\S+) ps at the typical corner, "
+                             r"SRAM read setup and input hold slack (\S+) ns, SRAM lead planned at most (\S+) ns\.$", line)
             if not found:
                 raise Missing(f"{path}:{line_number}: cannot read the limits")
             limits = {"skew": number(found[1], path, line_number), "insertion": number(found[2], path, line_number),
-                      "lead": number(found[3], path, line_number),
-                      "slew": number(found[4], path, line_number) / 1000}
+                      "slew": number(found[3], path, line_number) / 1000,
+                      "sram_slack": number(found[4], path, line_number),
+                      "lead": number(found[5], path, line_number)}
             section = None
         elif words[0] in ("PASS", "FAIL"):
             verdict = words[0]
@@ -258,15 +263,20 @@ def read_clock_report(path, corner):
                                 "skew": number(words[4], path, line_number),
                                 "slew": number(words[5], path, line_number), "latest_pin": words[6]}
         elif section == "srams":
-            if len(words) != 5:
+            if len(words) != 7:
                 raise Missing(f"{path}:{line_number}: cannot read the SRAM row '{line.strip()}'")
             srams[words[0]] = [number(word, path, line_number) for word in words[1:]]
+        elif section == "departures":
+            found = re.match(r"(\S+) clocked (\S+) ns ahead of a read register, over the plan's (\S+) ns$", line)
+            if not found:
+                raise Missing(f"{path}:{line_number}: cannot read the departure '{line.strip()}'")
+            departures.append(found[1])
     for name, value in (("clock rows", clocks), ("clock-gate row", gates), ("SRAM rows", srams),
                         ("limits line", limits), ("PASS or FAIL line", verdict)):
         if not value:
             raise Missing(f"{path}: no {name}")
     return {"stage": header[2], "parasitics": header[3], "clocks": clocks, "gates": gates, "srams": srams,
-            "limits": limits, "verdict": verdict}
+            "limits": limits, "verdict": verdict, "departures": departures}
 
 
 def read_clock_route(path):
@@ -694,15 +704,23 @@ def write_document(data, run, commit, folder, reports):
     add(f"The limits are a skew of {limits['skew']:g} ns and an insertion delay of {limits['insertion']:g} ns at "
         f"every corner, and a clock-pin slew of {limits['slew'] * 1000:.0f} ps at the typical corner. {verdict}")
     add("")
-    add(f"Each SRAM's clock may lead its read registers by up to {limits['lead']:g} ns. The range of the "
-        f"lead over the {len(first['srams'])} SRAMs in {tag} is listed in the table below.")
+    add(f"The design review (DR-5) planned each SRAM's clock up to {limits['lead']:g} ns ahead of its read "
+        f"registers, for the setup of every ``A_DOUT`` path and the hold at every SRAM input. The clock report "
+        f"judges those two slacks, at least {limits['sram_slack']:g} ns for each SRAM at each corner. The range of "
+        f"the lead and the worst slacks over the {len(first['srams'])} SRAMs in {tag} are listed in the table below.")
     add("")
     rows = []
     for corner, _ in CORNERS:
         srams = data["clock"][corner]["srams"].values()
-        rows.append([corner, f"{min(item[2] for item in srams):+.3f}", f"{max(item[3] for item in srams):+.3f}"])
-    add(table(["Corner", "Least lead (ns)", "Greatest lead (ns)"], rows))
+        rows.append([corner, f"{min(item[2] for item in srams):+.3f}", f"{max(item[3] for item in srams):+.3f}",
+                     f"{min(item[4] for item in srams):+.3f}", f"{min(item[5] for item in srams):+.3f}"])
+    add(table(["Corner", "Least lead (ns)", "Greatest lead (ns)", "Read setup (ns)", "Input hold (ns)"], rows))
     add("")
+    departed = sorted({name for corner, _ in CORNERS for name in data["clock"][corner]["departures"]})
+    if departed:
+        add(f"A lead over the planned {limits['lead']:g} ns is a departure from the plan, which the slacks "
+            f"above judge: {', '.join(f'``{name}``' for name in departed)}.")
+        add("")
     route = data["clock_route"]
     if route["verdict"] == "PASS":
         add(f"The clock-route check passes on the {route['nets']} clock nets above the leaf buffers.")

@@ -47,5 +47,6 @@ grep -E '^SIGNOFF ' "$out/signoff.log" || echo "signoff: no verdict line"
 
 # Results document of this run, named by RUN (for example signoff-3)
 step results make results RUN="${RUN:-signoff}" COMMIT="$(git rev-parse --short HEAD)"
+step results-faults make results-faults
 
 tally signoff

@@ -81,7 +81,13 @@ def missing_sram_table(folder):
 
 def unreadable_slack(folder):
     edit(folder / "signoff" / "timing" / "func" / "slow_1p08V_125C" / "sta.tsv",
-         lambda text: re.sub(r"^(slack\tmax\tsetup\t0\t)-0\.021821", r"\1n/a", text, count=1, flags=re.M))
+         lambda text: re.sub(r"^(slack\tmax\tsetup\t0\t)[-+0-9.e]+", r"\1n/a", text, count=1, flags=re.M))
+
+
+def unreadable_departure(folder):
+    edit(folder / "reports" / "clock_slow.rpt",
+         lambda text: text.replace("\nLimits:", "\nDeparture from the plan of DR-5, judged by the slacks above:\n"
+                                   "u_delay_line.u_eq_sram.u_macro clocked early\n\nLimits:", 1))
 
 
 def cut_short(folder):
@@ -96,7 +102,7 @@ def no_removal(folder):
 
 def unreadable_slew_row(folder):
     edit(folder / "signoff" / "timing" / "func" / "slow_1p08V_125C" / "max_slew.rpt",
-         lambda text: text.replace("(VIOLATED)", "(violated)", 1))
+         lambda text: re.sub(r"\((VIOLATED|MET)\)", lambda found: f"({found[1].lower()})", text, count=1))
 
 
 def other_layout(folder):
@@ -119,6 +125,7 @@ CASES = {
     "missing_ir_log": (missing_ir_log, r"ir/VSS\.log: missing"),
     "missing_sram_table": (missing_sram_table, r"clock_typ\.rpt: no SRAM rows"),
     "unreadable_slack": (unreadable_slack, r"sta\.tsv:\d+: 'n/a' is not a number"),
+    "unreadable_departure": (unreadable_departure, r"clock_slow\.rpt:\d+: cannot read the departure"),
     "cut_short": (cut_short, r"func/typ_1p20V_25C/sta\.tsv: ends before its closing 'end' line"),
     "no_removal": (no_removal, r"func/fast_1p32V_m40C/sta\.tsv: no removal endpoint"),
     "unreadable_slew_row": (unreadable_slew_row, r"max_slew\.rpt:\d+: cannot read"),

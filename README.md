@@ -100,7 +100,7 @@ in the table below.
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
 | Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, and integration notes without `clk_ctrl`'s row in the pin table (`make views-faults`, a step of `make signoff`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
-| Results document (`scripts/results.py`) | ten damaged copies of a sign-off folder (`make results-faults`); needs a finished sign-off run, so not in CI |
+| Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
 
 ## Tools
 
@@ -137,7 +137,7 @@ The targets are listed in the table below.
 | `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
 | `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, and the results document (`RUN=name`) |
+| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
