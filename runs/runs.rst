@@ -73,3 +73,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | eco-7     | bcfa2a5     | extracted | +0.236   | 0         | +0.252   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| inc-1c    | bcfa2a5+    | extracted | +0.236   | 0         | +0.288   | not rd| 0 markers | 2,866,280  | Run inc-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
