@@ -769,6 +769,12 @@ the cell stays off the signal tracks between cells and adds next to nothing to
 the tree's wire. Every other Metal2 or Metal3 wire, via or patch on these nets
 is a fault.
 
+The spacing holds for every Metal4 and Metal5 shape of these nets, via pads and
+patches included. No shape of another net, supply straps included, may lie
+closer than twice the layer's minimum spacing (0.42 um on both layers). The gap
+is measured across where two shapes overlap in one axis, and corner to corner
+otherwise.
+
 The grid has Metal1 rails, vertical TopMetal1 straps that are also the
 block's supply pins, and horizontal Metal5 straps over each SRAM column that
 cross the SRAMs' Metal4 supply pins. VDDARRAY is joined to VDD. TopMetal2 is

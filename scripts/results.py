@@ -283,8 +283,11 @@ def read_clock_route(path):
     text = read_text(path)
     nets = search(r"^(\d+) clock nets above the leaf buffers, (\d+) pin-access stubs", text, path,
                   "count of clock nets")
+    spacing = search(r"^(\d+) spacing faults on Metal4 and Metal5, (\d+) of them shorts$", text, path,
+                     "count of spacing faults")
     verdict = search(r"^(PASS|FAIL)(?:: (\d+) faults)?", text, path, "PASS or FAIL line")
-    result = {"nets": int(nets[1]), "verdict": verdict[1], "faults": int(verdict[2] or 0), "off_layer": None}
+    result = {"nets": int(nets[1]), "verdict": verdict[1], "faults": int(verdict[2] or 0), "off_layer": None,
+              "spacing": int(spacing[1]), "shorts": int(spacing[2])}
     if verdict[1] == "FAIL":
         if verdict[2] is None:
             raise Missing(f"{path}: FAIL line without its count of faults")
@@ -727,8 +730,9 @@ def write_document(data, run, commit, folder, reports):
     else:
         count, length = route["off_layer"]
         add(f"The clock-route check fails on the {route['nets']} clock nets above the leaf buffers, with "
-            f"{route['faults']} faults, {count} of them Metal2 and Metal3 wires outside the pin-access "
-            f"stubs ({length:,.1f} um).")
+            f"{route['faults']} faults: {count} Metal2 and Metal3 wires outside the pin-access "
+            f"stubs ({length:,.1f} um), and {route['spacing']} Metal4 and Metal5 shapes closer than twice the "
+            f"minimum spacing to another net ({route['shorts']} of them shorts).")
     add("")
 
     # Power and IR
@@ -815,7 +819,8 @@ def write_excerpts(folder, reports, run, commit):
     for corner, _ in CORNERS:
         out += excerpt_lines(reports / f"clock_{corner}.rpt", lambda lines: lines[:8])
     out += excerpt_lines(reports / "6_final.clock_route.rpt",
-                         lambda lines: [line for line in lines if re.match(r"^(\d+ clock nets|PASS|FAIL|all )", line)])
+                         lambda lines: [line for line in lines
+                                                if re.match(r"^(\d+ clock nets|\d+ spacing faults|PASS|FAIL|all )", line)])
     out += excerpt_lines(folder / "activity" / "run.log", lambda lines: lines[:5])
     for rail in RAILS:
         out += excerpt_lines(folder / "ir" / f"{rail}.log", section("########## IR report"))

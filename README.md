@@ -95,7 +95,7 @@ in the table below.
 | Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing, ports without a buffer of their own | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`) |
 | Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placement facts, in CI (`flow-faults`) |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
-| Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults and pin-access stubs over the bound or outside the cell, in CI (`clock-route-faults`) |
+| Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, pin-access stubs over the bound or outside the cell, and Metal4 and Metal5 neighbours closer than twice the minimum spacing (a signal wire at 0.21 um, a corner at 0.41 um, a signal via pad and a supply strap at 0.30 um, a short), with clean copies at 0.42 um and at a 0.424 um corner, in CI (`clock-route-faults`) |
 | Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical; its DR-5 items on run signoff-7's layout read against faulty constraints (`make clock-report-faults`, a step of `make signoff`): a 6.5 ns channel period (eq SRAM read setup -0.407 ns at slow) and 0.5 ns of hold uncertainty (input hold -0.251 ns at fast) |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
 | Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, and integration notes without `clk_ctrl`'s row in the pin table (`make views-faults`, a step of `make signoff`) |
