@@ -5,7 +5,9 @@
 #
 # def_special.py special IN.def NETS.txt TECH.lef OUT.def
 #     moves each listed net from NETS to SPECIALNETS, its wiring drawn as
-#     fixed special wires of explicit width, so that a router keeps it
+#     fixed special wires of explicit width, so that a router keeps it.
+#     Where the net's rule asks for more than the layer's minimum spacing,
+#     its wires and via pads there are grown by the difference.
 # def_special.py splice ROUTED.def SOURCE.def NETS.txt OUT.def
 #     puts each listed net back into NETS with its regular wiring and its
 #     port pins from SOURCE.def, and adds the vias of SOURCE.def that
@@ -76,24 +78,49 @@ def read_names(path):
 # Regular wiring as special wiring
 # ----------------------------------------------------------------------------
 
-def special_paths(name, wiring, widths, rule):
+def special_paths(name, wiring, widths, rule, margins, pads):
     """Special paths of one net's regular wiring: a wire keeps its drawn
-    extent, as special wires have no end extension"""
+    extent, as special wires have no end extension. A wire or patch on a
+    layer with a margin is grown by it on every side, and each pad of a via
+    there is added as a grown patch."""
     paths = []
     rects = []
+
+    def add_patch(layer, box):
+        path_or_rect = patch(layer, box)
+        (paths if path_or_rect.startswith(layer) else rects).append(path_or_rect)
+
     for part in wiring_parts(name, wiring, widths, rule):
         if part[0] == "wire":
             _, layer, width, start, start_extension, end, end_extension = part
+            margin = margins.get(layer, 0)
             if start != end:
-                paths.append(segment(name, layer, width, start, start_extension, end, end_extension))
+                paths.append(segment(name, layer, width + 2 * margin, start, start_extension + margin,
+                                     end, end_extension + margin))
         elif part[0] == "rect":
             _, layer, box = part
-            path_or_rect = patch(layer, box)
-            (paths if path_or_rect.startswith(layer) else rects).append(path_or_rect)
+            add_patch(layer, grown(box, margins.get(layer, 0)))
         else:
             _, layer, via, point = part
             paths.append(f"{layer} 0 ( {point[0]} {point[1]} ) {via}")
+            for pad_layer, (x1, y1, x2, y2) in pads.get(via, []):
+                if margins.get(pad_layer, 0) > 0:
+                    box = (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+                    add_patch(pad_layer, grown(box, margins[pad_layer]))
+            if via not in pads and any(margins.values()):
+                fail(f"{name}: via {via} not in the LEF, its pads cannot be grown")
     return paths, rects
+
+
+def grown(box, margin):
+    """A box grown on every side. A grown box with two odd sides is made
+    1 unit wider, so that it can still be drawn as a wire."""
+    if margin == 0:
+        return box
+    x1, y1, x2, y2 = box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin
+    if (x2 - x1) % 2 and (y2 - y1) % 2:
+        x2 += 1
+    return x1, y1, x2, y2
 
 
 def segment(name, layer, width, start, start_ext, end, end_ext):
@@ -123,8 +150,9 @@ def patch(layer, box):
     return f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )"
 
 
-def special_net(name, text, widths, rules):
-    """One net's statement in SPECIALNETS, with widths and rules in DEF units"""
+def special_net(name, text, widths, rules, margins, pads):
+    """One net's statement in SPECIALNETS, with widths, rules and margins in
+    DEF units"""
     head, separator, wiring = text.partition("+ ROUTED")
     if not separator:
         fail(f"{name} has no routed wiring")
@@ -132,12 +160,14 @@ def special_net(name, text, widths, rules):
     connections = re.match(r"\s*-\s+\S+((?:\s*\(\s*\S+\s+\S+\s*\))*)", head).group(1).split()
     rule_name = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
     rule = {}
+    margin = {}
     if rule_name:
         if rule_name.group(1) not in rules:
             fail(f"{name}: rule {rule_name.group(1)} is not in the LEF")
         rule = rules[rule_name.group(1)]
+        margin = margins.get(rule_name.group(1), {})
     use = re.search(r"\+ USE (\S+)", head)
-    paths, rects = special_paths(name, wiring, widths, rule)
+    paths, rects = special_paths(name, wiring, widths, rule, margin, pads)
     if not paths:
         fail(f"{name}: no wiring read")
     lines = [f"    - {name} {' '.join(connections)}" + (f" + USE {use.group(1)}" if use else "") + "\n"]
@@ -146,6 +176,51 @@ def special_net(name, text, widths, rules):
     lines += [f"      {rect}\n" for rect in rects]
     lines.append("      ;\n")
     return "".join(lines), len(paths), len(rects)
+
+
+# ----------------------------------------------------------------------------
+# Spacing margins and via pads from the LEF
+# ----------------------------------------------------------------------------
+
+def rule_margins(lef_path, dbu):
+    """For each rule, the layers where its spacing exceeds the layer's
+    minimum spacing, with the difference in DEF units"""
+    text = open(lef_path).read()
+    minimum = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        table = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH[\s0-9.]*WIDTH\s+[0-9.]+\s+([0-9.]+)", body, re.M)
+        plain = re.search(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)
+        if not (table or plain):
+            fail(f"{lef_path}: no minimum spacing for {name}")
+        minimum[name] = round(dbu * float((table or plain).group(1)))
+    margins = {}
+    for rule, body in re.findall(r"^NONDEFAULTRULE (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        margins[rule] = {}
+        for layer, spacing in re.findall(r"LAYER (\S+)\s+WIDTH\s+[0-9.]+\s*;\s*SPACING\s+([0-9.]+)\s*;", body):
+            if layer not in minimum:
+                fail(f"{lef_path}: rule {rule} names {layer}, which is not a routing layer")
+            margin = round(dbu * float(spacing)) - minimum[layer]
+            if margin > 0:
+                margins[rule][layer] = margin
+    return margins
+
+
+def via_pads(lef_path, dbu):
+    """Each LEF via's metal rectangles in DEF units, as (layer, box)"""
+    text = open(lef_path).read()
+    routing = set(re.findall(r"^LAYER (\S+)\s*$\s*TYPE\s+ROUTING\s*;", text, re.M))
+    pads = {}
+    for name, body in re.findall(r"^VIA\s+(\S+)(?:\s+DEFAULT)?\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
+        layer = None
+        pads[name] = []
+        for keyword, value in re.findall(r"^\s*(LAYER|RECT)\s+([^;]*);", body, re.M):
+            if keyword == "LAYER":
+                layer = value.strip()
+            elif layer in routing:
+                pads[name].append((layer, tuple(round(dbu * float(number)) for number in value.split())))
+    return pads
 
 
 def make_special(def_path, names_path, lef_path, out_path):
@@ -160,6 +235,8 @@ def make_special(def_path, names_path, lef_path, out_path):
     widths = {layer: round(dbu * width) for layer, width in lef_widths.items()}
     rules = {rule: {layer: round(dbu * width) for layer, width in layers.items()}
              for rule, layers in lef_rules.items()}
+    margins = rule_margins(lef_path, dbu)
+    pads = via_pads(lef_path, dbu)
 
     nets = statements(lines, *section_span(lines, "NETS"))
     specials = statements(lines, *section_span(lines, "SPECIALNETS"))
@@ -169,7 +246,7 @@ def make_special(def_path, names_path, lef_path, out_path):
     paths = rects = 0
     for name, text in nets:
         if name in names:
-            special, path_count, rect_count = special_net(name, text, widths, rules)
+            special, path_count, rect_count = special_net(name, text, widths, rules, margins, pads)
             moved.append((name, special))
             paths += path_count
             rects += rect_count
@@ -181,7 +258,9 @@ def make_special(def_path, names_path, lef_path, out_path):
 
     out = replace_sections(lines, {"SPECIALNETS": specials + moved, "NETS": kept})
     open(out_path, "w").writelines(out)
-    print(f"def_special.py: {len(moved)} nets made special, {paths} wires and vias, {rects} rectangles")
+    grown_layers = sorted({f"{layer} {margin}" for layers in margins.values() for layer, margin in layers.items()})
+    print(f"def_special.py: {len(moved)} nets made special, {paths} wires, vias and pads, {rects} rectangles, "
+          f"grown by rule margins: {', '.join(grown_layers) or 'none'}")
 
 
 # ----------------------------------------------------------------------------
