@@ -34,13 +34,16 @@ by a failing case, with their fixes and the runs that cover them. Bench runs are
 |       |          |                                          | the reload, and a sticky bit records the |                               |
 |       |          |                                          | channel reset.                           |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
-| DR-5  | high     | SRAM read path with an unshared clock    | SRAM clock pins join the leaf branch of  | Sign-off slack of run route-5 |
-|       |          | branch had -0.29 ns of slack.            | their read registers after the tree. The | at every corner: worst        |
-|       |          |                                          | planned lead of up to 0.3 ns is not      | ``A_DOUT`` path +0.432 ns     |
-|       |          |                                          | reached (-0.09 to +0.26 ns at slow), and | (slow), worst SRAM input hold |
-|       |          |                                          | is not needed: the read paths meet, and  | +0.030 ns (fast)              |
-|       |          |                                          | delay cells at the SRAM inputs meet the  |                               |
-|       |          |                                          | macro's hold time.                       |                               |
+| DR-5  | high     | SRAM read path with an unshared clock    | SRAM clock pins join the leaf branch of  | Clock report and sign-off     |
+|       |          | branch had -0.29 ns of slack.            | their read registers after the tree. The | slack of run signoff-8 at     |
+|       |          |                                          | requirement behind the planned lead of   | every corner: worst A_DOUT    |
+|       |          |                                          | up to 0.3 ns, the setup of every A_DOUT  | path +0.240 ns (slow), worst  |
+|       |          |                                          | path and the hold at every SRAM input,   | SRAM input hold +0.117 ns     |
+|       |          |                                          | is met at every corner without it, and   | (fast)                        |
+|       |          |                                          | the clock report judges those slacks.    |                               |
+|       |          |                                          | The eq SRAM leads one read register by   |                               |
+|       |          |                                          | 0.411 ns at slow, a departure from the   |                               |
+|       |          |                                          | plan.                                    |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-6  | high     | Clock-gate branches met the planned      | Tree built to 120 ps at typical, with a  | Sign-off timing, clocks item, |
 |       |          | 0.6 ns clock slew but not sign-off's     | buffer after each gate of large fanout.  | run signoff-1                 |

@@ -9,43 +9,39 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of run signoff-7 (commit 738d811), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
+![Routed layout of run signoff-8 (commit 61323e2), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
 
 Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
 `make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
 `make signoff` in a fresh clone at a35b846 on that build (run signoff-5)
-ended with `SIGNOFF PASS`. Commit a35b846 differs from 4641a57 only in
-`signoff/pending`: run signoff-4 met setup and slew, and failed only
-because that file still listed both as open. Commit b5b46f2 adds the
-figures, results document and report excerpts that run signoff-5 recorded
-and generated, and `signoff run --release` at b5b46f2 also ended with
-`SIGNOFF PASS` (29 checks). Timing, electrical limits, clocks, routing, LVS
-and DRC all pass.
+ended with `SIGNOFF PASS`. `signoff run --release` at b5b46f2 also ended
+with `SIGNOFF PASS` (29 checks). Release 1.0's layout has 802 faults on 176
+of 271 clock nets above the leaf buffers under the project's clock-route
+rule (clock nets above the leaves on Metal4 and Metal5 only, at twice the
+minimum width and spacing), the closure's completion criterion.
 
-The sign-off tool passes the release, but release 1.0 is not complete: its
-layout has 802 faults on 176 of 271 clock nets above the leaf buffers under
-the project's clock-route rule (clock nets above the leaves on Metal4 and
-Metal5 only, the closure's completion criterion).
+The flow after the release routes the clock nets above the leaves alone on
+Metal4 and Metal5 and holds them while the rest is routed. Run signoff-8,
+`make signoff` in a fresh clone of commit 61323e2 with an empty build
+folder, ended with `SIGNOFF PASS` (28 checks, DRC and LVS among them), and
+all 14 of its own steps passed, the clock report and the clock-route check
+among them. The pending list was empty.
 
-The flow after the release closes that rule: the eco stage routes the clock
-nets above the leaves alone on Metal4 and Metal5 and holds them while the
-rest is routed, and `clk_ctrl`'s port pin lies on Metal5 (commit 93a1424).
-Run signoff-7 built that layout with `make signoff` in a fresh clone laid at
-commit 21fb9a6; the clone was fast-forwarded to 9c91cba while its route stage
-ran, and to 738d811 during its eco stage, commits that change no input
-of the stages that had already run (run record signoff-7). Its clock-route
-check passes with no fault. The whole sign-off run ended with `SIGNOFF OPEN`: 27 checks pass, DRC and LVS among them, and the only failures are the slew items that `signoff/pending` lists (2 pins at 1.201 ns against 1.2 ns, on one net). The project's clock report fails on two items, clock-pin slew at the typical corner (122 ps against 120) and one SRAM's clock lead (0.432 ns against 0.3), both listed as open items too.
+That clock-route check measured layers and widths, not spacing. Measured
+for the rule's double spacing as well (commit a9a942c), the layout of run
+signoff-8 has 68 spacing faults: signal wires on the next Metal4 track lie
+0.275 um from the clock nets' narrow via pads and patches, against 0.42 um.
+The eco stage held the clock nets as special nets, to which the router keeps
+only the minimum spacing. Commit cbb4d28 grows the held shapes by the extra
+spacing while the rest is routed; in its trial on run eco-7's database the
+spacing faults fell from 70 to 0 with 0 router markers. It has not been
+through a whole run.
 
-The head of this branch also carries commit c1a843c, which the whole run
-did not include: the eco stage buffers the drivers of nets over 1.0 ns
-instead of 1.08 ns. Its trial on the same route (run eco-6) met slew but put
-one SRAM output at 64.93 fF against its 64 fF limit, since the stage draws
-every wire again after repairing with a 10% margin.
-
-The block at the head of this branch is therefore not signed off. The open
-items stand in `signoff/pending` with their figures and causes; the sign-off
-tool accepts one list of open items, so there is no separate `tb/pending`,
-and the bench has no open item.
+The block at the head of this branch is therefore not signed off against
+its completion criterion: the sign-off tool passes run signoff-8, and the
+project's clock-route check fails on it. `signoff/pending` lists that
+item; the sign-off tool accepts one list of open items, so there is no
+separate `tb/pending`, and the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -53,37 +49,38 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-7 are generated into the sign-off
+and the sign-off figures of run signoff-8 are generated into the sign-off
 results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (lock compared in the project's checkout, passes); open: electrical (slew, listed in `signoff/pending`) | signoff-7 (738d811) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-8 (61323e2) |
 | Sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 (a35b846), b5b46f2 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.236 ns | signoff-7 (738d811) |
-| Hold at every corner, both modes | no violation | met, worst +0.097 ns at fast | signoff-7 (738d811) |
-| Slew | 1.2 ns (SDC) | 2 pins at 1.201 ns at slow, one net (open item) | signoff-7 (738d811) |
-| Capacitance | 300 fF (SDC) | met | signoff-7 (738d811) |
-| Buffer at each port | every switching port | met | signoff-7 (738d811) |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-7 (738d811) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-7 (738d811) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-7 (738d811) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-7 (738d811) |
-| Starting utilization | 52% | 52% at the floorplan, 56% routed | signoff-7 (738d811) |
-| Global route overflow | 0 | 0 | signoff-7 (738d811) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-7 (738d811) |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-7 (738d811) |
-| DRC | clean | clean (0 violations) | signoff-7 (738d811) |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-7 (738d811) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-7 (738d811) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-7 (738d811) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.580 ns, 2.917 ns at slow (own clock report, extracted) | signoff-7 (738d811) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 122 ps (own report, open item); sign-off's clocks check passes | signoff-7 (738d811) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um | no fault on any of the clock nets (clock-route check passes); release 1.0: 802 faults | signoff-7 (738d811); signoff-4 (4641a57) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.236 ns (slow), input hold +0.108 ns (fast); SRAM clock lead 0.432 ns at slow over the 0.3 ns of the review (own report, open item) | signoff-7 (738d811) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-7 (738d811) |
-| Static IR drop | 3% per rail | 0.081% worst rail (0.970 mV) | signoff-7 (738d811) |
-| Power, functional workload | none set | 108.67 mW at typical | signoff-7 (738d811) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.240 ns | signoff-8 (61323e2) |
+| Hold at every corner, both modes | no violation | met, worst +0.098 ns at fast | signoff-8 (61323e2) |
+| Slew | 1.2 ns (SDC) | met | signoff-8 (61323e2) |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-8 (61323e2) |
+| Buffer at each port | every switching port | met | signoff-8 (61323e2) |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-8 (61323e2) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-8 (61323e2) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-8 (61323e2) |
+| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-8 (61323e2) |
+| Global route overflow | 0 | 0 | signoff-8 (61323e2) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-8 (61323e2) |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-8 (61323e2) |
+| DRC | clean | clean (0 violations) | signoff-8 (61323e2) |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-8 (61323e2) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-8 (61323e2) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-8 (61323e2) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.559 ns, 2.895 ns at slow (own clock report, extracted) | signoff-8 (61323e2) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 82 ps (own report); sign-off's clocks check passes | signoff-8 (61323e2) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-8 (61323e2); signoff-4 (4641a57) |
+| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 68 faults, least gap 0.275 um (clock-route check of a9a942c, open item) | signoff-8 (61323e2) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.240 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.411 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-8 (61323e2) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-8 (61323e2) |
+| Static IR drop | 3% per rail | 0.081% worst rail (0.973 mV) | signoff-8 (61323e2) |
+| Power, functional workload | none set | 109.03 mW at typical | signoff-8 (61323e2) |
 
 ## Own checks
 
