@@ -581,26 +581,25 @@ written from the layout of run signoff-4 (4641a57).
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-8 (commit 61323e2),
-the last whole sign-off run, on the layout of the current flow, except the
-clock-net spacing, which the clock-route check of commit a9a942c measured on
-that layout; release 1.0's are in the notes of its tag. The figures of each
-sign-off run are generated into the sign-off results.
+The figures in the table below come from run signoff-9 (commit cbb4d28),
+the last whole sign-off run, which continued the build of run signoff-8 from
+the eco stage; release 1.0's are in the notes of its tag. The figures of
+each sign-off run are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.240 ns                       |
+| Worst setup slack, slow corner           | +0.263 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
-|                                          | modes, +0.098 ns at fast        |
+|                                          | modes, +0.100 ns at fast        |
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.895 ns and 0.559 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.881 ns and 0.559 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
-| Clock-pin slew, typical corner           | 82 ps                           |
+| Clock-pin slew, typical corner           | 81 ps                           |
 +------------------------------------------+---------------------------------+
 | Routing opens and shorts                 | none, LVS clean                 |
 +------------------------------------------+---------------------------------+
@@ -609,10 +608,10 @@ sign-off run are generated into the sign-off results.
 | Clock nets above the leaves off Metal4   | none                            |
 | and Metal5                               |                                 |
 +------------------------------------------+---------------------------------+
-| Clock nets above the leaves closer than  | 68 shapes, least gap 0.275 um   |
-| 0.42 um to another net                   | (open item)                     |
+| Clock nets above the leaves closer than  | none                            |
+| 0.42 um to another net                   |                                 |
 +------------------------------------------+---------------------------------+
-| Power, functional workload, typical      | 109.03 mW                       |
+| Power, functional workload, typical      | 109.01 mW                       |
 +------------------------------------------+---------------------------------+
 | Static IR drop, worst rail               | 0.081%                          |
 +------------------------------------------+---------------------------------+

@@ -77,3 +77,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-8 | 61323e2     | sign-off  | +0.240   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-8                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-9 | cbb4d28     | sign-off  | +0.263   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-9                |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
