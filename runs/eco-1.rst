@@ -305,6 +305,47 @@ is the one that run signoff-7 built, so a whole run of b965722 is expected to
 rebuild this layout; run signoff-8 is that run. Not run on this layout: DRC,
 LVS and the rest of sign-off.
 
+Run eco-8: held clock shapes grown by the rule's extra spacing
+==============================================================
+
+The eco stage holds the ``CLOCK_2W2S`` nets as special nets while the rest
+is routed, and the router keeps only the layer's minimum spacing (0.21 um)
+to special wiring. Run eco-8 took run eco-7's repaired database and
+clock-only route and ran the route, splice, import and timing steps of
+commit 36ec11c in a copy of the checkout, with ``def_special.py special``
+changed to grow each held net's Metal4 and Metal5 wires, patches and via
+pads by the rule's spacing less the layer's minimum (0.21 um) on every side,
+every session at 4 threads. The change is commit cbb4d28.
+
+.. code-block:: text
+
+   router markers by iteration   eco-7: 9558, 1459, 1117, 16, 2, 2, 0
+                                 eco-8: 10062, 1535, 1149, 19, 1, 1, 0
+
++---------------------------------------------+-------------------+-------------------+
+| Figure                                      | eco-7             | eco-8             |
++=============================================+===================+===================+
+| Slow setup, hold at 6_eco_timing (ns)       | +0.236, +0.252    | +0.258, +0.269    |
++---------------------------------------------+-------------------+-------------------+
+| Fast hold at 6_eco_timing (ns)              | +0.007            | +0.009            |
++---------------------------------------------+-------------------+-------------------+
+| Router check: two-net spacing markers on    | 137               | 0                 |
+| clock nets                                  |                   |                   |
++---------------------------------------------+-------------------+-------------------+
+| Router check: single-net markers on clock   | 324               | 324, same boxes   |
+| nets                                        |                   |                   |
++---------------------------------------------+-------------------+-------------------+
+| Clock nets closer than 0.42 um to another   | 70                | 0                 |
+| net (clock-route check of a9a942c)          |                   |                   |
++---------------------------------------------+-------------------+-------------------+
+
+The single-net markers lie on the clock nets' own metal: 282 at short
+wrong-way jogs between two 0.4 um wires of one net on neighbouring tracks,
+42 at a via pad beside such a wire; in 321 of them the merged metal has no
+gap, and 3 hold a 20 to 60 nm notch. Sign-off DRC passes them on the layouts
+of runs signoff-8 and signoff-9. Not run on this layout: the finish stage
+and sign-off; run signoff-9 builds the same change in the flow.
+
 Not checked
 ===========
 

@@ -75,6 +75,8 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | inc-1c    | bcfa2a5+    | extracted | +0.236   | 0         | +0.288   | not rd| 0 markers | 2,866,280  | Run inc-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-8     | cbb4d28+    | extracted | +0.258   | 0         | +0.269   | not rd| 0 markers | 2,866,280  | Run eco-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-8 | 61323e2     | sign-off  | +0.240   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-8                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-9 | cbb4d28     | sign-off  | +0.263   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-9                |
