@@ -123,7 +123,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in a fresh clone at commit eaac67b with an empty HOME and passed, 7 of 7 steps in 975 s.
+passed and failed counts. The project's CI command ran in a fresh clone at commit eb126d6 with an empty HOME and passed, 7 of 7 steps in 1,105 s.
 
 ## Build
 
