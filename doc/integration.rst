@@ -581,22 +581,22 @@ written from the layout of run signoff-4 (4641a57).
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-9 (commit cbb4d28),
-the last whole sign-off run, which continued the build of run signoff-8 from
-the eco stage; release 1.0's are in the notes of its tag. The figures of
+The figures in the table below come from run signoff-10 (commit 29685d3),
+the last whole sign-off run, made from a clean checkout; release 1.0's are
+in the notes of its tag. The figures of
 each sign-off run are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.263 ns                       |
+| Worst setup slack, slow corner           | +0.264 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
-|                                          | modes, +0.100 ns at fast        |
+|                                          | modes, +0.099 ns at fast        |
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.881 ns and 0.559 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.879 ns and 0.557 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
 | Clock-pin slew, typical corner           | 81 ps                           |
@@ -611,7 +611,7 @@ each sign-off run are generated into the sign-off results.
 | Clock nets above the leaves closer than  | none                            |
 | 0.42 um to another net                   |                                 |
 +------------------------------------------+---------------------------------+
-| Power, functional workload, typical      | 109.01 mW                       |
+| Power, functional workload, typical      | 109.00 mW                       |
 +------------------------------------------+---------------------------------+
 | Static IR drop, worst rail               | 0.081%                          |
 +------------------------------------------+---------------------------------+

@@ -81,3 +81,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-9 | cbb4d28     | sign-off  | +0.263   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-9                |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-10| 29685d3     | sign-off  | +0.264   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-10               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,7 +9,7 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of run signoff-9 (commit cbb4d28), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
+![Routed layout of run signoff-10 (commit 29685d3), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
 
 Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
 `make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
@@ -21,32 +21,21 @@ rule (clock nets above the leaves on Metal4 and Metal5 only, at twice the
 minimum width and spacing), the closure's completion criterion.
 
 The flow after the release routes the clock nets above the leaves alone on
-Metal4 and Metal5 and holds them while the rest is routed. Run signoff-8,
-`make signoff` in a fresh clone of commit 61323e2 with an empty build
-folder, ended with `SIGNOFF PASS` (28 checks, DRC and LVS among them), and
-all 14 of its own steps passed, the clock report and the clock-route check
-among them. The pending list was empty.
+Metal4 and Metal5 and holds them, grown by the rule's extra spacing, while
+the rest is routed. Run signoff-10, `make signoff` in a fresh clone of
+commit 29685d3 with an empty build folder, ended with `SIGNOFF PASS` (28
+checks, DRC and LVS among them), and all 14 of its own steps passed, the
+clock report and the clock-route check with layers, widths and spacing
+among them (0 faults on 408 nets). Setup slack is +0.264 ns and hold slack
++0.099 ns.
 
-That clock-route check measured layers and widths, not spacing. Measured
-for the rule's double spacing as well (commit a9a942c), the layout of run
-signoff-8 has 68 spacing faults: signal wires on the next Metal4 track lie
-0.275 um from the clock nets' narrow via pads and patches, against 0.42 um.
-The eco stage held the clock nets as special nets, to which the router keeps
-only the minimum spacing. Commit cbb4d28 grows the held shapes by the extra
-spacing while the rest is routed.
-
-Run signoff-9 built commit cbb4d28 with `make signoff` in a fresh clone
-whose build folder was a copy of run signoff-8's. The stages up to the route
-read no file that cbb4d28 changed, so they were not run again, and the run
-built from the eco stage on. It ended with `SIGNOFF PASS` (28 checks, DRC
-and LVS among them), and all 14 of its own steps passed, the clock-route
-check with spacing among them (0 faults). Setup slack is +0.263 ns.
-
-The completion criterion is met on the layout of run signoff-9, but that
-run continued run signoff-8's build, so no run from a clean checkout has yet
-confirmed the current flow, and no release has been made of it. The
+The completion criterion is met on the layout of run signoff-10. The
 pending list is empty; the sign-off tool accepts one list of open items, so
 there is no separate `tb/pending`, and the bench has no open item.
+Earlier runs of this flow are in `runs/`: run signoff-8 (61323e2, clean
+checkout) passed sign-off but had 68 clock-spacing faults, which commit
+cbb4d28 removed, and run signoff-9 (cbb4d28) continued run signoff-8's
+build.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -54,39 +43,38 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-9 are generated into the sign-off
-results (`doc/results.rst`). Run signoff-9 continued the build of run
-signoff-8, a clean checkout of 61323e2, whose figures are in its run record.
+and the sign-off figures of run signoff-10 (a clean checkout of 29685d3)
+are generated into the sign-off results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-9 (cbb4d28); signoff-8 (61323e2, clean checkout) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-10 (29685d3, clean checkout) |
 | Sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 (a35b846), b5b46f2 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.263 ns (signoff-8: +0.240 ns) | signoff-9 (cbb4d28) |
-| Hold at every corner, both modes | no violation | met, worst +0.100 ns at fast | signoff-9 (cbb4d28) |
-| Slew | 1.2 ns (SDC) | met | signoff-8 (61323e2) |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-8 (61323e2) |
-| Buffer at each port | every switching port | met | signoff-8 (61323e2) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.264 ns | signoff-10 (29685d3) |
+| Hold at every corner, both modes | no violation | met, worst +0.099 ns at fast | signoff-10 (29685d3) |
+| Slew | 1.2 ns (SDC) | met | signoff-10 (29685d3) |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-10 (29685d3) |
+| Buffer at each port | every switching port | met | signoff-10 (29685d3) |
 | Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-8 (61323e2) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-10 (29685d3) |
 | Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-8 (61323e2) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-8 (61323e2) |
-| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-8 (61323e2) |
-| Global route overflow | 0 | 0 | signoff-8 (61323e2) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-9 (cbb4d28), signoff-8 (61323e2) |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-9 (cbb4d28), signoff-8 (61323e2) |
-| DRC | clean | clean (0 violations) | signoff-9 (cbb4d28), signoff-8 (61323e2) |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-8 (61323e2) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-8 (61323e2) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-8 (61323e2) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.559 ns, 2.881 ns at slow (own clock report, extracted) | signoff-9 (cbb4d28) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 81 ps (own report); sign-off's clocks check passes | signoff-9 (cbb4d28) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-9 (cbb4d28), signoff-8 (61323e2); signoff-4 (4641a57) |
-| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults; signoff-8: 68 faults, least gap 0.275 um (clock-route check of a9a942c) | signoff-9 (cbb4d28) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.263 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.417 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-9 (cbb4d28) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-8 (61323e2) |
-| Static IR drop | 3% per rail | 0.081% worst rail (0.973 mV) | signoff-9 (cbb4d28) |
-| Power, functional workload | none set | 109.01 mW at typical | signoff-9 (cbb4d28) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-10 (29685d3) |
+| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-10 (29685d3) |
+| Global route overflow | 0 | 0 | signoff-10 (29685d3) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-10 (29685d3) |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-10 (29685d3) |
+| DRC | clean | clean (0 violations) | signoff-10 (29685d3) |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-10 (29685d3) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-10 (29685d3) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-10 (29685d3) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.557 ns, 2.879 ns at slow (own clock report, extracted) | signoff-10 (29685d3) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 81 ps (own report); sign-off's clocks check passes | signoff-10 (29685d3) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-10 (29685d3); signoff-4 (4641a57) |
+| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults; signoff-8: 68 faults, least gap 0.275 um | signoff-10 (29685d3) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.264 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.413 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-10 (29685d3) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-10 (29685d3) |
+| Static IR drop | 3% per rail | 0.081% worst rail (0.976 mV) | signoff-10 (29685d3) |
+| Power, functional workload | none set | 109.00 mW at typical | signoff-10 (29685d3) |
 
 ## Own checks
 
