@@ -615,3 +615,8 @@ each sign-off run are generated into the sign-off results.
 +------------------------------------------+---------------------------------+
 | Static IR drop, worst rail               | 0.081%                          |
 +------------------------------------------+---------------------------------+
+
+The DRC of run signoff-10 ran the kit's rules with its extra rules and did
+not check metal density, as its report notes. The flow draws no metal fill:
+the block's GDS holds filler cells and routing only, so the chip's fill has
+to bring each layer over the block within the kit's density rules.

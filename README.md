@@ -11,6 +11,17 @@ about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
 ![Routed layout of run signoff-10 (commit 29685d3), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
 
+Release 1.1 is tagged `v1.1`. Its layout was built by `make signoff` in a
+fresh clone of commit 29685d3 with an empty build folder (run signoff-10),
+and `signoff run --release` on that build ended with `SIGNOFF PASS` (29
+checks) at the commit that records run signoff-10 (e3e4c39) and again at the
+tagged commit. It meets the project's clock-route rule (0 faults on 408 clock
+nets above the leaf buffers). The release run's DRC leaves out the kit's
+extra rules, which it skips for a release of over 10,000 cells; the whole
+run signoff-10 ran them, clean. Neither run checks metal density: the block
+carries no metal fill, which is left to the chip (integration notes, section
+"Figures of the routed block").
+
 Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
 `make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
 `make signoff` in a fresh clone at a35b846 on that build (run signoff-5)
@@ -57,7 +68,7 @@ are generated into the sign-off results (`doc/results.rst`).
 | Buffer at each port | every switching port | met | signoff-10 (29685d3) |
 | Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
 | Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-10 (29685d3) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps) | signoff-8 (61323e2) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-10 (29685d3) |
 | Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-10 (29685d3) |
 | Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-10 (29685d3) |
 | Global route overflow | 0 | 0 | signoff-10 (29685d3) |
