@@ -543,6 +543,12 @@ limits are listed in the table below.
 |                  | timed as top.                                             |
 +------------------+-----------------------------------------------------------+
 
+The block has no antenna diode at its 72 input pins (counted in the final
+DEF of run signoff-11). Since the abstract carries no antenna areas, the
+chip's antenna check and repair do not see the gates behind those pins: a
+chip wire into an input that is long enough to break the kit's ratio needs a
+diode on the chip's side, beside the block's pin.
+
 8.3 Liberty models: OCV and aging margin
 ----------------------------------------
 
@@ -581,7 +587,7 @@ written from the layout of run signoff-4 (4641a57).
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-10 (commit 29685d3),
+The figures in the table below come from run signoff-11 (commit 675a284),
 the last whole sign-off run, made from a clean checkout; release 1.0's are
 in the notes of its tag. The figures of
 each sign-off run are generated into the sign-off results.
@@ -589,14 +595,14 @@ each sign-off run are generated into the sign-off results.
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.264 ns                       |
+| Worst setup slack, slow corner           | +0.261 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
 |                                          | modes, +0.099 ns at fast        |
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.879 ns and 0.557 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.882 ns and 0.560 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
 | Clock-pin slew, typical corner           | 81 ps                           |
@@ -616,7 +622,7 @@ each sign-off run are generated into the sign-off results.
 | Static IR drop, worst rail               | 0.081%                          |
 +------------------------------------------+---------------------------------+
 
-The DRC of run signoff-10 ran the kit's rules with its extra rules and did
+The DRC of run signoff-11 ran the kit's rules with its extra rules and did
 not check metal density, as its report notes. The flow draws no metal fill:
 the block's GDS holds filler cells and routing only, so the chip's fill has
 to bring each layer over the block within the kit's density rules.

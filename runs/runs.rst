@@ -83,3 +83,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-10| 29685d3     | sign-off  | +0.264   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-10               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-11| 675a284     | sign-off  | +0.261   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-11               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,18 +9,31 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of run signoff-10 (commit 29685d3), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
+![Routed layout of run signoff-11 (commit 675a284), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
 
-Release 1.1 is tagged `v1.1`. Its layout was built by `make signoff` in a
-fresh clone of commit 29685d3 with an empty build folder (run signoff-10),
-and `signoff run --release` on that build ended with `SIGNOFF PASS` (29
-checks) at the commit that records run signoff-10 (e3e4c39) and again at the
-tagged commit. It meets the project's clock-route rule (0 faults on 408 clock
-nets above the leaf buffers). The release run's DRC leaves out the kit's
-extra rules, which it skips for a release of over 10,000 cells; the whole
-run signoff-10 ran them, clean. Neither run checks metal density: the block
-carries no metal fill, which is left to the chip (integration notes, section
-"Figures of the routed block").
+Release 1.1 is the commit that records run signoff-11, tagged `v1.1`. Its
+layout was built by `make signoff` in a fresh clone of commit 675a284 with
+an empty build folder (run signoff-11), which ended with `SIGNOFF PASS` (28
+checks, DRC and LVS among them) and all 14 of its own steps passed, the
+clock report and the clock-route check with layers, widths and spacing
+among them (0 faults on 408 clock nets above the leaf buffers). Setup slack
+is +0.261 ns and hold slack +0.099 ns. `signoff run --release` on that
+build, with the run's record in the clone, ended with `SIGNOFF PASS` (29
+checks, the record's 17 figures compared). The release run's DRC leaves out
+the kit's extra rules, which it skips for a release of over 10,000 cells;
+the whole run signoff-11 ran them, clean. Neither run checks metal density:
+the block carries no metal fill, which is left to the chip (integration
+notes, section "Figures of the routed block").
+
+Run signoff-11 repeats run signoff-10 (a clean checkout of 29685d3, the same
+flow) on another machine. Up to the eco stage's repair the two agree at
+every printed digit; from the clock nets' own route on they differ by a few
+picoseconds (setup +0.261 ns against +0.264 ns), for a cause not found.
+`signoff run --release` also passed on run signoff-10's build, at commit
+e3e4c39. Earlier runs of this flow are in `runs/`: run signoff-8 (61323e2,
+clean checkout) passed sign-off but had 68 clock-spacing faults, which
+commit cbb4d28 removed, and run signoff-9 (cbb4d28) continued run
+signoff-8's build.
 
 Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
 `make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
@@ -31,22 +44,11 @@ of 271 clock nets above the leaf buffers under the project's clock-route
 rule (clock nets above the leaves on Metal4 and Metal5 only, at twice the
 minimum width and spacing), the closure's completion criterion.
 
-The flow after the release routes the clock nets above the leaves alone on
-Metal4 and Metal5 and holds them, grown by the rule's extra spacing, while
-the rest is routed. Run signoff-10, `make signoff` in a fresh clone of
-commit 29685d3 with an empty build folder, ended with `SIGNOFF PASS` (28
-checks, DRC and LVS among them), and all 14 of its own steps passed, the
-clock report and the clock-route check with layers, widths and spacing
-among them (0 faults on 408 nets). Setup slack is +0.264 ns and hold slack
-+0.099 ns.
-
-The completion criterion is met on the layout of run signoff-10. The
+The completion criterion is met on the layout of run signoff-11. The
 pending list is empty; the sign-off tool accepts one list of open items, so
-there is no separate `tb/pending`, and the bench has no open item.
-Earlier runs of this flow are in `runs/`: run signoff-8 (61323e2, clean
-checkout) passed sign-off but had 68 clock-spacing faults, which commit
-cbb4d28 removed, and run signoff-9 (cbb4d28) continued run signoff-8's
-build.
+there is no separate `tb/pending`, and the bench has no open item. The
+known limits of the block and its flow are listed under "Known limits"
+below.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -54,38 +56,80 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-10 (a clean checkout of 29685d3)
+and the sign-off figures of run signoff-11 (a clean checkout of 675a284)
 are generated into the sign-off results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-10 (29685d3, clean checkout) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-11 (675a284, clean checkout) |
 | Sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 (a35b846), b5b46f2 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.264 ns | signoff-10 (29685d3) |
-| Hold at every corner, both modes | no violation | met, worst +0.099 ns at fast | signoff-10 (29685d3) |
-| Slew | 1.2 ns (SDC) | met | signoff-10 (29685d3) |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-10 (29685d3) |
-| Buffer at each port | every switching port | met | signoff-10 (29685d3) |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.261 ns | signoff-11 (675a284) |
+| Hold at every corner, both modes | no violation | met, worst +0.099 ns at fast | signoff-11 (675a284) |
+| Slew | 1.2 ns (SDC) | met | signoff-11 (675a284) |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-11 (675a284) |
+| Buffer at each port | every switching port | met | signoff-11 (675a284) |
 | Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-10 (29685d3) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-10 (29685d3) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-10 (29685d3) |
-| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-10 (29685d3) |
-| Global route overflow | 0 | 0 | signoff-10 (29685d3) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-10 (29685d3) |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-10 (29685d3) |
-| DRC | clean | clean (0 violations) | signoff-10 (29685d3) |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-10 (29685d3) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-10 (29685d3) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-10 (29685d3) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.557 ns, 2.879 ns at slow (own clock report, extracted) | signoff-10 (29685d3) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 81 ps (own report); sign-off's clocks check passes | signoff-10 (29685d3) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-10 (29685d3); signoff-4 (4641a57) |
-| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults; signoff-8: 68 faults, least gap 0.275 um | signoff-10 (29685d3) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.264 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.413 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-10 (29685d3) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-10 (29685d3) |
-| Static IR drop | 3% per rail | 0.081% worst rail (0.976 mV) | signoff-10 (29685d3) |
-| Power, functional workload | none set | 109.00 mW at typical | signoff-10 (29685d3) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-11 (675a284) |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-11 (675a284) |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-11 (675a284) |
+| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-11 (675a284) |
+| Global route overflow | 0 | 0 | signoff-11 (675a284) |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-11 (675a284) |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-11 (675a284) |
+| DRC | clean | clean (0 violations) | signoff-11 (675a284) |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-11 (675a284) |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-11 (675a284) |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-11 (675a284) |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.560 ns, 2.882 ns at slow (own clock report, extracted) | signoff-11 (675a284) |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 81 ps (own report); sign-off's clocks check passes | signoff-11 (675a284) |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-11 (675a284); signoff-4 (4641a57) |
+| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults; signoff-8: 68 faults, least gap 0.275 um | signoff-11 (675a284) |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.261 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.417 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-11 (675a284) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-11 (675a284) |
+| Static IR drop | 3% per rail | 0.081% worst rail (0.973 mV) | signoff-11 (675a284) |
+| Power, functional workload | none set | 109.00 mW at typical | signoff-11 (675a284) |
+
+## Known limits
+
+The limits below were found by runs or by reading the flow, and are open.
+None of them is a sign-off item; each is stated with the run that shows it.
+
+- The eco stage draws every signal wire again after its repair, on the
+  route stage's guides, rather than only the nets that repair touched. Its
+  0.35 ns setup margin covers the redraw's loss (run eco-4: -0.264 ns on
+  the worst path). Run inc-1 routed only the touched nets and 19 neighbours
+  clean, with the clock nets held, and kept the repaired slack, but the
+  neighbours came from a failed first route, so the method needs two routes
+  or a rule that chooses them in advance; it is not in the flow.
+- The route stage keeps a 0.5 ns setup margin for the gap between its
+  global-route estimate and the extracted layout: the gap was 0.451 ns in
+  run signoff-11 (route +0.316 ns, extracted -0.135 ns). It was not lowered
+  further, so no area or power figure before and after a change exists.
+- Two runs of the same flow on two machines, at the same thread counts,
+  differ from the eco stage's clock route on (runs signoff-10 and
+  signoff-11: setup +0.264 and +0.261 ns). The cause was not found.
+- The flow reads the constraints before its corners and parasitics, and
+  then times output ports against a reference register clocked 0.22 ns
+  after the clock's mean arrival at fast (run signoff-8). The flow is the
+  more pessimistic, so the gap costs delay cells at output ports (48 in
+  runs signoff-10 and signoff-11) and hides no miss.
+- Control mutant 102 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`)
+  survives (runs signoff-10 and signoff-11). `sweep_busy` only opens the
+  learner lanes' clock gates, so the mutant keeps those clocks running and
+  changes no port; the bench observes the ports alone, and no test catches
+  it.
+- The abstract's pins carry no antenna areas (integration notes, section
+  "Limits of each view"), so the chip's antenna check sees neither the
+  gates behind the block's inputs nor the drivers behind its outputs. No
+  diode stands at the block's input pins; a long chip wire into an input
+  needs a diode on the chip's side.
+- A router check of run eco-7's layout found 324 markers of the clock
+  rule's spacing within single clock nets (run inc-1). The clock-route check
+  measures spacing between nets only, and the kit's DRC passes; the router
+  check was not repeated on the layouts of runs signoff-10 and signoff-11.
+- The release run's DRC leaves out the kit's extra rules for a release of
+  over 10,000 cells, no run checks metal density, and the block has no
+  metal fill.
 
 ## Own checks
 
@@ -122,7 +166,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in a fresh clone at commit eb126d6 with an empty HOME and passed, 7 of 7 steps in 1,105 s.
+passed and failed counts. The project's CI command ran in a fresh clone at commit 675a284 with an empty HOME and passed, 7 of 7 steps in 950 s.
 
 ## Build
 
