@@ -18,8 +18,9 @@ checks, DRC and LVS among them) and all 14 of its own steps passed, the
 clock report and the clock-route check with layers, widths and spacing
 among them (0 faults on 408 clock nets above the leaf buffers). Setup slack
 is +0.261 ns and hold slack +0.099 ns. `signoff run --release` on that
-build, with the run's record in the clone, ended with `SIGNOFF PASS` (29
-checks, the record's 17 figures compared). The release run's DRC leaves out
+build ended with `SIGNOFF PASS` (29 checks, the record's 17 figures
+compared), with the run's record in the clone and again at the tagged
+commit, 0c829e8. The release run's DRC leaves out
 the kit's extra rules, which it skips for a release of over 10,000 cells;
 the whole run signoff-11 ran them, clean. Neither run checks metal density:
 the block carries no metal fill, which is left to the chip (integration
@@ -166,7 +167,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in a fresh clone at commit 675a284 with an empty HOME and passed, 7 of 7 steps in 950 s.
+passed and failed counts. The project's CI command ran in fresh clones with an empty HOME and passed, 7 of 7 steps, at commit 675a284 in 950 s and at 0c829e8 in 995 s.
 
 ## Build
 
