@@ -245,7 +245,8 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,6_eco_import,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=import)
 	$(call openroad_stage,6_eco_timing,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=timing)
 
-$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py $(TREE_TCL) \
+$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
+                      $(SCRIPTS)/place_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
@@ -259,6 +260,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish.sum
 	  > $(LOGS)/6_final_gds.log 2>&1 || { tail -20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1; }
 	@tail -1 $(LOGS)/6_final_gds.log
 	klayout -zz -r $(SCRIPTS)/layout_image.py -rd gds=$@ -rd lyp=$(PLATFORM)/sg13g2.lyp -rd png=$(REPORTS)/6_final.png
+	klayout -zz -r $(SCRIPTS)/place_image.py -rd layout_def=$(BUILD)/6_final.def -rd spares=$(REPORTS)/4_scan.spares.tsv \
+	  -rd png=$(REPORTS)/6_final_spares.png -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))"
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.gds ;
 
@@ -352,16 +355,25 @@ VIEWS_GDS     := $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN).gds)
 
 export VIEWS_SOURCE VIEWS_EARLY VIEWS_DIR VIEWS_RCX
 
+# The abstract's antenna areas are held against the routed DEF and the cells'
+# own LEF; early views have no DEF, and their antenna areas go unchecked
+VIEWS_ANTENNA := $(if $(VIEWS_EARLY),,$(BUILD)/$(VIEWS_SOURCE).def --cell-lef $(KIT_CELL_LEF) \
+                   --cell-lef $(word 1,$(SRAM_VIEWS)))
+
 views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_TIMING) $(VIEWS_SDC) $(VIEWS_GDS)
 	$(PYTHON) scripts/check_lef.py $(VIEWS_DIR)/$(DESIGN).lef doc/specification.rst doc/integration.rst \
-	  $(if $(VIEWS_EARLY),,$(BUILD)/$(VIEWS_SOURCE).def)
+	  $(VIEWS_ANTENNA)
 
-$(STAMPS)/views.sum: $(BUILD)/$(VIEWS_SOURCE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/views_corner.tcl \
+$(STAMPS)/views.sum: $(BUILD)/$(VIEWS_SOURCE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/views_corner.tcl scripts/lef_antenna.py \
                      $(KIT_LIBS) $(VIEWS_SRAM) $(VIEWS_RCX) $(wildcard constraints/*.sdc) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(VIEWS_SOURCE) $(VIEWS_EARLY))
 
+# The pins' antenna areas are added to the abstract from the same database
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS)/views.sum
 	$(call openroad_stage,views,views.tcl)
+	@$(OPENROAD) -python -exit scripts/lef_antenna.py $(BUILD)/$(VIEWS_SOURCE).odb $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(LOGS)/views_antenna.log 2>&1 || { tail -20 $(LOGS)/views_antenna.log; rm -f $(VIEWS_DIR)/$(DESIGN).lef; exit 1; }
+	@tail -1 $(LOGS)/views_antenna.log
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
@@ -370,7 +382,20 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
 # The abstract check seen to fail on bad copies of the built abstract
 .PHONY: views-faults
 views-faults: $(VIEWS_DIR)/$(DESIGN).lef
-	$(PYTHON) tests/cases/views/plant_lef.py $< $(BUILD)/faults/views
+	$(PYTHON) tests/cases/views/plant_lef.py $< $(BUILD)/faults/views $(if $(VIEWS_ANTENNA),--def $(VIEWS_ANTENNA))
+
+# Pin compatibility of the abstract with release 1.1's (outline, pins and
+# their shapes; obstructions and antenna areas left out), and the comparison
+# seen to fail on copies of the reference with a pin moved and with another
+# outline
+.PHONY: abstract-compare abstract-compare-faults
+LEF_REFERENCE := handoff/$(DESIGN)_1.1.lef
+
+abstract-compare: $(VIEWS_DIR)/$(DESIGN).lef
+	$(PYTHON) scripts/compare_lef.py $(LEF_REFERENCE) $<
+
+abstract-compare-faults:
+	$(PYTHON) tests/cases/views/plant_compare.py $(LEF_REFERENCE) $(BUILD)/faults/compare
 
 # One session a corner, which also extracts a routed source
 CORNER_VIEWS := $(VIEWS_DIR)/$(DESIGN)_%.lib $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN)_%.spef)
@@ -454,3 +479,9 @@ ci:
 # whole sign-off run, which records its figures in runs/signoff.csv
 signoff:
 	bash scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Fill and clock spacing measurements
+# ----------------------------------------------------------------------------
+
+include flow/fill.mk

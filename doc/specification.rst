@@ -682,6 +682,12 @@ Scan is full, in 8 chains. Seven chains of balanced length hold the clk_chan
 flops and one shorter chain holds the clk_ctrl flops, so no chain crosses a
 domain. No chain ends on the first stage of a synchronizer.
 
+The spare flops (section 10.4) are not on the chains. Their clock is tied
+low and their reset held, so they carry no logic to test, and a chain through
+them would tie each spare to its neighbours and take metal away from a late
+fix. A fix that puts a spare flop into service also stitches it into the
+chain beside it. The chain figures count functional flops only.
+
 10 Sizes and floorplan
 ======================
 
@@ -737,8 +743,11 @@ Metal4 supply pins stay vertical. A street of 100 um separates the western
 lane column from the delay line. The SRAMs block Metal1 to Metal4, so every
 net between the two channels of the western column runs through it.
 
-The die outline follows from the starting utilization of 52% with the synthesis
-of the frozen RTL, as listed in the table below.
+The die outline was set in release 1.1 from a starting utilization of 52%
+with the synthesis of the frozen RTL. From release 1.2 on it belongs to the
+chip and is taken as given, together with the pins and the supply straps, so
+the abstract stays pin-compatible with release 1.1's. The outline is listed
+in the table below.
 
 +-----------------------+-----------------------+----------------+
 | Outline               | Size (um)             | Area (um2)     |
@@ -779,3 +788,72 @@ The grid has Metal1 rails, vertical TopMetal1 straps that are also the
 block's supply pins, and horizontal Metal5 straps over each SRAM column that
 cross the SRAMs' Metal4 supply pins. VDDARRAY is joined to VDD. TopMetal2 is
 left to the chip. The static IR drop limit is 3% per rail.
+
+10.4 Spare cells
+----------------
+
+The base layers hold spare cells, so that a late logic fix can be made with
+metal and via changes alone. The spares stand in groups, and every group
+holds the mix in the table below. The mix covers what a fix of this block's
+control logic would need: an inversion or a buffered branch, a gate of
+either sense, the AND-OR and OR-AND terms of its enables and state machines,
+a compare or parity bit, a select, and a register. The register is the
+block's own scan flop with reset, so one kind serves either clock domain.
+
++----------------------+-----------+------------------------------------------+
+| Cell                 | Per group | Use                                      |
++======================+===========+==========================================+
+| ``sg13g2_inv_2``     | 2         | Inversion, small branch                  |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_buf_2``     | 2         | Buffering, hold delay                    |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_nand2_1``   | 2         | Two-input gate                           |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_nor2_1``    | 1         | Two-input gate                           |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_a21oi_1``   | 1         | AND-OR term                              |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_o21ai_1``   | 1         | OR-AND term                              |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_xor2_1``    | 1         | Compare or parity bit                    |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_mux2_1``    | 1         | Select                                   |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_sdfrbpq_1`` | 1         | Register with reset, either domain       |
++----------------------+-----------+------------------------------------------+
+| ``sg13g2_tielo``     | 4         | Ties, at most seven inputs each          |
++----------------------+-----------+------------------------------------------+
+
+Every spare input is tied low through its group's own tie cells, so each
+spare flop has its clock low and its reset asserted. Outputs are left open.
+The tie fanout stays inside the kit's limit of 8.
+
+Groups are sited on a grid with a pitch of 300 um along the core and three
+rows of groups, at one sixth, one half and five sixths of the core height,
+with one more column of three on the controller column at the east edge.
+Each site moves to the nearest row that takes the whole group outside the
+keep-outs, so the sites over the lane columns fall into the lane channels,
+and a site that lands within 100 um of another is dropped. The layout holds
+33 groups of 16 cells, 528 cells in all, which is 1.5% of the other cells
+after scan insertion. Every cell has a whole group within 320 um, counted
+from the cell's centre to the group's centre in x plus y, and the flow stops
+at the scan and finish stages if one has not.
+
+The spares and their tie nets are kept from repair and fixed in place from
+the scan stage on, and every later stage holds them against the list that
+the scan stage writes. No stage may resize, move, use or remove a spare. The
+check that every buffer and inverter drives a load names the spares as its
+one exception, because a spare's output stays open until a fix uses it.
+
+10.5 Antenna diodes at the pins
+-------------------------------
+
+Every input except the two clock inputs carries an antenna diode
+(``sg13g2_antennanp``) beside its port buffer, so that charge collected by a
+chip wire into the pin drains through the diode rather than through the
+buffer's gate. The diode stays on the port's own net, and the port buffer
+check stops a stage where repair has moved it. The clock inputs have none,
+because their nets are held to Metal4 and Metal5 above the tree's leaves
+(section 10.3), and a diode would need a branch on the lower layers. The
+abstract gives each pin the gate area and the diffusion area behind it.
+

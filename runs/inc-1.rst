@@ -137,3 +137,31 @@ DRC, LVS, the clock report and the rest of sign-off were not run on
 any of these layouts. The 19 neighbours were found from a failed route, so
 an eco built on this method needs two routes or a rule for choosing them
 in advance.
+
+Neighbour nets for a metal-only fix
+===================================
+
+A metal-only fix on the release 1.2 layout connects spare cells and routes
+the touched nets alone, so it needs the neighbours of those nets chosen
+before the route rather than from a failed one. Run inc-1 gives four facts
+for that choice.
+
+- The clock nets above the leaves must be held as special nets. Without
+  that (run inc-1d), 459 markers stayed on the clock nets whatever else was
+  routed.
+- The touched nets alone did not route clean. Every marker left by run
+  inc-1b lay on Metal2, 37 of 39 of them shorts between a rerouted net and an
+  untouched neighbour, so the neighbours that block a rerouted net lie on
+  Metal2 beside the pins of the changed cells.
+- Repair leaves some nets without wires whose pins it did not change (four
+  in run inc-1), and some of these get no guide from the incremental global
+  route. A plain global route after it gives them one.
+- No pin without an access point (DRT-1231) was met.
+
+The rule that follows, and that has not been tried, is to destroy with the
+touched nets the wires of every net with a Metal2 shape over the rows of a
+changed or connected cell, within a few tracks of its pins, and to hold
+every ``CLOCK_2W2S`` net. Whether that set is large enough to route in one
+pass, and small enough to keep the rest of the layout, is open until a
+metal-only fix is run on a layout with spare cells.
+

@@ -13,7 +13,8 @@ import sys
 # ----------------------------------------------------------------------------
 
 UTILIZATION_PCT = 52.0
-SIZING_TOLERANCE_PCT = 0.5
+DIE_UM = [0.0, 0.0, 3274.56, 903.42]
+CORE_UM = [10.08, 11.34, 3264.48, 892.08]
 FLOORPLAN_TOLERANCE_PCT = 4.0
 CORE_HEIGHT_UM = (860.0, 900.0)
 ASPECT_RATIO = (3.0, 5.0)
@@ -89,12 +90,17 @@ def load(path):
 # Size and utilization
 # ----------------------------------------------------------------------------
 
+def same_box(box, expected):
+    return len(box) == 4 and all(abs(value - target) < 1e-3 for value, target in zip(box, expected))
+
+
 def check_size(results, floorplan, placed):
     settings = floorplan["settings"]
     core = floorplan["core"]
-    sizing = 100.0 * (settings["synth_cell_area_um2"] + floorplan["macro_area_um2"]) / floorplan["core_area_um2"]
-    results.check("core sized at 52% utilization of the synthesized cells and SRAMs",
-                  abs(sizing - UTILIZATION_PCT) <= SIZING_TOLERANCE_PCT, f"{sizing:.2f}%")
+    results.check("die and core are release 1.1's outline",
+                  same_box(floorplan["die"], DIE_UM) and same_box(core, CORE_UM),
+                  f"die {floorplan['die']}, core {core}")
+    results.note(f"starting utilization {settings['starting_utilization_pct']:.2f}% of the synthesized cells and SRAMs")
     results.check("utilization near 52% at the floorplan",
                   abs(floorplan["utilization_pct"] - UTILIZATION_PCT) <= FLOORPLAN_TOLERANCE_PCT,
                   f"{floorplan['utilization_pct']:.2f}% with tie cells and scan flops")

@@ -93,6 +93,7 @@ def read_lef(path):
     if not size:
         sys.exit(f"FAIL: no SIZE in {path}")
     pins = {}
+    antennas = {}
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
         body = match.group(2)
         use = re.search(r"USE (\w+)", body)
@@ -105,6 +106,14 @@ def read_lef(path):
             elif line.startswith("RECT"):
                 shapes.append((layer, tuple(float(value) for value in line.split()[1:5])))
         pins[match.group(1)] = (use.group(1) if use else "SIGNAL", shapes)
+        statements = []
+        for kind, value, layer in re.findall(r"^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;",
+                                            body, re.M):
+            try:
+                statements.append((kind.lower(), float(value), layer or None))
+            except ValueError:
+                statements.append((kind.lower(), None, layer or None))
+        antennas[match.group(1)] = statements
     obstructions = {}
     block = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
     if block:
@@ -116,7 +125,7 @@ def read_lef(path):
                 obstructions.setdefault(layer, [])
             elif line.startswith("RECT"):
                 obstructions[layer].append(tuple(float(value) for value in line.split()[1:5]))
-    return (float(size.group(1)), float(size.group(2))), pins, obstructions
+    return (float(size.group(1)), float(size.group(2))), pins, obstructions, antennas
 
 
 def edge_of(rect, die):
@@ -154,16 +163,188 @@ def signal_layers(path):
 
 
 # ----------------------------------------------------------------------------
+# Antenna areas: the cell LEF's figures summed over the port nets of the DEF
+# ----------------------------------------------------------------------------
+
+# An area is stated where its sum is not zero, to 0.00001 um2, and must match
+# the recomputed sum to this tolerance
+ANTENNA_TOLERANCE = 1e-4
+ANTENNA_ZERO = 5e-6
+
+
+def cell_antennas(paths):
+    """{master: {pin: [gate, diff]}} from cell LEF text. A pin that states an
+    area on several layers counts its largest; gate areas of a model other
+    than OXIDE1 (none in the kit) are left out."""
+    cells = {}
+    for path in paths:
+        macro = pin = None
+        model = "OXIDE1"
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro = words[1]
+                cells[macro] = {}
+            elif macro is None:
+                continue
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1].replace("\\", "")
+                model = "OXIDE1"
+                cells[macro][pin] = [0.0, 0.0]
+            elif words[0] == "END" and len(words) > 1:
+                if pin is not None and words[1].replace("\\", "") == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = pin = None
+            elif pin is not None and words[0] == "ANTENNAMODEL":
+                model = words[1]
+            elif pin is not None and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                index = 0 if words[0] == "ANTENNAGATEAREA" else 1
+                if index == 0 and model != "OXIDE1":
+                    continue
+                cells[macro][pin][index] = max(cells[macro][pin][index], float(words[1]))
+    return cells
+
+
+def port_connections(path):
+    """{port: [(instance, pin)]} and {instance: master} from a DEF's
+    COMPONENTS, NETS and SPECIALNETS: a net's connections are the groups
+    ( instance pin ) ahead of its first + or ;, ( PIN port ) its ports"""
+    masters = {}
+    nets = {}
+    section = None
+    net, connections, group, collecting = None, [], None, False
+
+    # A net may be listed in both NETS and SPECIALNETS, so its connections
+    # are a set
+    def finish():
+        nets.setdefault(net, set()).update(tuple(connection[:2]) for connection in connections
+                                           if len(connection) >= 2 and connection[0] != "*")
+
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if collecting:
+                    finish()
+                section, collecting = None, False
+                continue
+            if section == "COMPONENTS":
+                if words[0] == "-" and len(words) >= 3:
+                    masters[words[1]] = words[2]
+                continue
+            if words[0] == "-":
+                if collecting:
+                    finish()
+                net, connections, group, collecting = words[1], [], None, True
+                words = words[2:]
+            elif not collecting:
+                continue
+            for word in words:
+                if group is not None:
+                    if word == ")":
+                        connections.append(group)
+                        group = None
+                    else:
+                        group.append(word)
+                elif word == "(":
+                    group = []
+                elif word in ("+", ";"):
+                    finish()
+                    collecting = False
+                    break
+    ports = {}
+    for members in nets.values():
+        cells = sorted(member for member in members if member[0] != "PIN")
+        for kind, name in members:
+            if kind == "PIN":
+                ports.setdefault(name.replace("\\", ""), []).extend(cells)
+    if not masters or not ports:
+        sys.exit(f"FAIL: no COMPONENTS or no port nets in {path}")
+    return ports, masters
+
+
+def check_antennas(layout, cell_lefs, pins, antennas):
+    """Errors of the abstract's antenna statements against the DEF and the
+    cell LEF, and the number of pins with a gate and a diffusion area"""
+    errors = []
+    cells = cell_antennas(cell_lefs)
+    ports, masters = port_connections(layout)
+    counted = {"gate": 0, "diff": 0}
+    for name, (use, shapes) in sorted(pins.items()):
+        statements = antennas.get(name, [])
+        if use != "SIGNAL":
+            if statements:
+                errors.append(f"{name}: antenna areas on a supply pin")
+            continue
+        if name not in ports:
+            errors.append(f"{name}: no port net in {Path(layout).name}, so no antenna areas to hold it to")
+            continue
+        expected = {"gate": 0.0, "diff": 0.0}
+        for instance, pin in ports[name]:
+            master = masters.get(instance)
+            if master is None:
+                errors.append(f"{name}: {instance} on its net is no component of {Path(layout).name}")
+            elif master not in cells:
+                errors.append(f"{name}: no LEF macro {master} ({instance}) in {' '.join(cell_lefs)}")
+            elif pin.replace("\\", "") not in cells[master]:
+                errors.append(f"{name}: {master} has no pin {pin} in its LEF")
+            else:
+                gate, diff = cells[master][pin.replace("\\", "")]
+                expected["gate"] += gate
+                expected["diff"] += diff
+        layers = sorted({layer for layer, _ in shapes})
+        for kind in ("gate", "diff"):
+            keyword = f"ANTENNA{kind.upper()}AREA"
+            stated = [(value, layer) for statement_kind, value, layer in statements if statement_kind == kind]
+            if expected[kind] <= ANTENNA_ZERO:
+                if stated:
+                    errors.append(f"{name}: {keyword} {stated[0][0]}, but no {kind} area on its net")
+                continue
+            counted[kind] += 1
+            for layer in layers:
+                on_layer = [value for value, stated_layer in stated if stated_layer == layer]
+                if not on_layer:
+                    errors.append(f"{name}: no {keyword} on {layer}, {expected[kind]:.5f} um2 on its net")
+                elif len(on_layer) > 1:
+                    errors.append(f"{name}: {len(on_layer)} {keyword} statements on {layer}")
+                elif on_layer[0] is None or abs(on_layer[0] - expected[kind]) > ANTENNA_TOLERANCE:
+                    errors.append(f"{name}: {keyword} {on_layer[0]} on {layer}, {expected[kind]:.5f} um2 on its net")
+            for value, layer in stated:
+                if layer not in layers:
+                    errors.append(f"{name}: {keyword} {value} on {layer or 'no layer'}, off the pin's layers")
+    return errors, counted
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: check_lef.py LEF SPECIFICATION INTEGRATION [ROUTED_DEF]")
-    lef, specification, integration = sys.argv[1:4]
-    layout = sys.argv[4] if len(sys.argv) == 5 else None
+    arguments = sys.argv[1:]
+    cell_lefs = []
+    while "--cell-lef" in arguments:
+        at = arguments.index("--cell-lef")
+        if at + 1 >= len(arguments):
+            sys.exit("usage: check_lef.py LEF SPECIFICATION INTEGRATION [ROUTED_DEF] [--cell-lef LEF]...")
+        cell_lefs.append(arguments[at + 1])
+        del arguments[at:at + 2]
+    if len(arguments) not in (3, 4):
+        sys.exit("usage: check_lef.py LEF SPECIFICATION INTEGRATION [ROUTED_DEF] [--cell-lef LEF]...")
+    lef, specification, integration = arguments[:3]
+    layout = arguments[3] if len(arguments) == 4 else None
+    if layout and not cell_lefs:
+        sys.exit("FAIL: the antenna areas need the cell LEF (--cell-lef) beside the routed DEF")
     edges, die, layers, supplies = read_plan(specification, integration)
-    size, pins, obstructions = read_lef(lef)
+    size, pins, obstructions, antennas = read_lef(lef)
     errors = []
 
     if abs(size[0] - die[0]) > 1e-3 or abs(size[1] - die[1]) > 1e-3:
@@ -207,18 +388,22 @@ def main():
                     errors.append(f"{name}: pin under an obstruction on {layer}")
 
     # Early views from placement have no signal wires yet
+    antenna = "antenna areas not checked"
     if layout:
         stray = signal_layers(layout) & {SUPPLY_LAYER, "TopMetal2"}
         if stray:
             errors.append(f"signal wires on {' '.join(sorted(stray))} in {layout}, which the abstract leaves open")
+        antenna_errors, counted = check_antennas(layout, cell_lefs, pins, antennas)
+        errors += antenna_errors
+        antenna = f"gate area at {counted['gate']} and diffusion area at {counted['diff']} pins"
     else:
-        print(f"  signal wires on {SUPPLY_LAYER} not checked: no routed DEF")
+        print(f"  signal wires on {SUPPLY_LAYER} and antenna areas not checked: no routed DEF")
 
     for error in errors:
         print(f"  {error}")
     print(f"{'FAIL' if errors else 'PASS'} {Path(lef).name}: {len(signals)} signal pins, "
           f"supply {' '.join(sorted(supplies))}, obstructions {' '.join(sorted(obstructions))}, "
-          f"die {size[0]} x {size[1]} um, {len(errors)} errors")
+          f"die {size[0]} x {size[1]} um, {antenna}, {len(errors)} errors")
     sys.exit(1 if errors else 0)
 
 

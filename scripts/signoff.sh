@@ -19,6 +19,8 @@ source scripts/steps.sh
 step build make finish THREADS="$threads"
 step views make views THREADS="$threads"
 step views-faults make views-faults
+step abstract make abstract-compare
+step abstract-faults make abstract-compare-faults
 step interface make interface-check THREADS="$threads"
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,8 @@
 # Every timing endpoint has a check
 # ----------------------------------------------------------------------------
 
-# Scan inputs that no chain reaches yet have no net, and are counted apart
+# Scan inputs that no chain reaches yet have no net, and the spare flops,
+# whose clock is tied low, have no clock. Both are counted apart.
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints > $report
   set file [open $report]
@@ -14,14 +15,18 @@ proc check_constrained {report} {
   close $file
 
   set unstitched 0
+  set spare_pins 0
   set faults {}
   foreach line $lines {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} continue
     set pin [get_pins -quiet $name]
+    set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
     if {$pin ne "" && [$pin net] eq "NULL" \
         && [get_property $pin lib_pin_name] in {SCD SCE}} {
       incr unstitched
+    } elseif {$inst ne "NULL" && [is_spare $inst]} {
+      incr spare_pins
     } else {
       lappend faults $name
     }
@@ -30,7 +35,8 @@ proc check_constrained {report} {
     puts [join [lrange $faults 0 49] \n]
     error "[llength $faults] unconstrained endpoints, see $report"
   }
-  puts "check: every endpoint constrained ($unstitched scan inputs not yet on a chain)"
+  puts "check: every endpoint constrained ($unstitched scan inputs not yet on a chain,\
+    $spare_pins pins of unclocked spare flops)"
 }
 
 # ----------------------------------------------------------------------------
@@ -294,6 +300,9 @@ proc idle_buffers {} {
   set idle {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[$inst getMaster] getName]]} continue
+
+    # Spare buffers and inverters drive nothing until a metal fix uses them
+    if {[is_spare $inst]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net ne "NULL"} {
       if {[llength [$net getBTerms]] > 0} continue
@@ -341,6 +350,12 @@ proc check_port_buffers {} {
       if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
       set iterm
     }]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set diode [[ord::get_db_block] findInst [port_diode_name $name]]
+      if {$diode eq "NULL" || [[$diode findITerm A] getNet] ne $net} {
+        lappend faults "$name has no antenna diode of its own"
+      }
+    }
     if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1 ||
         ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_[0-9]+$} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
       lappend faults "$name meets [join [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] {, }]"
@@ -351,4 +366,169 @@ proc check_port_buffers {} {
     error "[llength $faults] ports without a buffer of their own"
   }
   puts "check: every port meets a buffer of its own"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+proc port_diode_name {port} {
+  return antenna_[string map {[ _ ] {}} $port]
+}
+
+proc is_spare {inst} {
+  return [expr {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]}]
+}
+
+proc write_spares {path} {
+  set file [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] \t]
+  }
+  close $file
+}
+
+# Count by kind and the largest Manhattan distance from a logic cell's
+# centre to the centre of the nearest whole group
+proc report_spares {path limit_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set kinds  [dict create]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    dict incr kinds [[$inst getMaster] getName]
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    set box [$inst getBBox]
+    if {[dict exists $groups $group]} {
+      lassign [dict get $groups $group] x0 y0 x1 y1
+      dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set centres [lmap {group box} $groups {
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+  }]
+
+  set worst 0.0
+  set worst_cell ""
+  set logic 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [is_spare $inst] || ![$inst isPlaced]} continue
+    incr logic
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e9
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
+    }
+  }
+
+  set spares [tcl::mathop::+ {*}[dict values $kinds]]
+  set file [open $path w]
+  puts $file [format "Spare cells: %d in %d groups, %.2f%% of %d other cells" \
+    $spares [dict size $groups] [expr {100.0 * $spares / $logic}] $logic]
+  puts $file ""
+  puts $file [format "%-20s %6s" Cell Count]
+  foreach kind [lsort [dict keys $kinds]] {
+    puts $file [format "%-20s %6d" $kind [dict get $kinds $kind]]
+  }
+  puts $file ""
+  puts $file [format "Largest distance to a whole group: %.1f um (%s)" $worst $worst_cell]
+  puts $file ""
+  puts $file [format "%-6s %10s %10s" Group x_um y_um]
+  foreach group [lsort -integer [dict keys $groups]] {
+    lassign [dict get $groups $group] x0 y0 x1 y1
+    puts $file [format "%-6s %10.1f %10.1f" $group [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  }
+  close $file
+  puts [format "spares: %d cells in %d groups, largest distance %.1f um" $spares [dict size $groups] $worst]
+  if {$worst > $limit_um} {
+    error [format "%s lies %.1f um from the nearest spare group, over %.0f um" $worst_cell $worst $limit_um]
+  }
+}
+
+proc restore_dont_touch {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    set inst [$block findInst [lindex [split $line \t] 0]]
+    if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    set diode [$block findInst [port_diode_name [$bterm getName]]]
+    if {$diode ne "NULL"} { $diode setDoNotTouch 1 }
+  }
+}
+
+# No stage may move, resize, use or remove a spare. Inputs stay on the
+# group's own tie cells and outputs stay open.
+proc check_spares {path} {
+  set block [ord::get_db_block]
+  if {![file exists $path]} { error "spare list $path not found" }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $lines] == 0} { error "spare list $path is empty" }
+
+  set faults {}
+  set listed [dict create]
+  foreach line $lines {
+    lassign [split $line \t] name cell x y orient
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name removed"
+      continue
+    }
+    if {![is_spare $inst]} { lappend faults "$name lost its dont_touch" }
+    if {[[$inst getMaster] getName] ne $cell} { lappend faults "$name is now [[$inst getMaster] getName]" }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+      lappend faults "$name moved to [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set driver {}
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { lappend driver [[$other getInst] getName] }
+          }
+        }
+        if {[llength $driver] != 1 || ![string match spare_*_tie_* [lindex $driver 0]]} {
+          lappend faults "$name/[[$iterm getMTerm] getName] is not on a spare tie"
+        }
+      } elseif {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          if {$load ne $inst && ![is_spare $load]} {
+            lappend faults "$name/[[$iterm getMTerm] getName] drives [$load getName]"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} { lappend faults "$name/[[$iterm getMTerm] getName] drives a port" }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]} {
+      lappend faults "[$inst getName] is not a listed spare"
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 19] \n]
+    error "[llength $faults] spare faults"
+  }
+  puts "check: [dict size $listed] spares unchanged"
 }

@@ -154,6 +154,9 @@ if {$step eq "import"} {
   read_views $build/${stage}_spliced.def
   global_connect
 
+  # A DEF keeps no dont_touch
+  restore_dont_touch $reports/4_scan.spares.tsv
+
   # The finish stage fails on a net without wires, sign-off on an open
   set rules [lmap net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue

@@ -623,6 +623,7 @@ puts "cts: [llength $clock_nets] clock nets above the leaf buffers take CLOCK_2W
 check_macros $sram_names
 check_idle_buffers
 check_port_buffers
+check_spares $reports/4_scan.spares.tsv
 check_supply_pins
 check_constrained $reports/5_cts.unconstrained.rpt
 

@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 check_placement -verbose
 check_macros $sram_names
 check_supply_pins
+check_spares $reports/4_scan.spares.tsv
+report_spares $reports/6_final.spares.rpt 320
 check_constrained $reports/6_final.unconstrained.rpt
 
 set unrouted {}

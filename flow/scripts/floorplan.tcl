@@ -70,8 +70,13 @@ set core_height    [snap_up [expr {$lane1_bank1_y + $sram_height + $edge_margin}
 set lane_bank0_y   [list $lane0_bank0_y $lane1_bank0_y]
 set lane_bank1_y   [list $lane0_bank1_y $lane1_bank1_y]
 
-set utilization 0.52
-set core_width [snap_up [expr {($cell_area + $sram_area) / $utilization / $core_height}] $site_width]
+# The outline of release 1.1, sized then at 52% utilization of the frozen
+# RTL's cells and SRAMs, now belongs to the chip and is taken as given
+set core_width 3254.40
+if {abs($core_height - 880.74) > 1e-6} {
+  error [format "core height %.2f um differs from the given outline's 880.74 um" $core_height]
+}
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
 
 # The die margin keeps the core on the Metal2 and Metal3 track grids
 set margin_x [expr {21 * $site_width}]
@@ -246,7 +251,7 @@ check_constrained $reports/2_floorplan.unconstrained.rpt
 report_design_area
 
 write_facts $reports/2_floorplan.json floorplan [list \
-  target_utilization_pct [expr {100 * $utilization}] \
+  starting_utilization_pct [format %.2f [expr {100 * $utilization}]] \
   synth_cell_area_um2 [format %.1f $cell_area] \
   signal_layers "\"$signal_layers\"" \
   halo_um $halo \

@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # klayout -zz -r flow/scripts/place_image.py -rd layout_def=IN.def \
-#   -rd png=OUT.png -rd lefs="TECH.lef CELLS.lef ..."
+#   -rd png=OUT.png -rd lefs="TECH.lef CELLS.lef ..." [-rd spares=SPARES.tsv]
 
 import pya
 
@@ -20,7 +20,12 @@ STYLE = [
     ("Metal3.PIN", 0xFFD166, 0xFFD166, 0),
     ("Metal4.PIN", 0xFFD166, 0xFFD166, 0),
     ("Metal5.PIN", 0xFFD166, 0xFFD166, 0),
+    ("SPARES", 0xFF3030, 0xFF3030, 0),
 ]
+
+# Spare groups are drawn as their cells' outline grown by 6 um, so that a
+# group of about 50 um shows at one pixel a micron
+SPARE_GROW_DBU = 6000
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -32,6 +37,26 @@ lefdef.produce_placement_blockages = True
 
 layout = pya.Layout()
 layout.read(layout_def, options)  # noqa: F821
+
+# Spare groups from the scan stage's list
+spare_list = globals().get("spares")
+if spare_list:
+    groups = {}
+    with open(spare_list) as file:
+        for line in file:
+            name, cell, x, y, orient = line.split("\t")
+            master = layout.cell(cell)
+            if master is None:
+                raise SystemExit(f"place_image.py: no cell {cell} in the layout")
+            box = pya.Box(int(x), int(y), int(x) + master.bbox().width(), int(y) + 3780)
+            group = name.split("_")[1]
+            groups[group] = groups[group] + box if group in groups else box
+    if not groups:
+        raise SystemExit(f"place_image.py: no spares in {spare_list}")
+    marker = layout.layer(pya.LayerInfo(1000, 0, "SPARES"))
+    for box in groups.values():
+        layout.top_cell().shapes(marker).insert(box.enlarged(SPARE_GROW_DBU, SPARE_GROW_DBU))
+    print(f"place_image.py: {len(groups)} spare groups marked")
 
 view = pya.LayoutView()
 view.show_layout(layout, False)

@@ -81,6 +81,7 @@ proc write_routed {stage markers antenna_report} {
   check_placement -verbose
   check_idle_buffers
   check_port_buffers
+  check_spares $::reports/4_scan.spares.tsv
   check_supply_pins
   set antennas [check_antennas -report_file $antenna_report]
   puts "$stage: $markers router markers, $antennas antenna violations"

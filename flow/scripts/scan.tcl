@@ -284,11 +284,174 @@ foreach inst [$block getInsts] {
 puts "scan: $port_buffers port buffers"
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at the inputs
+# ----------------------------------------------------------------------------
+
+# A chip wire into an input ends on the port buffer's gate, so each input
+# net carries a diode beside that buffer. The clock inputs have none: their
+# nets above the tree's leaves keep to Metal4 and Metal5.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set kept {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_chan clk_ctrl}} continue
+  set net [$bterm getNet]
+  set buffer [lindex [lmap iterm [$net getITerms] { $iterm getInst }] 0]
+  set diode [odb::dbInst_create $block $diode_master [port_diode_name [$bterm getName]]]
+  [$diode findITerm A] connect $net
+  $diode setLocation {*}[$buffer getLocation]
+  $diode setPlacementStatus PLACED
+  lappend kept $diode
+  incr diodes
+}
+puts "scan: $diodes antenna diodes at input ports"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group holds a cell of each kind that a late fix would need, and a
+# scan flop with reset that may join either clock domain. Every input is
+# tied low, the flop held in reset, and the outputs stay open.
+set spare_mix {
+  sg13g2_inv_2     2
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    1
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_xor2_1    1
+  sg13g2_mux2_1    1
+  sg13g2_buf_2     2
+  sg13g2_sdfrbpq_1 1
+}
+set tie_fanout 7
+
+# Group sites on a grid of 300 um by three rows of groups, and on the
+# controller column. Each site moves to the nearest row that takes the
+# whole group outside the hard keep-outs, and a site that lands within
+# 100 um of an earlier one is dropped.
+set spare_pitch_x 300.0
+set core      [$block getCoreArea]
+set core_x0   [expr {double([$core xMin]) / $dbu}]
+set core_y0   [expr {double([$core yMin]) / $dbu}]
+set core_w    [expr {double([$core dx]) / $dbu}]
+set core_h    [expr {double([$core dy]) / $dbu}]
+set sites {}
+for {set x [expr {$spare_pitch_x / 2}]} {$x < $core_w - 80.0} {set x [expr {$x + $spare_pitch_x}]} {
+  foreach fraction {0.1667 0.5 0.8333} { lappend sites [expr {$core_x0 + $x}] [expr {$core_y0 + $fraction * $core_h}] }
+}
+foreach fraction {0.1667 0.5 0.8333} {
+  lappend sites [expr {$core_x0 + $core_w - 40.0}] [expr {$core_y0 + $fraction * $core_h}]
+}
+
+set group_width 0.0
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set tie_inputs 0
+foreach {cell count} $spare_mix {
+  set master [[ord::get_db] findMaster $cell]
+  set group_width [expr {$group_width + $count * double([$master getWidth] + 960) / $dbu}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr tie_inputs $count }
+  }
+}
+set ties_per_group [expr {($tie_inputs + $tie_fanout - 1) / $tie_fanout}]
+set group_width [expr {$group_width + $ties_per_group * double([$tie_master getWidth] + 960) / $dbu}]
+
+set hard_blockages [lmap blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  $blockage getBBox
+}]
+set groups {}
+foreach {x y} $sites {
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {$x1 - $x0 < $group_width} continue
+    set left [expr {min(max($x - $group_width / 2, $x0), $x1 - $group_width)}]
+    set left [expr {$x0 + floor(($left - $x0) / 0.48) * 0.48}]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    set blocked 0
+    foreach blockage $hard_blockages {
+      if {$left * $dbu < [$blockage xMax] && ($left + $group_width) * $dbu > [$blockage xMin] &&
+          $bottom * $dbu < [$blockage yMax] && ($bottom + 3.78) * $dbu > [$blockage yMin]} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} continue
+    set cost [expr {abs($left + $group_width / 2 - $x) + abs($bottom + 1.89 - $y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $bottom [$row getOrient]] }
+  }
+  if {$best eq ""} { error [format "no row takes a spare group near %.1f %.1f" $x $y] }
+  lassign $best cost left bottom orient
+  set near 0
+  foreach group $groups {
+    if {abs([lindex $group 0] - $left) + abs([lindex $group 1] - $bottom) < 100.0} { set near 1 }
+  }
+  if {!$near} { lappend groups [list $left $bottom $orient] }
+}
+
+set index 0
+foreach group $groups {
+  lassign $group left bottom orient
+  set x [expr {round($left * $dbu)}]
+  set y [expr {round($bottom * $dbu)}]
+  set ties {}
+  for {set tie 0} {$tie < $ties_per_group} {incr tie} {
+    set inst [odb::dbInst_create $block $tie_master spare_${index}_tie_$tie]
+    set net  [odb::dbNet_create $block spare_${index}_low_$tie]
+    [$inst findITerm L_LO] connect $net
+    lappend ties $inst
+  }
+  set inputs 0
+  set cells $ties
+  foreach {cell count} $spare_mix {
+    set master [[ord::get_db] findMaster $cell]
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block $master spare_${index}_[string range $cell 7 end]_$copy]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [[[lindex $ties [expr {$inputs / $tie_fanout}]] findITerm L_LO] getNet]
+          incr inputs
+        }
+      }
+      lappend cells $inst
+    }
+  }
+  foreach inst $ties { [[$inst findITerm L_LO] getNet] setDoNotTouch 1 }
+  foreach inst $cells {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend kept $inst
+    set x [expr {$x + [[$inst getMaster] getWidth] + 960}]
+  }
+  incr index
+}
+puts "scan: [llength $groups] spare groups of [expr {[llength $spare_mix] / 2}] kinds"
+
+# The placer and the supply connection skip dont_touch cells, so the spares
+# and diodes are kept from repair once both are done
+detailed_placement
+check_placement -verbose
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+  if {[is_spare $inst]} { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------------
 # Checks and results
 # ----------------------------------------------------------------------------
 
+write_spares $reports/4_scan.spares.tsv
+report_spares $reports/4_scan.spares.rpt 320
+
 check_port_buffers
 check_idle_buffers
+check_spares $reports/4_scan.spares.tsv
 check_supply_pins
 check_constrained $reports/4_scan.unconstrained.rpt
 

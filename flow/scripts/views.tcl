@@ -22,7 +22,8 @@ if {$mode eq ""} {
   # of one track pitch around each signal pin, because a pin under an
   # obstruction of its own layer has no access for the chip's router.
   # TopMetal1 holds only the supply straps, which are pins, and TopMetal2 is
-  # the chip's.
+  # the chip's. The signal pins' antenna areas are added after this session
+  # by scripts/lef_antenna.py (make views), which reads the same database.
   set lef $views/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
 

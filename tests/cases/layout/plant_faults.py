@@ -168,18 +168,78 @@ $port connect [[$buffer findITerm A] getNet]
 """, "check_port_buffers", "ports without a buffer of their own")
 
 
+def input_without_diode():
+    return netlist_check("input_without_diode", "4_scan", """
+set diode [$block findInst [port_diode_name ctl_in_valid]]
+$diode setDoNotTouch 0
+odb::dbInst_destroy $diode
+""", "check_port_buffers", "ctl_in_valid has no antenna diode of its own")
+
+
+def spare_check(name, edit_tcl, message):
+    return netlist_check(name, "4_scan", edit_tcl, f"check_spares {BUILD}/reports/4_scan.spares.tsv", message)
+
+
+def spare_moved():
+    return spare_check("spare_moved", """
+set inst [$block findInst spare_3_mux2_1_0]
+$inst setDoNotTouch 0
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {[lindex [$inst getLocation] 0] + 4800}] [lindex [$inst getLocation] 1]
+$inst setDoNotTouch 1
+""", "spare_3_mux2_1_0 moved")
+
+
+def spare_used():
+    # A repair that took a spare buffer onto a logic net
+    return spare_check("spare_used", """
+set buffer [$block findInst spare_5_buf_2_1]
+set port_buffer [[lindex [[[$block findBTerm det_level_valid] getNet] getITerms] 0] getInst]
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect [odb::dbNet_create $block planted_spare_output]
+$buffer setDoNotTouch 0
+[$buffer findITerm X] connect [[$port_buffer findITerm A] getNet]
+$buffer setDoNotTouch 1
+""", "spare_5_buf_2_1/X drives")
+
+
+def spare_resized():
+    return spare_check("spare_resized", """
+set inst [$block findInst spare_0_nand2_1_1]
+$inst setDoNotTouch 0
+$inst swapMaster [[ord::get_db] findMaster sg13g2_nand2_2]
+$inst setDoNotTouch 1
+""", "spare_0_nand2_1_1 is now sg13g2_nand2_2")
+
+
+def spare_column_missing():
+    return netlist_check("spare_column_missing", "4_scan", """
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_1[5-7]_} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+""", f"report_spares {BUILD}/faults/spare_column_missing/spares.rpt 320", "from the nearest spare group")
+
+
 # ----------------------------------------------------------------------------
 # Faults in the placement facts, caught by check_floorplan.py
 # ----------------------------------------------------------------------------
 
-def facts_check(name, edit, message, *options):
+def facts_check(name, edit, message, *options, stage="4_place"):
     folder = scratch(name)
-    facts = json.loads((BUILD / "reports" / "4_place.json").read_text())
-    edit(facts)
-    placed = folder / "reports" / "4_place.json"
-    placed.write_text(json.dumps(facts))
+    facts = {file: json.loads((BUILD / "reports" / f"{file}.json").read_text()) for file in ("2_floorplan", "4_place")}
+    edit(facts[stage])
+    (folder / "reports").mkdir(parents=True, exist_ok=True)
+    for file, content in facts.items():
+        (folder / "reports" / f"{file}.json").write_text(json.dumps(content))
     result = subprocess.run([PYTHON, str(ROOT / "scripts" / "check_floorplan.py"),
-                             str(BUILD / "reports" / "2_floorplan.json"), str(placed), *options],
+                             str(folder / "reports" / "2_floorplan.json"), str(folder / "reports" / "4_place.json"),
+                             *options],
                             capture_output=True, text=True)
     (folder / "check_floorplan.log").write_text(result.stdout + result.stderr)
     failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
@@ -192,6 +252,10 @@ def macro(facts, name):
 
 def pin(facts, name):
     return next(entry for entry in facts["pins"] if entry["name"] == name)
+
+
+def wider_die(facts):
+    facts["die"][2] += 0.48
 
 
 def flipped_sram(facts):
@@ -238,6 +302,12 @@ FAULT_LIST = [
     supply_pin_unconnected,
     idle_buffer,
     port_without_buffer,
+    input_without_diode,
+    spare_moved,
+    spare_used,
+    spare_resized,
+    spare_column_missing,
+    lambda: facts_check("wider_die", wider_die, "release 1.1's outline", stage="2_floorplan"),
     lambda: facts_check("flipped_sram", flipped_sram, "u_learner_2.u_bank_1.u_macro in R0"),
     lambda: facts_check("pin_on_wrong_edge", pin_on_wrong_edge, "det_.* on the south edge"),
     lambda: facts_check("pin_on_metal1", pin_on_metal1, "signal pins on Metal2 to Metal5"),

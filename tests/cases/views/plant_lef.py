@@ -14,11 +14,11 @@ PLAN = [str(ROOT / "doc" / "specification.rst"), str(ROOT / "doc" / "integration
 
 
 def pin_to_metal3(text):
-    return re.sub(r"(PIN fe_valid\b.*?LAYER )Metal4", r"\1Metal3", text, count=1, flags=re.S)
+    return re.sub(r"(PIN fe_valid\b.*?^\s*LAYER )Metal4", r"\1Metal3", text, count=1, flags=re.S | re.M)
 
 
 def clock_pin_to_metal3(text):
-    return re.sub(r"(PIN clk_ctrl\b.*?LAYER )Metal5", r"\1Metal3", text, count=1, flags=re.S)
+    return re.sub(r"(PIN clk_ctrl\b.*?^\s*LAYER )Metal5", r"\1Metal3", text, count=1, flags=re.S | re.M)
 
 
 def narrower_die(text):
@@ -37,22 +37,76 @@ FAULTS = [
 ]
 
 
-def check(lef):
-    result = subprocess.run(CHECK + [str(lef)] + PLAN, capture_output=True, text=True)
+# Antenna faults, held against the routed DEF and the cell LEF. Each edit
+# gives the faulty text and the message the check must print.
+
+def first_pin_with(text, keyword):
+    match = re.search(rf"^  PIN (\S+)\n(?:(?!^  END ).*\n)*?\s*{keyword} ", text, re.M)
+    return match.group(1) if match else "none"
+
+
+def wrong_gate_area(text):
+    """fe_valid's gate area 0.0005 um2 too large, five times the tolerance"""
+    def bump(match):
+        return f"{match.group(1)}{float(match.group(2)) + 0.0005:.5f}".rstrip("0") + match.group(3)
+    text = re.sub(r"(PIN fe_valid\n(?:(?!  END ).*\n)*?\s*ANTENNAGATEAREA )([0-9.]+)( LAYER)", bump, text, count=1)
+    return text, "fe_valid: ANTENNAGATEAREA"
+
+
+def dropped_gate_area(text):
+    name = first_pin_with(text, "ANTENNAGATEAREA")
+    text = re.sub(rf"(PIN {re.escape(name)}\n(?:(?!  END ).*\n)*?)\s*ANTENNAGATEAREA .*\n", r"\1\n", text, count=1)
+    return text, f"{name}: no ANTENNAGATEAREA"
+
+
+def dropped_diff_area(text):
+    name = first_pin_with(text, "ANTENNADIFFAREA")
+    text = re.sub(rf"(PIN {re.escape(name)}\n(?:(?!  END ).*\n)*?)\s*ANTENNADIFFAREA .*\n", r"\1\n", text, count=1)
+    return text, f"{name}: no ANTENNADIFFAREA"
+
+
+def stray_diff_area(text):
+    """A diffusion area on fe_valid, an input whose net has no diode"""
+    text = re.sub(r"(PIN fe_valid\n(?:(?!  END ).*\n)*?)(    PORT\n)",
+                  r"\1    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;\n\2", text, count=1)
+    return text, "fe_valid: ANTENNADIFFAREA 2.0154, but no diff area"
+
+
+ANTENNA_FAULTS = [
+    ("wrong_gate_area", wrong_gate_area),
+    ("dropped_gate_area", dropped_gate_area),
+    ("dropped_diff_area", dropped_diff_area),
+    ("stray_diff_area", stray_diff_area),
+]
+
+
+def check(lef, layout=()):
+    result = subprocess.run(CHECK + [str(lef)] + PLAN + list(layout), capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: plant_lef.py LEF SCRATCH")
-    source = Path(sys.argv[1]).read_text()
-    scratch = Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    layout = []
+    if "--def" in arguments:
+        at = arguments.index("--def")
+        layout = arguments[at + 1:]
+        del arguments[at:]
+        if not layout or "--cell-lef" not in layout:
+            sys.exit("usage: plant_lef.py LEF SCRATCH [--def ROUTED_DEF --cell-lef LEF...]")
+    if len(arguments) != 2:
+        sys.exit("usage: plant_lef.py LEF SCRATCH [--def ROUTED_DEF --cell-lef LEF...]")
+    source = Path(arguments[0]).read_text()
+    scratch = Path(arguments[1])
     scratch.mkdir(parents=True, exist_ok=True)
 
     failed = 0
-    code, log = check(sys.argv[1])
-    print(f"{'passed' if code == 0 else 'FAILED'}: the abstract as built")
+    code, log = check(arguments[0], layout)
+    print(f"{'passed' if code == 0 else 'FAILED'}: the abstract as built"
+          + (" (with its antenna areas against the routed DEF)" if layout else ""))
     failed += code != 0
+    if code != 0:
+        print(log.rstrip())
 
     for name, edit, message in FAULTS:
         text = edit(source)
@@ -63,6 +117,24 @@ def main():
         lef = scratch / f"{name}.lef"
         lef.write_text(text)
         code, log = check(lef)
+        caught = code != 0 and message in log
+        print(f"{'caught' if caught else 'MISSED'}: {name} ({message})")
+        failed += not caught
+
+    skipped = 0
+    for name, edit in ANTENNA_FAULTS:
+        if not layout:
+            print(f"not run: {name} (no routed DEF, early views)")
+            skipped += 1
+            continue
+        text, message = edit(source)
+        if text == source:
+            print(f"MISSED: {name} changed nothing in the abstract")
+            failed += 1
+            continue
+        lef = scratch / f"{name}.lef"
+        lef.write_text(text)
+        code, log = check(lef, layout)
         caught = code != 0 and message in log
         print(f"{'caught' if caught else 'MISSED'}: {name} ({message})")
         failed += not caught
@@ -81,8 +153,8 @@ def main():
         print(f"{'caught' if caught else 'MISSED'}: clock_row_removed (clk_ctrl: not named)")
         failed += not caught
 
-    total = len(FAULTS) + 2
-    print(f"lef faults: {total - failed} passed, {failed} failed")
+    total = len(FAULTS) + len(ANTENNA_FAULTS) + 2 - skipped
+    print(f"lef faults: {total - failed} passed, {failed} failed" + (f", {skipped} not run" if skipped else ""))
     return 1 if failed else 0
 
 

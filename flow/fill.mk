@@ -1,0 +1,54 @@
+# ============================================================================
+# fill.mk : metal fill timing and clock spacing markers
+# ============================================================================
+
+.PHONY: fill-timing fill-timing-faults clock-spacing clock-spacing-faults
+
+# ----------------------------------------------------------------------------
+# Metal fill and its timing
+# ----------------------------------------------------------------------------
+
+# The final layout filled by the platform's rules below TopMetal2, and each
+# of the bare, filled and grounded-fill layouts extracted and timed by
+# sign-off. FILL_SOURCE takes another layout folder, for example a release's.
+FILL_SOURCE    ?= $(BUILD)
+FILL_WORK      ?= $(BUILD)/fill
+FILL_SIGNOFF   ?= build/signoff/$(DESIGN)-fill
+FILL_RULES     ?= $(PLATFORM)/fill.json
+
+fill-timing:
+	FILL_SOURCE=$(FILL_SOURCE) FILL_WORK=$(FILL_WORK) FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_RULES=$(FILL_RULES) \
+	  PYTHON=$(PYTHON) bash scripts/fill_timing.sh
+
+# The report seen to fail on each bad copy of its inputs
+fill-timing-faults:
+	$(PYTHON) tests/cases/fill/cases.py $(FILL_WORK) $(FILL_SIGNOFF) $(BUILD)/faults/fill
+
+# ----------------------------------------------------------------------------
+# Router markers on the clock nets
+# ----------------------------------------------------------------------------
+
+# The router's own check of the final layout in two passes, its tiles
+# moved between them, and each marker classified and judged against the
+# kit's DRC rules on the GDS. SPACING_SOURCE takes another layout folder.
+SPACING_SOURCE ?= $(BUILD)
+SPACING_WORK   ?= $(BUILD)/clock_spacing
+SPACING_SHIFT  ?= 3
+
+clock-spacing:
+	@test -f $(SPACING_SOURCE)/6_final.odb -a -f $(SPACING_SOURCE)/6_final.gds \
+	  || { echo "clock-spacing: no 6_final.odb and 6_final.gds in $(SPACING_SOURCE)"; exit 1; }
+	@rm -rf $(SPACING_WORK); mkdir -p $(SPACING_WORK)
+	@for pass in 0 1; do \
+	  SPACING_LAYOUT=$(SPACING_SOURCE)/6_final.odb SPACING_WORK=$(SPACING_WORK) SPACING_PASS=pass$$pass \
+	    SPACING_SHIFT=$$(( pass * $(SPACING_SHIFT) )) \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_spacing.tcl > $(SPACING_WORK)/pass$$pass.log 2>&1 \
+	    || { tail -20 $(SPACING_WORK)/pass$$pass.log; echo "clock-spacing: router check pass $$pass failed"; exit 1; }; \
+	  grep '^clock spacing:' $(SPACING_WORK)/pass$$pass.log; \
+	done
+	SPACING_SHIFT=$(SPACING_SHIFT) $(PYTHON) scripts/clock_spacing.py $(SPACING_WORK) $(SPACING_SOURCE)/6_final.gds \
+	  $(SPACING_WORK)/clock_spacing.rpt
+
+# The check seen to fail on a planted same-net notch and on a cut report
+clock-spacing-faults:
+	$(PYTHON) tests/cases/clock_spacing/cases.py $(SPACING_SOURCE) $(BUILD)/faults/clock_spacing
