@@ -405,8 +405,9 @@ port and register behaviour notes, section 4.
 ``test_mode`` is static. It is held at 0 in functional operation and at 1
 for scan test, where it opens every clock gate and lets the reset pins drive
 the flops directly, bypassing the synchronizers. ``scan_enable`` selects
-shift. Every flop of the block is on one of 8 chains, each clocked by a
-single domain. The chains of run signoff-4, as the chain check found them on
+shift. Every functional flop of the block is on one of 8 chains, each
+clocked by a single domain. The spare flops are not on the chains
+(specification, section 9.3). The chains of run signoff-4, as the chain check found them on
 the final layout, are listed in the table below.
 
 +-----------------+-------------------------+--------------+-------+
@@ -451,7 +452,11 @@ the SRAMs' own test. The SRAM arrays are outside the scan chains.
 ``make views`` writes the views from the final database into
 ``build/prml_adapt/views`` and checks the abstract against the
 specification (outline, pin edges and layers, obstruction layers, supply
-pins). The files are listed in the table below.
+pins) and the pins' antenna areas against the final netlist.
+``make abstract-compare`` holds the outline, every signal pin's direction,
+layer and shapes, and the supply pins to release 1.1's abstract, which is
+kept in ``handoff/prml_adapt_1.1.lef``, so that a chip built on release 1.1
+takes release 1.2 without change. The files are listed in the table below.
 
 +------------------------------+----------------------------------------------+
 | File                         | Content                                      |
@@ -459,8 +464,9 @@ pins). The files are listed in the table below.
 | ``prml_adapt.gds``           | Layout, the finish stage's stream            |
 +------------------------------+----------------------------------------------+
 | ``prml_adapt.lef``           | Abstract with the outline, signal pins on    |
-|                              | Metal3 and Metal4, supply pins on TopMetal1  |
-|                              | and obstructions on Metal1 to Metal5         |
+|                              | Metal3 and Metal4 with their antenna areas,  |
+|                              | supply pins on TopMetal1 and obstructions on |
+|                              | Metal1 to Metal5                             |
 +------------------------------+----------------------------------------------+
 | ``prml_adapt.v``             | Netlist, filler cells left out               |
 +------------------------------+----------------------------------------------+
@@ -507,8 +513,8 @@ limits are listed in the table below.
 | Abstract LEF     | Metal1 to Metal5 are obstructed over the outline, apart   |
 |                  | from a cut-out one track wide round each signal pin, so   |
 |                  | the chip routes over the block on TopMetal2 only. The     |
-|                  | pins carry no antenna areas, so the chip's antenna check  |
-|                  | sees none of the block's gates or diodes behind them.     |
+|                  | pins carry the antenna areas of the netlist behind them   |
+|                  | (section 8.4), but no area of the block's own wires.      |
 +------------------+-----------------------------------------------------------+
 | Liberty, one per | Written from the functional constraints alone, so the     |
 | corner           | scan shift mode is not modelled. Each model comes from an |
@@ -543,11 +549,6 @@ limits are listed in the table below.
 |                  | timed as top.                                             |
 +------------------+-----------------------------------------------------------+
 
-The block has no antenna diode at its 72 input pins (counted in the final
-DEF of run signoff-11). Since the abstract carries no antenna areas, the
-chip's antenna check and repair do not see the gates behind those pins: a
-chip wire into an input that is long enough to break the kit's ratio needs a
-diode on the chip's side, beside the block's pin.
 
 8.3 Liberty models: OCV and aging margin
 ----------------------------------------
@@ -583,6 +584,31 @@ of each output.
 
 These figures come from the interface check of the views of release 1.0,
 written from the layout of run signoff-4 (4641a57).
+
+8.4 Antenna data at the pins
+----------------------------
+
+Each signal pin of the abstract states, on the pin's own layer, the antenna
+areas of the block's netlist behind it, in um2 and taken from the kit's cell
+LEF and the SRAM LEF. ``ANTENNAGATEAREA`` is the sum of the gate areas of
+every cell input on the port's net, and ``ANTENNADIFFAREA`` the sum of the
+diffusion areas of every output driver and antenna diode on it. A cell pin
+that states its area on several layers counts once, with the largest
+figure. A statement is written only where its sum is not zero, so a pin
+without ``ANTENNADIFFAREA`` offers a chip wire no discharge path inside the
+block.
+
+Every input except ``clk_chan`` and ``clk_ctrl`` has an antenna diode
+(``sg13g2_antennanp``, 2.0154 um2) beside its port buffer, which its
+``ANTENNADIFFAREA`` includes. The two clock inputs have none, because their
+nets are held to Metal4 and Metal5 (specification, section 10.5), so a chip
+wire into a clock pin that is long enough to break the kit's ratio against
+the gate area stated there needs a diode on the chip's side. Each output
+states its port buffer's diffusion area.
+
+``scripts/lef_antenna.py`` writes the figures from the final database, and
+``scripts/check_lef.py`` computes them again from the final DEF and the
+LEF text and fails on a difference over 1e-4 um2.
 
 9 Figures of the routed block
 =============================
@@ -626,3 +652,23 @@ The DRC of run signoff-11 ran the kit's rules with its extra rules and did
 not check metal density, as its report notes. The flow draws no metal fill:
 the block's GDS holds filler cells and routing only, so the chip's fill has
 to bring each layer over the block within the kit's density rules.
+
+10 Late fixes in metal
+======================
+
+The base layers hold 33 groups of spare cells, one of each kind in the
+specification's table and a scan flop with reset (specification, section
+10.4), spread so that every cell has a whole group within 320 um. The
+scan stage lists every spare with its master, place and orientation in
+``build/prml_adapt/reports/4_scan.spares.tsv``, and the finish stage
+reports the count by kind, the distance and the groups' places in
+``6_final.spares.rpt`` and draws them in ``6_final_spares.png``.
+
+A fix is made on the final database. The spares it uses are taken off
+their tie nets and joined to the logic, the touched nets lose their wires
+and are routed again with the clock nets above the leaves held as special
+nets, as the eco stage does, and the rest of the wiring stays. A spare flop
+that joins the logic is clocked from the nearest leaf buffer of its domain
+and stitched into the scan chain beside it. The flow has no such stage yet.
+What a route of the touched nets alone needs, as far as run inc-1 showed it,
+is written in that run's record.

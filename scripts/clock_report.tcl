@@ -66,6 +66,10 @@ foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   dict set by_iterm $iterm $pin
   if {[[[$iterm getInst] getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+
+  # Spare flops have their clock tied low until a fix uses them
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} continue
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     error "[get_full_name $pin] has [llength $clocks] clocks"

@@ -143,7 +143,7 @@ proc clock_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+    if {[[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1} || [is_spare $inst]} continue
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     dict lappend arrivals $clock [list [get_property $pin arrival_max_rise] $pin]
   }
