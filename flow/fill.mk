@@ -49,6 +49,7 @@ clock-spacing:
 	SPACING_SHIFT=$(SPACING_SHIFT) $(PYTHON) scripts/clock_spacing.py $(SPACING_WORK) $(SPACING_SOURCE)/6_final.gds \
 	  $(SPACING_WORK)/clock_spacing.rpt
 
-# The check seen to fail on a planted same-net notch and on a cut report
+# The reader seen to fail on a planted same-net gap under the kit's space
+# and on cut reports, from the results of make clock-spacing
 clock-spacing-faults:
-	$(PYTHON) tests/cases/clock_spacing/cases.py $(SPACING_SOURCE) $(BUILD)/faults/clock_spacing
+	$(PYTHON) tests/cases/clock_spacing/cases.py $(SPACING_SOURCE) $(SPACING_WORK) $(BUILD)/faults/clock_spacing
