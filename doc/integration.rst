@@ -648,10 +648,42 @@ each sign-off run are generated into the sign-off results.
 | Static IR drop, worst rail               | 0.081%                          |
 +------------------------------------------+---------------------------------+
 
-The DRC of run signoff-11 ran the kit's rules with its extra rules and did
-not check metal density, as its report notes. The flow draws no metal fill:
-the block's GDS holds filler cells and routing only, so the chip's fill has
-to bring each layer over the block within the kit's density rules.
+9.1 Metal fill
+--------------
+
+The chip fills Metal1 to Metal5 and TopMetal1 over the block in its merged
+GDS (specification, section 10.6). The block's GDS holds filler cells and
+routing only, and the DRC of the sign-off run does not check metal density.
+Run fill-1 filled copies of the routed block by the platform's fill rules
+and timed them with the sign-off tool. Its figures for release 1.2 are
+listed in the table below.
+
++------------------------------------------+---------------------------------+
+| Figure                                   | Value                           |
++==========================================+=================================+
+| Metal density after fill, Metal1 to      | 26.6%, 25.1%, 28.6%, 31.9%,     |
+| Metal5 and TopMetal1, over the die       | 34.3% and 41.4%                 |
++------------------------------------------+---------------------------------+
+| Least 800 um window after fill, Metal2   | 14.4%                           |
++------------------------------------------+---------------------------------+
+| Setup slack, slow corner, fill as        | +0.190 ns (+0.227 ns bare)      |
+| grounded wires                           |                                 |
++------------------------------------------+---------------------------------+
+| Hold slack, fast corner, fill as         | +0.051 ns (+0.057 ns bare)      |
+| grounded wires                           |                                 |
++------------------------------------------+---------------------------------+
+| Slew, capacitance and fanout, fill as    | met                             |
+| grounded wires                           |                                 |
++------------------------------------------+---------------------------------+
+
+The sign-off extraction does not see fill shapes, so the figures were
+obtained with the fill turned into wires of a grounded net, which bounds
+the effect of floating fill from above. The platform's rules leave Metal1
+to Metal5 under the kit's global minimum of 35% and Metal2 to Metal4 under
+its 25% window minimum, so the chip's own fill will be denser over the
+block than the one measured. The chip must keep at least the platform's
+spacing from fill to the block's shapes and must time the block again with
+its fill extracted.
 
 10 Late fixes in metal
 ======================

@@ -857,3 +857,23 @@ because their nets are held to Metal4 and Metal5 above the tree's leaves
 (section 10.3), and a diode would need a branch on the lower layers. The
 abstract gives each pin the gate area and the diffusion area behind it.
 
+
+10.6 Metal fill
+---------------
+
+The chip fills the block's front-end layers, Metal1 to Metal5 and
+TopMetal1, in its merged GDS, and TopMetal2 stays with the chip as before.
+The block draws no fill of its own, for two reasons. Metal density is a
+rule over the whole die and its windows, which only the chip can meet, and
+the sign-off extraction does not see fill shapes, so a block that drew its
+own fill would sign off timing that its fill had already changed. Because
+the abstract obstructs Metal1 to Metal5, the chip's fill step has to run on
+the merged layout rather than on the abstract.
+
+The block's timing is protected by its setup margin and by two conditions
+on the chip's fill. The fill keeps at least the platform's spacing to the
+block's own shapes (1.0 um to drawn metal, 1.2 um between fill shapes), and
+the chip times the block again with its fill extracted before tape-out,
+since the block's sign-off has not seen it. Run fill-1 filled copies of the
+routed block by the platform's fill rules and timed them with the sign-off
+tool. Its figures are given in the integration notes.

@@ -139,13 +139,16 @@ in the table below.
 
 | Check | Seen to fail on |
 |---|---|
-| Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing, ports without a buffer of their own | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`) |
-| Floorplan and utilization, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the placement facts, in CI (`flow-faults`) |
+| Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing (spares excepted), ports without a buffer of their own or an input without its antenna diode, spares moved, resized, used or removed, and a cell farther than 320 um from a whole spare group | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`): among them a missing diode, a moved, a used and a resized spare, and three spare groups removed (a cell then 442.9 um from the nearest group) |
+| Floorplan and utilization, release 1.1's outline, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the floorplan and placement facts, in CI (`flow-faults`), a die 0.48 um wider among them |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
 | Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, pin-access stubs over the bound or outside the cell, and Metal4 and Metal5 neighbours closer than twice the minimum spacing (a signal wire at 0.21 um, a corner at 0.41 um, a signal via pad and a supply strap at 0.30 um, a short), with clean copies at 0.42 um and at a 0.424 um corner, in CI (`clock-route-faults`) |
 | Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical; its DR-5 items on run signoff-7's layout read against faulty constraints (`make clock-report-faults`, a step of `make signoff`): a 6.5 ns channel period (eq SRAM read setup -0.407 ns at slow) and 0.5 ns of hold uncertainty (input hold -0.251 ns at fast) |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
-| Abstract check (`scripts/check_lef.py`) | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, and integration notes without `clk_ctrl`'s row in the pin table (`make views-faults`, a step of `make signoff`) |
+| Abstract check (`scripts/check_lef.py`), with the pins' antenna areas against the final DEF | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, integration notes without `clk_ctrl`'s row in the pin table, a gate area off by 0.0005 um2, a dropped gate and a dropped diffusion statement, and a diffusion area where there is none (`make views-faults`, a step of `make signoff`) |
+| Pin compatibility with release 1.1 (`scripts/compare_lef.py`) | copies of release 1.1's abstract with a pin moved, the outline changed, a pin dropped, a supply strap moved and the file cut short (`make abstract-compare-faults`, a step of `make signoff`) |
+| Fill timing report (`scripts/fill_timing.py`) | seven bad copies of its inputs (`make fill-timing-faults`) |
+| Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
 | Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
 
@@ -178,11 +181,14 @@ The targets are listed in the table below.
 
 | Target | Result |
 |---|---|
-| `make scan` | Synthesis, floorplan, power grid, placement, scan stitching and a buffer at every port but the clocks (`4_scan.odb`) |
+| `make scan` | Synthesis, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
-| `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS and the layout picture |
-| `make views` | Hand-off GDS, abstract (checked against the specification), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
+| `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
+| `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
+| `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
+| `make fill-timing FILL_SOURCE=...` | A layout folder filled by the platform's fill rules below TopMetal2, its metal density per layer, and `signoff run --only slack,electrical` on the bare, filled and grounded-fill copies |
+| `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
 | `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
