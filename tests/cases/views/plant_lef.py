@@ -66,10 +66,10 @@ def dropped_diff_area(text):
 
 
 def stray_diff_area(text):
-    """A diffusion area on fe_valid, an input whose net has no diode"""
-    text = re.sub(r"(PIN fe_valid\n(?:(?!  END ).*\n)*?)(    PORT\n)",
+    """A diffusion area on clk_chan, the clock input, whose net has no diode"""
+    text = re.sub(r"(PIN clk_chan\n(?:(?!  END ).*\n)*?)(    PORT\n)",
                   r"\1    ANTENNADIFFAREA 2.0154 LAYER Metal4 ;\n\2", text, count=1)
-    return text, "fe_valid: ANTENNADIFFAREA 2.0154, but no diff area"
+    return text, "clk_chan: ANTENNADIFFAREA 2.0154, but no diff area"
 
 
 ANTENNA_FAULTS = [
