@@ -613,25 +613,25 @@ LEF text and fails on a difference over 1e-4 um2.
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-11 (commit 675a284),
-the last whole sign-off run, made from a clean checkout; release 1.0's are
-in the notes of its tag. The figures of
+The figures in the table below come from run signoff-13 (commit d169d25 on
+the layout of run signoff-12, a clean checkout of a097168), the sign-off run
+of release 1.2; earlier releases' are in the notes of their tags. The figures of
 each sign-off run are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.261 ns                       |
+| Worst setup slack, slow corner           | +0.219 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
-|                                          | modes, +0.099 ns at fast        |
+|                                          | modes, +0.056 ns at fast        |
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.882 ns and 0.560 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.725 ns and 0.563 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
-| Clock-pin slew, typical corner           | 81 ps                           |
+| Clock-pin slew, typical corner           | 97 ps                           |
 +------------------------------------------+---------------------------------+
 | Routing opens and shorts                 | none, LVS clean                 |
 +------------------------------------------+---------------------------------+
@@ -643,9 +643,9 @@ each sign-off run are generated into the sign-off results.
 | Clock nets above the leaves closer than  | none                            |
 | 0.42 um to another net                   |                                 |
 +------------------------------------------+---------------------------------+
-| Power, functional workload, typical      | 109.00 mW                       |
+| Power, functional workload, typical      | 108.04 mW                       |
 +------------------------------------------+---------------------------------+
-| Static IR drop, worst rail               | 0.081%                          |
+| Static IR drop, worst rail               | 0.088%                          |
 +------------------------------------------+---------------------------------+
 
 9.1 Metal fill
@@ -654,22 +654,22 @@ each sign-off run are generated into the sign-off results.
 The chip fills Metal1 to Metal5 and TopMetal1 over the block in its merged
 GDS (specification, section 10.6). The block's GDS holds filler cells and
 routing only, and the DRC of the sign-off run does not check metal density.
-Run fill-1 filled copies of the routed block by the platform's fill rules
-and timed them with the sign-off tool. Its figures for release 1.2 are
+Run fill-1 filled a copy of run signoff-12's layout, release 1.2's, by the
+platform's fill rules and timed it with the sign-off tool. Its figures are
 listed in the table below.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Metal density after fill, Metal1 to      | 26.6%, 25.1%, 28.6%, 31.9%,     |
+| Metal density after fill, Metal1 to      | 26.6%, 25.0%, 28.6%, 32.0%,     |
 | Metal5 and TopMetal1, over the die       | 34.3% and 41.4%                 |
 +------------------------------------------+---------------------------------+
-| Least 800 um window after fill, Metal2   | 14.4%                           |
+| Least 800 um window after fill, Metal2   | 14.3%                           |
 +------------------------------------------+---------------------------------+
-| Setup slack, slow corner, fill as        | +0.190 ns (+0.227 ns bare)      |
+| Setup slack, slow corner, fill as        | +0.181 ns (+0.219 ns bare)      |
 | grounded wires                           |                                 |
 +------------------------------------------+---------------------------------+
-| Hold slack, fast corner, fill as         | +0.051 ns (+0.057 ns bare)      |
+| Hold slack, fast corner, fill as         | +0.056 ns (+0.056 ns bare)      |
 | grounded wires                           |                                 |
 +------------------------------------------+---------------------------------+
 | Slew, capacitance and fanout, fill as    | met                             |

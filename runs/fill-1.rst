@@ -10,9 +10,9 @@ Run fill-1 measured what a chip's metal fill does to the block's timing, and
 repeated the router's check of the clock nets that run inc-1 had made on an
 older layout. Both measurements are make targets (``make fill-timing`` and
 ``make clock-spacing``, commit 3186762) and ran on two layouts: release
-1.1's, rebuilt from a clean clone of 0c829e8 on this machine, and the
-release 1.2 layout of the development build at a097168, which repeats
-run signoff-12's stages to that point.
+1.1's, rebuilt from a clean clone of 0c829e8 on this machine, and release
+1.2's, the build of run signoff-12. A development build of release 1.2
+gave figures within 0.01 ns of run signoff-12's and is not listed.
 
 Fill
 ====
@@ -31,9 +31,9 @@ couples through its own capacitance in series.
 
 .. code-block:: text
 
-   release 1.2 (a097168)  Layout   Nets   Changed   Bare fF     This fF    Change
-                          filled   41725        0   428121.8    428121.8    0.00%
-                          grounded 41725    38763   428121.8    445980.1    4.17%
+   release 1.2 (signoff-12)  Layout   Nets   Changed   Bare fF     This fF    Change
+                             filled   41725        0   427916.8    427916.8    0.00%
+                             grounded 41725    38754   427916.8    445806.6    4.18%
 
 The metal density over the die, drawn metal and fill merged from the GDS,
 is listed in the table below for release 1.2. The kit's global minimum is
@@ -48,13 +48,13 @@ window minimum in the window from x = 1,600 to 2,400 um.
 +===========+=============+========+========+===================+
 | Metal1    | 1,756       | 26.1%  | 26.6%  | 23.8%, 23.8%      |
 +-----------+-------------+--------+--------+-------------------+
-| Metal2    | 22,948      | 17.3%  | 25.1%  | 7.7%, 14.4%       |
+| Metal2    | 22,889      | 17.3%  | 25.0%  | 7.7%, 14.3%       |
 +-----------+-------------+--------+--------+-------------------+
-| Metal3    | 20,991      | 21.5%  | 28.6%  | 12.7%, 18.3%      |
+| Metal3    | 20,967      | 21.5%  | 28.6%  | 12.7%, 18.2%      |
 +-----------+-------------+--------+--------+-------------------+
-| Metal4    | 43,035      | 17.4%  | 31.9%  | 4.1%, 23.2%       |
+| Metal4    | 43,113      | 17.4%  | 32.0%  | 4.1%, 23.2%       |
 +-----------+-------------+--------+--------+-------------------+
-| Metal5    | 41,635      | 20.2%  | 34.3%  | 17.6%, 27.9%      |
+| Metal5    | 41,669      | 20.2%  | 34.3%  | 17.6%, 27.8%      |
 +-----------+-------------+--------+--------+-------------------+
 | TopMetal1 | 17,420      | 11.9%  | 41.4%  | no window rule    |
 +-----------+-------------+--------+--------+-------------------+
@@ -73,14 +73,14 @@ grounded fill broke one capacitance limit, the eq SRAM's output pin
 +---------------------------+---------------+---------------+---------------+
 | 1.1: electrical           | pass          | pass          | fail, one pin |
 +---------------------------+---------------+---------------+---------------+
-| 1.2: setup, slow          | +0.227 ns     | +0.227 ns     | +0.190 ns     |
+| 1.2: setup, slow          | +0.219 ns     | +0.219 ns     | +0.181 ns     |
 +---------------------------+---------------+---------------+---------------+
-| 1.2: hold, fast           | +0.057 ns     | +0.057 ns     | +0.051 ns     |
+| 1.2: hold, fast           | +0.056 ns     | +0.056 ns     | +0.056 ns     |
 +---------------------------+---------------+---------------+---------------+
 | 1.2: electrical           | pass          | pass          | pass          |
 +---------------------------+---------------+---------------+---------------+
-| 1.2: worst SRAM output    | 57.66 fF      | 57.66 fF      | 59.29 fF      |
-| load, slow (limit 64 fF)  |               |               |               |
+| 1.2: worst capacitance    | 60.67 fF      | 60.67 fF      | 62.41 fF      |
+| load, slow                |               |               |               |
 +---------------------------+---------------+---------------+---------------+
 
 The rebuilt release 1.1 layout read +0.258 ns of setup here against

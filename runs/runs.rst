@@ -85,3 +85,11 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-11| 675a284     | sign-off  | +0.261   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-11               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-12| a097168     | sign-off  | +0.219   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-12               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-13| d169d25     | sign-off  | +0.219   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-13               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-1    | 3186762     | fill, STA | +0.181   | 0         | met      | -     | not run   | 2,866,280  | Run fill-1                   |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| mutant-1  | 03ed9b8     | mutants   | -        | -         | -        | -     | -         | -          | Run mutant-1                 |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -1,16 +1,16 @@
 name,figure,value
 prml_adapt,bench_cycles,19707
 prml_adapt,bench_msample_per_s,560
-prml_adapt,cell_area_um2,645513
+prml_adapt,cell_area_um2,647040
 prml_adapt,core_area_um2,2.86628e+06
 prml_adapt,die_area_um2,2.9583e+06
-prml_adapt,excepted_endpoints,9266
+prml_adapt,excepted_endpoints,9276
 prml_adapt,exceptions,14
-prml_adapt,hold_slack_ns,0.098822
+prml_adapt,hold_slack_ns,0.056383
 prml_adapt,max_delays_ns,7.1428
 prml_adapt,period_ns,7.1428
-prml_adapt,power_mw,109.004
-prml_adapt,setup_slack_ns,0.260969
+prml_adapt,power_mw,108.038
+prml_adapt,setup_slack_ns,0.21889
 prml_adapt,synth_cells,33033
-prml_adapt,timed_endpoints,27934
-prml_adapt,wire_length_um,2.43156e+06
+prml_adapt,timed_endpoints,27939
+prml_adapt,wire_length_um,2.41545e+06

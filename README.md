@@ -9,47 +9,65 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of run signoff-11 (commit 675a284), drawn by flow/scripts/layout_image.py; release 1.0's picture is in its tag](doc/images/prml_adapt_routed.png)
+![Routed layout of run signoff-13 (commit d169d25, the layout of run signoff-12), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
 
-Release 1.1 is the commit that records run signoff-11, tagged `v1.1`. Its
-layout was built by `make signoff` in a fresh clone of commit 675a284 with
-an empty build folder (run signoff-11), which ended with `SIGNOFF PASS` (28
-checks, DRC and LVS among them) and all 14 of its own steps passed, the
-clock report and the clock-route check with layers, widths and spacing
-among them (0 faults on 408 clock nets above the leaf buffers). Setup slack
-is +0.261 ns and hold slack +0.099 ns. `signoff run --release` on that
-build ended with `SIGNOFF PASS` (29 checks, the record's 17 figures
-compared), with the run's record in the clone and again at the tagged
-commit, 0c829e8. The release run's DRC leaves out
-the kit's extra rules, which it skips for a release of over 10,000 cells;
-the whole run signoff-11 ran them, clean. Neither run checks metal density:
-the block carries no metal fill, which is left to the chip (integration
-notes, section "Figures of the routed block").
+Release 1.2 is the commit that records run signoff-13, tagged `v1.2`. Its
+layout was built by `make signoff` in a fresh clone of commit a097168 with
+an empty build folder (run signoff-12). Run signoff-13 is `make signoff` in
+a fresh clone of d169d25, which differs from a097168 in a fault case of the
+abstract check and in scripts and documents that build nothing, with run
+signoff-12's build folder copied in: every build stage was found unchanged
+by its content stamps and reused, and every check ran again. It ended with
+`SIGNOFF PASS` (28 checks, DRC with the kit's extra rules and LVS among
+them) and all 16 of its own steps passed. Setup slack is +0.219 ns and
+hold slack +0.056 ns. `signoff run --release` on that build, at the commit
+that records run signoff-13, is reported below. Run signoff-12 itself ended with `SIGNOFF PASS` (28 checks), and 15 of its 16 own steps
+passed: a fault case of the abstract check had been written for release
+1.1's layout and planted the true figure on release 1.2's (runs
+signoff-12 and signoff-13).
 
-Run signoff-11 repeats run signoff-10 (a clean checkout of 29685d3, the same
-flow) on another machine. Up to the eco stage's repair the two agree at
-every printed digit; from the clock nets' own route on they differ by a few
-picoseconds (setup +0.261 ns against +0.264 ns), for a cause not found.
-`signoff run --release` also passed on run signoff-10's build, at commit
-e3e4c39. Earlier runs of this flow are in `runs/`: run signoff-8 (61323e2,
-clean checkout) passed sign-off but had 68 clock-spacing faults, which
-commit cbb4d28 removed, and run signoff-9 (cbb4d28) continued run
-signoff-8's build.
+Release 1.2 keeps release 1.1's RTL, outline, signal pins and supply straps;
+its abstract compares equal to release 1.1's in all of them
+(`make abstract-compare`). It adds the following.
 
-Release 1.0 is commit b5b46f2, tagged `v1.0`. Its layout was built by
-`make signoff` in a fresh clone at commit 4641a57 (run signoff-4), and
-`make signoff` in a fresh clone at a35b846 on that build (run signoff-5)
-ended with `SIGNOFF PASS`. `signoff run --release` at b5b46f2 also ended
-with `SIGNOFF PASS` (29 checks). Release 1.0's layout has 802 faults on 176
-of 271 clock nets above the leaf buffers under the project's clock-route
-rule (clock nets above the leaves on Metal4 and Metal5 only, at twice the
-minimum width and spacing), the closure's completion criterion.
+- Spare cells: 33 groups of 16 cells (528 cells, 1.3% of the other cells of
+  the final layout) in the base layers, each with inverters, buffers,
+  NAND, NOR, AOI, OAI, XOR, MUX2 and a scan flop with reset, inputs tied low
+  and outputs open, kept from every repair and fixed in place. Every cell
+  has a whole group within 296.0 um (limit 320 um). The choice is in the
+  specification, section 10.4, and the groups are marked in
+  `doc/images/prml_adapt_spares.png`. The spare flops are not on the scan
+  chains.
+- Antenna diodes and data: every input but the two clocks has an antenna
+  diode beside its port buffer, and the abstract gives every pin the gate
+  and diffusion areas of the netlist behind it (72 pins with gate area, 150
+  with diffusion area), checked against the final netlist.
+- Fill: the chip fills Metal1 to Metal5 and TopMetal1 in its merged GDS
+  (specification, section 10.6). Run fill-1 filled signoff-12's layout by the
+  platform's rules: with the fill as grounded wires, setup slack fell from
+  +0.219 to +0.181 ns and no electrical limit broke; the sign-off
+  extraction does not see fill shapes, and the platform's rules leave
+  Metal1 to Metal5 under the kit's density minimum (integration notes,
+  section 9.1).
+- Clock-net router markers: the router's own check of the layout finds 16
+  markers, all within single clock nets and none a fault by the kit's rules
+  (run fill-1).
 
-The completion criterion is met on the layout of run signoff-11. The
-pending list is empty; the sign-off tool accepts one list of open items, so
-there is no separate `tb/pending`, and the bench has no open item. The
-known limits of the block and its flow are listed under "Known limits"
-below.
+What stays open is listed under "Known limits" below: mutant 102, the eco
+stage's full redraw and its margins, the spread between runs, a metal-only
+fix stage, the clock inputs without diodes, and fill denser than the
+platform's rules.
+
+Release 1.1 is commit 0c829e8 (run signoff-11), tagged `v1.1`, and stays
+buildable from that commit: run signoff-11, a fresh clone of 675a284 with an
+empty build, ended with `SIGNOFF PASS` (28 checks), setup +0.261 ns and hold
++0.099 ns, and `signoff run --release` passed at 0c829e8. Release 1.0 is
+commit b5b46f2 (runs signoff-4 and signoff-5), tagged `v1.0`; its layout has
+802 faults under the project's clock-route rule. Earlier runs are in
+`runs/`.
+
+The pending list is empty; the sign-off tool accepts one list of open items,
+so there is no separate `tb/pending`, and the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
@@ -57,80 +75,91 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-11 (a clean checkout of 675a284)
+and the sign-off figures of run signoff-13 (a clean checkout of d169d25 on run signoff-12's build)
 are generated into the sign-off results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-11 (675a284, clean checkout) |
-| Sign-off, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 (a35b846), b5b46f2 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.261 ns | signoff-11 (675a284) |
-| Hold at every corner, both modes | no violation | met, worst +0.099 ns at fast | signoff-11 (675a284) |
-| Slew | 1.2 ns (SDC) | met | signoff-11 (675a284) |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-11 (675a284) |
-| Buffer at each port | every switching port | met | signoff-11 (675a284) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-13 (d169d25, build of signoff-12) |
+| Sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-11 (675a284), 0c829e8 |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.219 ns | signoff-13 |
+| Hold at every corner, both modes | no violation | met, worst +0.056 ns at fast | signoff-13 |
+| Slew | 1.2 ns (SDC) | met | signoff-13 |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-13 |
+| Buffer at each port | every switching port | met | signoff-13 |
 | Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-11 (675a284) |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-11 (675a284) |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um | signoff-11 (675a284) |
-| Starting utilization | 52% | 52.00% at the floorplan (floorplan check) | signoff-11 (675a284) |
-| Global route overflow | 0 | 0 | signoff-11 (675a284) |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-11 (675a284) |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-11 (675a284) |
-| DRC | clean | clean (0 violations) | signoff-11 (675a284) |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95% | signoff-11 (675a284) |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-11 (675a284) |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl; shift simulation of 6_final.v passes | signoff-11 (675a284) |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.560 ns, 2.882 ns at slow (own clock report, extracted) | signoff-11 (675a284) |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 81 ps (own report); sign-off's clocks check passes | signoff-11 (675a284) |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 408 nets; release 1.0: 802 faults | signoff-11 (675a284); signoff-4 (4641a57) |
-| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults; signoff-8: 68 faults, least gap 0.275 um | signoff-11 (675a284) |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.261 ns (slow), input hold +0.117 ns (fast); the eq SRAM leads a read register by 0.417 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-11 (675a284) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-11 (675a284) |
-| Static IR drop | 3% per rail | 0.081% worst rail (0.973 mV) | signoff-11 (675a284) |
-| Power, functional workload | none set | 109.00 mW at typical | signoff-11 (675a284) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-13 |
+| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-13 |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-13 |
+| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-13 |
+| Antenna data at the pins | gate and diffusion areas from the final netlist | gate area at 72 pins, diffusion area at 150; 70 input diodes; abstract check passes | signoff-13 |
+| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups (1.28% of 41,368 other cells), every cell within 296.0 um of a group (limit 320 um) | signoff-13 |
+| Starting utilization | 52% (release 1.1, which set the outline) | 52.00% at the floorplan (floorplan check) | signoff-13 |
+| Global route overflow | 0 | 0 | signoff-13 |
+| Router markers, antenna | 0 | 0, antenna check passes | signoff-13 |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-13 |
+| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-13 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 102 survives (run mutant-1) | signoff-13 |
+| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-13 |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl, spare flops off the chains; shift simulation of 6_final.v passes | signoff-13 |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.563 ns, 2.725 ns at slow (own clock report, extracted) | signoff-13 |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 97 ps (own report); sign-off's clocks check passes | signoff-13 |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 261 nets; release 1.0: 802 faults | signoff-13; signoff-4 (4641a57) |
+| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults (clock-route check); router's own check: 16 markers, all within one net, none a fault by the kit's rules | signoff-13; fill-1 |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.219 ns (slow), input hold +0.082 ns (fast); the raw SRAM leads a read register by 0.327 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-13 |
+| Timing with the platform's fill | none set | setup +0.181 ns, hold +0.056 ns, electrical met, fill as grounded wires | fill-1 on signoff-12's layout |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-13 |
+| Static IR drop | 3% per rail | 0.088% worst rail (1.057 mV) | signoff-13 |
+| Power, functional workload | none set | 108.04 mW at typical | signoff-13 |
 
 ## Known limits
 
 The limits below were found by runs or by reading the flow, and are open.
 None of them is a sign-off item; each is stated with the run that shows it.
 
-- The eco stage draws every signal wire again after its repair, on the
-  route stage's guides, rather than only the nets that repair touched. Its
-  0.35 ns setup margin covers the redraw's loss (run eco-4: -0.264 ns on
-  the worst path). Run inc-1 routed only the touched nets and 19 neighbours
-  clean, with the clock nets held, and kept the repaired slack, but the
-  neighbours came from a failed first route, so the method needs two routes
-  or a rule that chooses them in advance; it is not in the flow.
-- The route stage keeps a 0.5 ns setup margin for the gap between its
-  global-route estimate and the extracted layout: the gap was 0.451 ns in
-  run signoff-11 (route +0.316 ns, extracted -0.135 ns). It was not lowered
-  further, so no area or power figure before and after a change exists.
-- Two runs of the same flow on two machines, at the same thread counts,
-  differ from the eco stage's clock route on (runs signoff-10 and
-  signoff-11: setup +0.264 and +0.261 ns). The cause was not found.
+- Control mutant 102 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`)
+  survives. `sweep_busy` only widens the learner lanes' clock-gate
+  enables, so the mutant changes no port. Run mutant-1 tried two tests: a
+  probe of a learner's gated clock caught it, but the sign-off tool's design
+  check rejects a bench that reaches inside the design, and the mutant runs
+  compile a flattened design; a side-by-side comparison of all outputs over
+  the bench cases and six stress seeds found no difference. The design and
+  the bench are unchanged.
+- The eco stage draws every signal wire again after its repair, and the
+  route and eco stages keep 0.5 ns and 0.35 ns of setup margin, as in
+  release 1.1. What run inc-1 learned about choosing, before the route, the
+  neighbour nets that a route of the touched nets alone needs is written in
+  its record; the rule it suggests has not been tried.
+- There is no metal-only fix stage. The spares are in place and listed,
+  and the integration notes (section 10) give the steps a fix would take.
+- Two runs of the same flow differ from the eco stage's clock route on
+  (runs signoff-10 and signoff-11 on two machines: setup +0.264 and
+  +0.261 ns; run signoff-12 and a development build of the same commit on
+  one machine: +0.219 and +0.227 ns). Run signoff-12 found one cause: the
+  eco stage sorts its slew nets by the timer's object handles, which follow
+  memory addresses, so its slew buffers take their names in another order
+  in each run. It is left as it is in this release.
+- The clock inputs `clk_chan` and `clk_ctrl` have no antenna diode, because
+  their nets are held to Metal4 and Metal5. The abstract states their gate
+  areas, and a long chip wire into either needs a diode on the chip's side.
+  The abstract's antenna areas are the netlist's alone; the block's own
+  wires between pin and gate are not stated.
+- The platform's fill rules leave Metal1 to Metal5 under the kit's density
+  minimum over the block, so the chip's fill will be denser than the one
+  run fill-1 timed. The sign-off extraction does not see fill; run fill-1
+  timed fill as grounded wires, an upper bound, and no floating-fill
+  extraction was made. The block's GDS holds no fill, and no run checks
+  metal density.
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
-  more pessimistic, so the gap costs delay cells at output ports (48 in
-  runs signoff-10 and signoff-11) and hides no miss.
-- Control mutant 102 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`)
-  survives (runs signoff-10 and signoff-11). `sweep_busy` only opens the
-  learner lanes' clock gates, so the mutant keeps those clocks running and
-  changes no port; the bench observes the ports alone, and no test catches
-  it.
-- The abstract's pins carry no antenna areas (integration notes, section
-  "Limits of each view"), so the chip's antenna check sees neither the
-  gates behind the block's inputs nor the drivers behind its outputs. No
-  diode stands at the block's input pins; a long chip wire into an input
-  needs a diode on the chip's side.
-- A router check of run eco-7's layout found 324 markers of the clock
-  rule's spacing within single clock nets (run inc-1). The clock-route check
-  measures spacing between nets only, and the kit's DRC passes; the router
-  check was not repeated on the layouts of runs signoff-10 and signoff-11.
+  more pessimistic, so the gap costs delay cells at output ports (60 in
+  run signoff-12) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
-  over 10,000 cells, no run checks metal density, and the block has no
-  metal fill.
+  over 10,000 cells; the whole runs ran them.
+- The raw SRAM leads one of its read registers by 0.327 ns at slow, over
+  the 0.3 ns that DR-5 planned; the clock report lists it as a departure,
+  judged by the read setup and input hold slacks, which are met.
 
 ## Own checks
 
@@ -170,7 +199,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in fresh clones with an empty HOME and passed, 7 of 7 steps, at commit 675a284 in 950 s and at 0c829e8 in 995 s.
+passed and failed counts. The project's CI command ran in fresh clones with an empty HOME and passed, 7 of 7 steps, at commit 640019a (release 1.2's flow and checks) in 976 s, and earlier at 675a284 in 950 s and at 0c829e8 in 995 s.
 
 ## Build
 
@@ -190,7 +219,7 @@ The targets are listed in the table below.
 | `make fill-timing FILL_SOURCE=...` | A layout folder filled by the platform's fill rules below TopMetal2, its metal density per layer, and `signoff run --only slack,electrical` on the bare, filled and grounded-fill copies |
 | `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make signoff` | Build to GDS, views and their checks, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
+| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
@@ -207,8 +236,9 @@ failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Kit-tightening script and the Yosys and OpenROAD stage scripts |
-| `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract and interface checks, results generator, CI and sign-off scripts |
+| `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract check, antenna areas and comparison with release 1.1, interface check, fill timing, clock-net router markers, results generator, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes, generated sign-off results |
 | `runs/` | Table of runs and their records |
+| `handoff/` | Release 1.1's abstract, the reference for pin compatibility |
