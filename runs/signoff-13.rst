@@ -48,3 +48,19 @@ The whole sign-off run (``signoff run --record``, 8 jobs) ended with
 The figures (``runs/signoff.csv``), results document, report excerpts
 (``runs/signoff-13-excerpts.txt``), layout picture and picture of the spare
 groups of this run are committed with it.
+
+Release run
+===========
+
+``signoff run signoff/prml_adapt.toml --release`` then ran in the same clone,
+pulled forward to the commit that records this run (1898b3f), on the same
+build. It ended with ``SIGNOFF PASS``, its DRC without the kit's extra
+rules, which it leaves out for a release of over 10,000 cells:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 677 s
+   PASS  drc          3 of 3 items passed, 742 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS prml_adapt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+

@@ -11,7 +11,7 @@ about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
 ![Routed layout of run signoff-13 (commit d169d25, the layout of run signoff-12), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
 
-Release 1.2 is the commit that records run signoff-13, tagged `v1.2`. Its
+Release 1.2 is commit 1898b3f, which records run signoff-13, tagged `v1.2`. Its
 layout was built by `make signoff` in a fresh clone of commit a097168 with
 an empty build folder (run signoff-12). Run signoff-13 is `make signoff` in
 a fresh clone of d169d25, which differs from a097168 in a fault case of the
@@ -21,8 +21,9 @@ by its content stamps and reused, and every check ran again. It ended with
 `SIGNOFF PASS` (28 checks, DRC with the kit's extra rules and LVS among
 them) and all 16 of its own steps passed. Setup slack is +0.219 ns and
 hold slack +0.056 ns. `signoff run --release` on that build, at the commit
-that records run signoff-13, is reported below. Run signoff-12 itself ended with `SIGNOFF PASS` (28 checks), and 15 of its 16 own steps
-passed: a fault case of the abstract check had been written for release
+that records run signoff-13 (1898b3f), ended with `SIGNOFF PASS` (29
+checks, the record's 17 figures compared). Run signoff-12 itself ended with
+`SIGNOFF PASS` (28 checks), and 15 of its 16 own steps passed: a fault case of the abstract check had been written for release
 1.1's layout and planted the true figure on release 1.2's (runs
 signoff-12 and signoff-13).
 
