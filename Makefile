@@ -99,13 +99,18 @@ $(KIT_VIEWS) &: $(KIT)/kit.sum
 
 synth: $(BUILD)/1_synth.v
 
-$(STAMPS)/synth.sum: $(wildcard rtl/*.sv) $(SCRIPTS)/synth.tcl $(KIT_LIBS) $(SRAM_VIEWS) FORCE
+# The layout's base layers come from the frozen base RTL (release 1.2's);
+# the revision's RTL under rtl/ reaches the layout only through the fix
+# stage's spare cells
+BASE_RTL := $(sort $(wildcard base/rtl/*.sv))
+
+$(STAMPS)/synth.sum: $(BASE_RTL) $(SCRIPTS)/synth.tcl $(KIT_LIBS) $(SRAM_VIEWS) FORCE
 	$(call stamp,$(YOSYS_VERSION))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	$(YOSYS) -q -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl; \
+	RTL_FILES="$(BASE_RTL)" $(YOSYS) -q -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl; \
 	echo "synth $$(( $$(date +%s) - start )) s 1 thread" >> $(LOGS)/times.txt
 
 # ----------------------------------------------------------------------------

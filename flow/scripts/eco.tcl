@@ -88,6 +88,9 @@ set_case_analysis 0 $test_controls
 # repair_design leaves some misses on the extracted wires, where a long
 # wire hangs on a small gate (run eco-2: an xnor2_1 into 390 um of wire to
 # its flop, 1.28 ns at slow). A strong buffer at the driver takes the wire.
+# The nets are taken in order of their names: sorted as timer handles,
+# which are memory addresses, the buffers' names and places changed from
+# one build to the next.
 proc slew_nets {} {
   with_output_to_variable text { report_check_types -max_slew -violators }
   set nets {}
@@ -98,9 +101,10 @@ proc slew_nets {} {
       puts "eco: slew miss at $name left to sign-off, the pin is not found by name"
       continue
     }
-    lappend nets [get_nets -of_objects $pin]
+    set net [get_nets -of_objects $pin]
+    lappend nets [list [get_full_name $net] $net]
   }
-  return [lsort -unique $nets]
+  return [lmap entry [lsort -unique -index 0 $nets] { lindex $entry 1 }]
 }
 
 # The wires are drawn again after repair, so a net within 0.2 ns of the

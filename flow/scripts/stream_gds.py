@@ -87,5 +87,9 @@ if faults:
     print(f"stream_gds.py: {len(faults)} faults, {gds} not written")  # noqa: F821
     sys.exit(1)
 
-final.write(gds)  # noqa: F821
+# Without timestamps, two builds of one DEF give the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+final.write(gds, save_options)  # noqa: F821
 print(f"stream_gds.py: {gds}: {len(used_vias)} vias resolved, {labels} labels for {ports} ports")  # noqa: F821
