@@ -57,14 +57,14 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=reset_chan",
+      "+test=reset_chan,sparse_reset",
       "+test=reset_ctrl",
       "+test=reset_phases",
       "+test=write_reset",
       "+test=forwarding",
       "+test=delay",
       "+test=learn_enable",
-      "+test=overrun",
+      "+test=overrun,sparse",
       "+test=epoch_length",
       "+test=gaps",
       "+test=registers"

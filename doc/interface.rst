@@ -62,6 +62,12 @@ is given in the table below.
 | Count of 4095 reached                   | The word is not written again, so its level is the mean  |
 |                                         | of its first 4095 samples.                               |
 +-----------------------------------------+----------------------------------------------------------+
+| Context with a total count of 1 to 3    | Takes its nominal level, as an empty context does, and   |
+| (revision 1.3)                          | sets ``STATUS.sparse_level``.                            |
++-----------------------------------------+----------------------------------------------------------+
+| Set and write-one clear of              | The set wins.                                            |
+| ``STATUS.sparse_level`` on one edge     |                                                          |
++-----------------------------------------+----------------------------------------------------------+
 | Tap preset on the edge of a training    | The preset wins. Updates at later edges apply to the     |
 | update of that tap                      | preset value.                                            |
 +-----------------------------------------+----------------------------------------------------------+
@@ -112,6 +118,8 @@ The register state after each reset is listed in the table below.
 |                               |                            | channel is seen in reset         |
 +-------------------------------+----------------------------+----------------------------------+
 | STATUS.overrun                | Cleared                    | Kept                             |
++-------------------------------+----------------------------+----------------------------------+
+| STATUS.sparse_level           | Cleared                    | Kept                             |
 +-------------------------------+----------------------------+----------------------------------+
 | UPDATE_COUNT, EPOCH_CYCLES,   | Zero                       | Kept                             |
 | EPOCH_COUNT                   |                            |                                  |

@@ -366,14 +366,20 @@ sums (22 bits) and counts (14 bits) and computes
 
 .. code-block:: text
 
-    level = sign(S) * floor(4 |S| / C), clamped to -512 ... 511,   C > 0
-    level = (p * G) >>> 2,                                           C = 0
+    level = sign(S) * floor(4 |S| / C), clamped to -512 ... 511,   C >= 4
+    level = (p * G) >>> 2,                                           C < 4
 
 where S and C are the total sum and count, and p is the pattern sum
 a0 + 2 a1 + 2 a2 + 2 a3 + a4 of context k (its nominal level). G is the value
 of ``TARGET_GAIN`` in the channel copy at the edge at which the read of
 context k is issued, one edge before the SRAM takes the read. The divider is pipelined and gives one level
 per cycle.
+
+A context with a count of 1, 2 or 3 is sparse. It takes its nominal level,
+as an empty context does, because a mean of fewer than four samples carries
+their noise and the nominal level is the better estimate. The sticky flag
+``STATUS.sparse_level`` is set at the edge at which the sweep gives a sparse
+context its nominal level. An empty context does not set it.
 
 A level read at edge r is offered on ``det_level`` from edge r + 15 at the
 earliest, in context order, with ``det_level_last`` on context 255. The sweep
@@ -421,7 +427,7 @@ registers are listed in the table below.
 | 0x06 | TAP_PRESET       | RW     | 0x0000 | Bits 9:0; a write presets the indexed tap            |
 +------+------------------+--------+--------+------------------------------------------------------+
 | 0x08 | STATUS           | R/W1C  | 0x0000 | Bit 0 channel_reset_seen, bit 1 overrun,             |
-|      |                  |        |        | bit 2 channel_ready (read only)                      |
+|      |                  |        |        | bit 2 channel_ready (read only), bit 3 sparse_level  |
 +------+------------------+--------+--------+------------------------------------------------------+
 | 0x09 | UPDATE_COUNT     | RO     | 0x0000 | Lane updates of the last completed epoch             |
 +------+------------------+--------+--------+------------------------------------------------------+
@@ -441,9 +447,13 @@ reads zero and changes nothing. ``TAP_PRESET`` is an action and is not part of
 the reload.
 
 ``STATUS.channel_reset_seen`` lives in the controller domain and is set while
-the channel domain is seen in reset. ``STATUS.overrun`` lives in the channel
-domain. Writing 1 to either bit clears it. ``STATUS.channel_ready`` is high
-once the post-reset clear and the configuration reload are both done.
+the channel domain is seen in reset. ``STATUS.overrun`` and
+``STATUS.sparse_level`` live in the channel domain, on the free channel clock,
+and are read through the crossing. Writing 1 to any of these three bits
+clears it, and a write of 0 leaves it. Where a set and a clear of
+``STATUS.overrun`` or ``STATUS.sparse_level`` fall on the same edge, the set
+wins. The channel reset clears both. ``STATUS.channel_ready`` is high once the
+post-reset clear and the configuration reload are both done.
 
 The throughput of the sustained workload is
 UPDATE_COUNT / EPOCH_CYCLES * 140 Msample/s, which is 560 at full rate.
@@ -877,3 +887,27 @@ the chip times the block again with its fill extracted before tape-out,
 since the block's sign-off has not seen it. Run fill-1 filled copies of the
 routed block by the platform's fill rules and timed them with the sign-off
 tool. Its figures are given in the integration notes.
+
+
+11 Revisions
+============
+
+Revision 1.3 of this specification changes one function and adds one status
+bit. Nothing else changes. The changes are listed in the table below.
+
++----------+---------------------+------------------------------------------------------------+
+| Revision | Section             | Change                                                     |
++==========+=====================+============================================================+
+| 1.3      | 4.8 Epochs, bank    | A context with a total count C of 1, 2 or 3 takes its      |
+|          | swap and sweep      | nominal level (p * G) >>> 2, as an empty context does. C   |
+|          |                     | of 4 or more is divided as before.                         |
++----------+---------------------+------------------------------------------------------------+
+| 1.3      | 5.1 Registers       | ``STATUS`` bit 3, ``sparse_level`` (R/W1C, channel         |
+|          |                     | domain), set when the sweep gives a sparse context its     |
+|          |                     | nominal level. A write to ``STATUS`` now reaches the       |
+|          |                     | channel when bit 1 or bit 3 of its data is 1.              |
++----------+---------------------+------------------------------------------------------------+
+
+Release 1.3 of the block implements revision 1.3. Its layout keeps release
+1.2's base layers' logic and draws the change in metal with the spare cells
+(section 9.3).

@@ -237,6 +237,11 @@ class Run:
             care[e] = (0, 0)
         return event
 
+    def chan_reset(self, hold, comment="channel reset"):
+        self.gap()
+        self.emit([OP_CHAN_RESET << 24, hold], "%s for %d edges" % (comment, hold))
+        self.channel_reset_model()
+
     def ctrl_reset(self, hold, comment="controller reset"):
         self.emit([OP_CTRL_RESET << 24, hold], "%s for %d cycles" % (comment, hold))
         self.controller_reset_model()
@@ -952,9 +957,156 @@ def run_registers(taps):
     return run
 
 
+def read_status(run, value, comment):
+    """STATUS read whose value the model knows in full."""
+    run.gap()
+    model_value, mask = run.registers.read(STATUS, run.channel)
+    assert (model_value, mask) == (value, 0xFFFF), "%s: %s reads %04x/%04x" % (
+        run.name, comment, model_value, mask)
+    run.read(STATUS, 1, comment=comment)
+
+
+def ones_epoch(run, bursts, updates=512, probes=()):
+    """Decisions of all ones in bursts cut by one row without a decision word;
+    each probe puts two zero decisions at one row of the first burst."""
+    segment = Segment(run.disc)
+    segment.idle(8)
+    for burst in range(bursts):
+        rows = updates // bursts + 1
+        if burst == 0:
+            rows += 1 + updates % bursts
+        bits = [1] * (4 * rows)
+        if burst == 0:
+            for row in probes:
+                bits[4 * row + 1] = 0
+                bits[4 * row + 2] = 0
+        segment.burst(bits=bits)
+        _, sample, _, _ = segment.rows[-1]
+        segment.rows.append((1, sample, 0xF, 0))
+    return segment
+
+
+def random_epoch(run, updates=512):
+    segment = Segment(run.disc)
+    segment.idle(8)
+    segment.burst(updates_to_rows(updates))
+    return segment
+
+
+def swept_counts(run):
+    counts = run.channel.sweep.counts
+    return {count: [k for k in range(256) if counts[k] == count] for count in range(5)}
+
+
+def divided_apart(run, contexts):
+    """Contexts whose mean differs from the nominal level."""
+    sweep = run.channel.sweep
+    apart = []
+    for k in contexts:
+        total, count = sweep.sums[k], sweep.counts[k]
+        quotient = (4 * abs(total)) // count
+        mean = max(-512, min(511, -quotient if total < 0 else quotient))
+        if mean != nominal_level(k, run.channel.gain):
+            apart.append(k)
+    return apart
+
+
+def run_sparse(taps):
+    """Sparse contexts take the nominal level and set STATUS.sparse_level."""
+    run = Run("sparse", taps, 114)
+
+    # G of 203 here and of 182 in sparse_reset sets each bit of the gain in
+    # some nominal level, where the other cases hold it at 192
+    run.configure(control=2, mu_shift=4, gain=203, delay=16, length=512)
+    run.write(STATUS, 1)
+
+    # the first burst loses its start to the row status, so the four
+    # restarts that follow give each start context a count of 4 or 5
+    run.stream(ones_epoch(run, 5))
+    counts = swept_counts(run)
+    assert len(run.channel.tables) == 1 and counts[4] and not any(counts[c] for c in (1, 2, 3))
+    assert divided_apart(run, counts[4])
+    run.wait_tables()
+    read_status(run, 0x0004, "no sparse context, so sparse_level stays clear")
+
+    # random decisions give contexts of every count from 0 to 4
+    run.stream(random_epoch(run))
+    counts = swept_counts(run)
+    assert counts[0] and all(divided_apart(run, counts[c]) for c in (1, 2, 3, 4))
+    run.wait_tables()
+    read_status(run, 0x000C, "sparse_level set by the sweep")
+    run.write(STATUS, 2, comment="bit 1 alone")
+    read_status(run, 0x000C, "sparse_level kept")
+    run.write(STATUS, 0, comment="no bit set")
+    run.write(STATUS, 1, comment="bit 0 alone")
+    read_status(run, 0x000C, "sparse_level kept")
+    run.idle(16)
+    run.write(STATUS, 8, comment="clear with the sweep ended and its clock gated off")
+    read_status(run, 0x0004, "sparse_level cleared")
+
+    # the sweep held past the end of the next epoch sets overrun as well
+    run.level_ready(0)
+    segment = random_epoch(run)
+    swap_edge = len(segment) - 1 + 6 + 16 + 4
+    segment.burst(updates_to_rows(512))
+    run.stream(segment, ready=lambda e: 0 if e >= swap_edge - 8 else 1)
+    assert run.channel.overrun
+    run.level_ready(1)
+    run.wait_tables()
+    read_status(run, 0x000E, "overrun and sparse_level set")
+    run.write(STATUS, 8, comment="bit 3 alone")
+    read_status(run, 0x0006, "overrun kept, sparse_level cleared")
+    run.stream(random_epoch(run))
+    run.wait_tables()
+    read_status(run, 0x000E, "sparse_level set again")
+    run.write(STATUS, 2, comment="bit 1 alone")
+    read_status(run, 0x000C, "overrun cleared, sparse_level kept")
+    run.write(STATUS, 0xFFFF, comment="all bits")
+    read_status(run, 0x0004, "both cleared")
+    run.read(UPDATE_COUNT, 4)
+    run.end()
+    return run
+
+
+def run_sparse_reset(taps):
+    """Channel resets between the set of STATUS.sparse_level and its read."""
+    run = Run("sparse_reset", taps, 115)
+    run.configure(control=2, mu_shift=4, gain=182, delay=16, length=512)
+    run.write(STATUS, 1)
+
+    # set by a finished sweep, never read before the reset
+    run.stream(random_epoch(run))
+    run.wait_tables()
+    assert run.channel.sparse_level
+    run.chan_reset(16, comment="channel reset after the sweep")
+    read_status(run, 0x0005, "sparse_level cleared by the channel reset")
+    run.write(STATUS, 1)
+
+    # set within the credits of a held sweep, which the reset then cuts;
+    # one probe gives context 7 a count of 1
+    run.level_ready(0)
+    segment = ones_epoch(run, 1, probes=(200,))
+    swap_edge = len(segment) - 2 + 6 + 16 + 4
+    run.stream(segment, ready=lambda e: 0 if e >= swap_edge - 8 else 1)
+    assert swept_counts(run)[1][0] == 7
+    read_status(run, 0x000C, "sparse_level set while the sweep is held")
+    run.chan_reset(16, comment="channel reset cuts the held sweep")
+    run.level_ready(1)
+    run.idle(400)
+    read_status(run, 0x0005, "sparse_level cleared, the cut sweep sets nothing")
+    run.write(STATUS, 1)
+
+    # set again after the reset
+    run.stream(random_epoch(run))
+    run.wait_tables()
+    read_status(run, 0x000C, "sparse_level set after the reset")
+    run.end()
+    return run
+
+
 RUNS = (run_workload, run_reset_chan, run_reset_ctrl, run_reset_phases, run_write_reset,
         run_forwarding, run_delay, run_learn_enable, run_overrun, run_epoch_length,
-        run_gaps, run_registers)
+        run_gaps, run_registers, run_sparse, run_sparse_reset)
 
 
 def main():

@@ -7,8 +7,14 @@ CONTEXTS = 256
 TARGET_WEIGHTS = (1, 2, 2, 2, 1)
 
 COUNT_LIMIT = 4095
+SPARSE_LIMIT = 4
 FIFO_CREDITS = 16
 LEVEL_LATENCY = 15
+
+# A STATUS read within this many edges of a sweep's set of sparse_level
+# leaves the bit unknown. The set lands some pipeline stages after the read of
+# the context, and the register read crosses the clock domains.
+SPARSE_SETTLE = 48
 
 
 def saturate(value, low, high):
@@ -33,8 +39,12 @@ def nominal_level(context, gain):
     return (pattern_sum(context & 0x1F) * gain) >> 2
 
 
+def sparse(total_count):
+    return 0 < total_count < SPARSE_LIMIT
+
+
 def level_of(total_sum, total_count, context, gain):
-    if total_count == 0:
+    if total_count < SPARSE_LIMIT:
         return nominal_level(context, gain)
     quotient = (4 * abs(total_sum)) // total_count
     level = -quotient if total_sum < 0 else quotient
@@ -126,6 +136,8 @@ class Registers:
                 self.channel_reset_seen = 0
             if data & 2 and channel is not None:
                 channel.overrun = 0
+            if data & 8 and channel is not None:
+                channel.clear_sparse_level()
 
     def read(self, address, channel):
         """Value and known-bit mask of one register."""
@@ -135,7 +147,10 @@ class Registers:
         if address == STATUS:
             seen = self.channel_reset_seen
             mask = 0xFFFF if seen is not None else 0xFFFE
-            return (4 | (channel.overrun << 1) | (seen or 0)), mask
+            if not channel.sparse_level_known():
+                mask &= 0xFFF7
+            value = 4 | (channel.sparse_level << 3) | (channel.overrun << 1) | (seen or 0)
+            return value, mask
         if address == UPDATE_COUNT:
             if channel.update_count is None:
                 return 0, 0
@@ -270,11 +285,16 @@ class Sweep:
         return self.next_read == CONTEXTS
 
     def read(self, edge, gain):
+        """Read of the next context; true if it is sparse."""
         context = self.next_read
         self.table.append(level_of(self.sums[context], self.counts[context], context, gain))
         self.next_read += 1
         if self.done():
             self.end = edge + 2
+        return sparse(self.counts[context])
+
+    def sparse_ahead(self):
+        return any(sparse(count) for count in self.counts[self.next_read:])
 
     def running(self, edge):
         return self.end is None or edge <= self.end
@@ -321,6 +341,9 @@ class Channel:
         self.epoch_cycles = 0
         self.epoch_count = 0
         self.overrun = 0
+        self.sparse_level = 0
+        self.sparse_set_edge = None
+        self.sweep_held = False
         self.ready = True
         self.delay = RESET_VALUES[DECISION_DELAY]
         self.mu_shift = RESET_VALUES[MU_SHIFT]
@@ -389,6 +412,7 @@ class Channel:
     def step(self, sample_row, sample_valid, decision, decision_valid, level_ready):
         """Advance one clk_chan edge; returns (det_eq_valid, det_eq_sample) after it."""
         e = self.edge
+        self.sweep_held = False
 
         # row e captured and equalized with the taps after edge e-1
         x = [sign_extend(sample_row >> (8 * lane), 8) if sample_valid else 0 for lane in range(LANES)]
@@ -488,8 +512,30 @@ class Channel:
         if sweep is None or sweep.done() or e < sweep.start + 3:
             return
         if outstanding < FIFO_CREDITS:
-            sweep.read(e, self.gain)
+            if sweep.read(e, self.gain):
+                self.set_sparse_level(e)
             self.levels.issue(e)
+
+    # sparse_level -------------------------------------------------------------
+
+    def set_sparse_level(self, e=None):
+        """A set at a stream edge e, or in a gap (None), where it has settled
+        before the next access."""
+        if not self.sparse_level:
+            self.sparse_level = 1
+            self.sparse_set_edge = e
+
+    def sparse_level_known(self):
+        """False while a sweep may be setting the flag as a read samples it."""
+        if self.sparse_level:
+            return self.sparse_set_edge is None or self.edge - self.sparse_set_edge > SPARSE_SETTLE
+        sweep = self.sweep
+        return sweep is None or self.sweep_held or not sweep.sparse_ahead()
+
+    def clear_sparse_level(self):
+        assert self.sparse_level_known(), "sparse_level cleared while a sweep may set it"
+        self.sparse_level = 0
+        self.sparse_set_edge = None
 
     def learn_update(self, update):
         m, y, targets, contexts, samples, mu_shift = update
@@ -548,6 +594,8 @@ class Channel:
         assert not self.training and not self.learning, "updates still in flight at a gap"
         if level_ready:
             self.finish_sweep()
+        else:
+            self.credit_reads()
         self.last_swap = None
         self.previous_word = INVALID_WORD
         self.rows = {}
@@ -557,11 +605,22 @@ class Channel:
         """The gap just taken is known to last at least 65535 edges."""
         self.last_swap = self.edge - 0x10000
 
+    def credit_reads(self):
+        """Reads that a sweep still issues in a gap with det_level_ready low."""
+        sweep = self.sweep
+        while sweep is not None and not sweep.done() and self.levels.outstanding() < FIFO_CREDITS:
+            if sweep.read(self.edge, self.gain):
+                self.set_sparse_level()
+            self.levels.issue(self.edge)
+        self.sweep_held = True
+
     def finish_sweep(self):
         """Remaining reads and transfers of a gap with det_level_ready high."""
         while self.sweep is not None:
             while not self.sweep.done():
-                self.sweep.read(self.edge, self.gain)
+                if self.sweep.read(self.edge, self.gain):
+                    self.set_sparse_level()
+                self.levels.issue(self.edge)
             self.sweep = None
             if self.epoch_ended:
                 self.swap(self.edge)

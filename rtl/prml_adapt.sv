@@ -83,9 +83,12 @@ module prml_adapt #(
   logic        cfg_preset_strobe;
   logic [9:0]  cfg_preset_value;
   logic        cfg_overrun_clear;
+  logic        cfg_sparse_clear;
+  logic [1:0]  ctrl_status_clear;
 
   logic        sweep_clear_done;
   logic        status_overrun;
+  logic        status_sparse_level;
   logic [15:0] status_update_count;
   logic [15:0] status_epoch_cycles;
   logic [15:0] status_epoch_count;
@@ -362,6 +365,7 @@ module prml_adapt #(
     .epoch_length        (cfg_epoch_length),
     .target_gain         (cfg_target_gain),
     .overrun_clear       (cfg_overrun_clear),
+    .sparse_clear        (cfg_sparse_clear),
     .lane_words          (learn_lane_words),
     .active_bank         (learn_bank),
     .sweep_busy          (learn_sweep_busy),
@@ -376,6 +380,7 @@ module prml_adapt #(
     .det_level_valid     (det_level_valid),
     .sweep_clear_done    (sweep_clear_done),
     .status_overrun      (status_overrun),
+    .status_sparse_level (status_sparse_level),
     .status_update_count (status_update_count),
     .status_epoch_cycles (status_epoch_cycles),
     .status_epoch_count  (status_epoch_count)
@@ -426,7 +431,8 @@ module prml_adapt #(
     .config_target_gain    (ctrl_target_gain),
     .config_decision_delay (ctrl_decision_delay),
     .config_epoch_length   (ctrl_epoch_length),
-    .config_tap_index      (ctrl_tap_index)
+    .config_tap_index      (ctrl_tap_index),
+    .status_clear          (ctrl_status_clear)
   );
 
   prml_register_crossing u_register_crossing (
@@ -452,6 +458,8 @@ module prml_adapt #(
     .test_mode             (test_mode),
     .sweep_clear_done      (sweep_clear_done),
     .status_overrun        (status_overrun),
+    .status_sparse_level   (status_sparse_level),
+    .status_clear          (ctrl_status_clear),
     .status_update_count   (status_update_count),
     .status_epoch_cycles   (status_epoch_cycles),
     .status_epoch_count    (status_epoch_count),
@@ -467,7 +475,8 @@ module prml_adapt #(
     .cfg_tap_select        (cfg_tap_select),
     .cfg_preset_strobe     (cfg_preset_strobe),
     .cfg_preset_value      (cfg_preset_value),
-    .cfg_overrun_clear     (cfg_overrun_clear)
+    .cfg_overrun_clear     (cfg_overrun_clear),
+    .cfg_sparse_clear      (cfg_sparse_clear)
   );
 
 endmodule

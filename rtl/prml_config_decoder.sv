@@ -33,7 +33,8 @@ module prml_config_decoder (
   output logic [7:0]  config_target_gain,
   output logic [7:0]  config_decision_delay,
   output logic [11:0] config_epoch_length,
-  output logic [5:0]  config_tap_index
+  output logic [5:0]  config_tap_index,
+  output logic [1:0]  status_clear
 );
 
   typedef enum logic [2:0] {
@@ -80,7 +81,7 @@ module prml_config_decoder (
 
   // Writes passed to the channel
   assign data_to_channel  = ((address[7:3] == 5'd0) & (address[2:0] != 3'd7))
-                          | ((address == 8'h08) & ctl_in_data[1]);
+                          | ((address == 8'h08) & (ctl_in_data[1] | ctl_in_data[3]));
   assign channel_register = (address[7:3] == 5'd1) & (address[2:0] <= 3'd4);
 
   // Clamping at write
@@ -201,6 +202,16 @@ module prml_config_decoder (
         default: ;
       endcase
     end
+  end
+
+  // STATUS bits 3 and 1 of the last data word, for the channel's clears. A
+  // STATUS write reaches the channel from WRITE_WAIT, where no word is taken,
+  // so the bits are held for the whole transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      status_clear <= 2'd0;
+    else if (!access_write)
+      status_clear <= {ctl_in_data[3], ctl_in_data[1]};
   end
 
   // The set wins over a write-one clear, because the flag must stay set while

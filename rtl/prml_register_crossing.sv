@@ -28,6 +28,8 @@ module prml_register_crossing (
   input  logic        test_mode,
   input  logic        sweep_clear_done,
   input  logic        status_overrun,
+  input  logic        status_sparse_level,
+  input  logic [1:0]  status_clear,
   input  logic [15:0] status_update_count,
   input  logic [15:0] status_epoch_cycles,
   input  logic [15:0] status_epoch_count,
@@ -43,7 +45,8 @@ module prml_register_crossing (
   output logic [3:0]  cfg_tap_select,
   output logic        cfg_preset_strobe,
   output logic [9:0]  cfg_preset_value,
-  output logic        cfg_overrun_clear
+  output logic        cfg_overrun_clear,
+  output logic        cfg_sparse_clear
 );
 
   localparam logic [1:0] OPERATION_WRITE  = 2'd0;
@@ -273,16 +276,22 @@ module prml_register_crossing (
     end else begin
       cfg_delay_write   <= write_strobe & (request_register == 4'h3);
       cfg_preset_strobe <= write_strobe & (request_register == 4'h6);
-      cfg_overrun_clear <= write_strobe & (request_register == 4'h8);
+      cfg_overrun_clear <= write_strobe & (request_register == 4'h8) & status_clear[0];
       cfg_train_active  <= copy_control[0] & channel_ready;
       cfg_learn_active  <= copy_control[1] & channel_ready;
     end
   end
 
+  // The decoder holds the STATUS write bits while the write waits, so they
+  // are stable from the request to the acknowledge, as the held request
+  // data is. The sparse-level clear comes one edge ahead of the overrun
+  // clear, and the flag itself is on the free channel clock.
+  assign cfg_sparse_clear = write_strobe & (request_register == 4'h8) & status_clear[1];
+
   // Status read snapshot
   always_comb begin
     case (request_register)
-      4'h8:    status_value = {13'd0, channel_ready, status_overrun, 1'b0};
+      4'h8:    status_value = {12'd0, status_sparse_level, channel_ready, status_overrun, 1'b0};
       4'h9:    status_value = status_update_count;
       4'hA:    status_value = status_epoch_cycles;
       4'hB:    status_value = {{6{trainer_selected_tap[9]}}, trainer_selected_tap};

@@ -11,6 +11,7 @@ module prml_sweep (
   input  logic [11:0]  epoch_length,
   input  logic [7:0]   target_gain,
   input  logic         overrun_clear,
+  input  logic         sparse_clear,
   input  logic [127:0] lane_words,
   output logic         active_bank,
   output logic         sweep_busy,
@@ -25,6 +26,7 @@ module prml_sweep (
   output logic         det_level_valid,
   output logic         sweep_clear_done,
   output logic         status_overrun,
+  output logic         status_sparse_level,
   output logic [15:0]  status_update_count,
   output logic [15:0]  status_epoch_cycles,
   output logic [15:0]  status_epoch_count
@@ -95,6 +97,9 @@ module prml_sweep (
   logic [21:0] total_sum;
   logic [21:0] total_sum_less;
   logic        counts_zero;
+  logic [13:0] total_count;
+  logic        counts_sparse;
+  logic        counts_few;
 
   // Divider
   logic        divide_valid;
@@ -188,6 +193,7 @@ module prml_sweep (
       status_epoch_cycles <= '0;
       status_epoch_count  <= '0;
       status_overrun      <= 1'b0;
+      status_sparse_level <= 1'b0;
     end else begin
       if (swap | clear_end) begin
         update_tally <= '0;
@@ -205,6 +211,12 @@ module prml_sweep (
         status_overrun <= 1'b1;
       end else if (overrun_clear) begin
         status_overrun <= 1'b0;
+      end
+      // Set when a context of one to three samples takes its nominal level
+      if (pair_valid & counts_few) begin
+        status_sparse_level <= 1'b1;
+      end else if (sparse_clear) begin
+        status_sparse_level <= 1'b0;
       end
     end
   end
@@ -368,8 +380,12 @@ module prml_sweep (
   assign total_sum      = 22'($signed(pair_sum_01)) + 22'($signed(pair_sum_23));
   assign total_sum_less = 22'($signed(pair_sum_01)) + 22'($signed(pair_sum_23_less));
   assign counts_zero    = (pair_count_01 == 13'd0) & (pair_count_23 == 13'd0);
+  assign total_count    = 14'(pair_count_01) + 14'(pair_count_23);
+  assign counts_sparse  = total_count < 14'd4;
+  assign counts_few     = counts_sparse & !counts_zero;
 
-  // An empty context divides its nominal magnitude by 4 to pass it through
+  // A context of fewer than four samples divides its nominal magnitude by 4
+  // to pass it through
   always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_valid     <= 1'b0;
@@ -378,14 +394,14 @@ module prml_sweep (
       divide_divisor   <= '0;
     end else begin
       divide_valid <= pair_valid;
-      if (counts_zero) begin
+      if (counts_sparse) begin
         divide_negative  <= pair_negative;
         divide_magnitude <= 22'(pair_nominal);
         divide_divisor   <= 14'd4;
       end else begin
         divide_negative  <= total_sum[21];
         divide_magnitude <= total_sum[21] ? ~total_sum_less : total_sum;
-        divide_divisor   <= 14'(pair_count_01) + 14'(pair_count_23);
+        divide_divisor   <= total_count;
       end
     end
   end

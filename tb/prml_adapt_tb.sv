@@ -957,6 +957,32 @@ module prml_adapt_tb;
   // Main sequence
   // ==========================================================================
 
+  // Tests separated by commas run in turn, each from its own power-on, so
+  // that the twelve runs of the bench can hold more than twelve tests.
+  string test_list;
+  string test_names [$];
+
+  task automatic split_tests();
+    int first;
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list.getc(index) == ",") begin
+        if (index == first)
+          abort($sformatf("empty test name in +test=%s", test_list));
+        test_names.push_back(test_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endtask
+
+  task automatic start_test();
+    idle_level_ready = 1'b1;
+    out_ready_mode = 0;
+    test_mode = 1'b0;
+    level_count = 0;
+    level_total = 0;
+  endtask
+
   task automatic load_vectors();
     string folder;
     for (int index = 0; index < 4; index++)
@@ -1068,19 +1094,24 @@ module prml_adapt_tb;
     scan_enable = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name))
+    if (!$value$plusargs("test=%s", test_list))
       abort("no +test=NAME given");
-    $display("test %s, clk_chan period %0.4f ns", test_name, chan_period);
+    split_tests();
 
-    power_on();
-    find_taps();
-    load_vectors();
-    run_program();
+    foreach (test_names[index]) begin
+      test_name = test_names[index];
+      $display("test %s, clk_chan period %0.4f ns", test_name, chan_period);
+      start_test();
+      power_on();
+      find_taps();
+      load_vectors();
+      run_program();
 
-    repeat (400) @(chan_tick);
-    if (level_count != level_total)
-      fail($sformatf("%0d levels received, model %0d", level_count, level_total));
-    expect_queue_empty("the end");
+      repeat (400) @(chan_tick);
+      if (level_count != level_total)
+        fail($sformatf("%0d levels received, model %0d", level_count, level_total));
+      expect_queue_empty("the end");
+    end
     $display("FIGURE cycles %0d", chan_ticks);
     if (errors == 0)
       $display("BENCH PASS");
