@@ -199,6 +199,12 @@ route:  $(BUILD)/6_route.odb
 eco:    $(BUILD)/6_eco.odb
 finish: $(BUILD)/6_final.gds
 
+# The layout that the checks and views take: the base with the fix of
+# flow/fix.mk (FINAL=6_final takes the base alone)
+FINAL ?= 7_final
+.PHONY: final
+final: $(BUILD)/$(FINAL).gds
+
 # Every stage after the tree times the fast corner beside the slow one
 SRAM_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_MASTER)
 FAST_VIEWS   := $(KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
@@ -250,21 +256,25 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,6_eco_import,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=import)
 	$(call openroad_stage,6_eco_timing,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=timing)
 
-$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
+$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/fix_checks.tcl constraints/$(DESIGN)_fix.sdc $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
                       $(SCRIPTS)/place_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 # The GDS is streamed from the DEF with the platform's layer map and the
 # LEF files by full path
-$(BUILD)/6_final.gds: $(STAMPS)/finish.sum
-	$(call openroad_stage,6_final,finish.tcl)
-	klayout -zz -r $(SCRIPTS)/stream_gds.py -rd layout_def=$(BUILD)/6_final.def -rd gds=$@ \
+define stream_layout
+	klayout -zz -r $(SCRIPTS)/stream_gds.py -rd layout_def=$(BUILD)/$(1).def -rd gds=$@ \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS)))" -rd cell_gds="$(abspath $(CELL_GDS))" \
-	  > $(LOGS)/6_final_gds.log 2>&1 || { tail -20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1; }
-	@tail -1 $(LOGS)/6_final_gds.log
-	klayout -zz -r $(SCRIPTS)/layout_image.py -rd gds=$@ -rd lyp=$(PLATFORM)/sg13g2.lyp -rd png=$(REPORTS)/6_final.png
+	  > $(LOGS)/$(1)_gds.log 2>&1 || { tail -20 $(LOGS)/$(1)_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/$(1)_gds.log
+	klayout -zz -r $(SCRIPTS)/layout_image.py -rd gds=$@ -rd lyp=$(PLATFORM)/sg13g2.lyp -rd png=$(REPORTS)/$(1).png
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/finish.sum
+	$(call openroad_stage,6_final,finish.tcl)
+	$(call stream_layout,6_final)
 	klayout -zz -r $(SCRIPTS)/place_image.py -rd layout_def=$(BUILD)/6_final.def -rd spares=$(REPORTS)/4_scan.spares.tsv \
 	  -rd png=$(REPORTS)/6_final_spares.png -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))"
 
@@ -276,7 +286,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 
 # Skew, insertion, clock-pin slew and SRAM clocking, one session a corner.
 # CLOCK_STAGE=5_cts reads the tree stage with estimated wires.
-CLOCK_STAGE ?= 6_final
+CLOCK_STAGE ?= $(FINAL)
 
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb $(TYP_VIEWS) $(FAST_VIEWS)
 	@failed=0; \
@@ -310,10 +320,10 @@ clock-report-faults: $(BUILD)/$(CLOCK_STAGE).odb
 	  echo "clock-report-faults: $$name case fails as planted: $$(grep -m1 "$$expected" $(CLOCK_FAULTS)/$$name/clock_$$corner.rpt)"; \
 	done
 
-clock-route-check: $(BUILD)/6_final.def
-	$(PYTHON) scripts/clock_route_check.py $< $(KIT_TECH_LEF) > $(REPORTS)/6_final.clock_route.rpt \
-	  || { tail -20 $(REPORTS)/6_final.clock_route.rpt; exit 1; }
-	@tail -1 $(REPORTS)/6_final.clock_route.rpt
+clock-route-check: $(BUILD)/$(FINAL).def
+	$(PYTHON) scripts/clock_route_check.py $< $(KIT_TECH_LEF) > $(REPORTS)/$(FINAL).clock_route.rpt \
+	  || { tail -20 $(REPORTS)/$(FINAL).clock_route.rpt; exit 1; }
+	@tail -1 $(REPORTS)/$(FINAL).clock_route.rpt
 
 # The clock route check seen to pass a small clean DEF and to fail each of
 # its faulty copies, which tests/cases/clock_route/cases.py generates
@@ -345,7 +355,7 @@ power-sources: $(BUILD)/3_pdn.odb $(SCRIPTS)/power_sources.tcl
 # GDS, abstract, netlist, standalone SDC of both modes, and Liberty and SPEF
 # for each corner. VIEWS_SOURCE=4_scan VIEWS_EARLY=1 gives early views from
 # placement, with ideal clocks, no SPEF and no GDS.
-VIEWS_SOURCE  ?= 6_final
+VIEWS_SOURCE  ?= $(FINAL)
 VIEWS_EARLY   ?=
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_RCX     := $(PLATFORM)/IHP_rcx_patterns.rules
@@ -380,7 +390,7 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(STAMPS)/views.sum
 	  > $(LOGS)/views_antenna.log 2>&1 || { tail -20 $(LOGS)/views_antenna.log; rm -f $(VIEWS_DIR)/$(DESIGN).lef; exit 1; }
 	@tail -1 $(LOGS)/views_antenna.log
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/$(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -490,3 +500,5 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include flow/fill.mk
+include flow/fix.mk
+include flow/compare.mk

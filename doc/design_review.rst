@@ -107,3 +107,58 @@ settled in the specification before the RTL was written.
 |       |          | wrong samples.                           | training and learning only on rows whose |                               |
 |       |          |                                          | samples are all valid.                   |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+
+3 Review of revision 1.3
+========================
+
+Revision 1.3 of the specification gives sparse contexts their nominal level
+and adds ``STATUS.sparse_level``. The change is drawn in metal on the
+base's spare cells, so its risks lie both in the function and in the way it
+is drawn. They are listed in the table below with the test or run that
+answers each.
+
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| ID    | Severity | Risk                                     | Answer                                   | Covered by                    |
++=======+==========+==========================================+==========================================+===============================+
+| R3-1  | high     | A clear of the flag while the sweep's    | The flag is on the free channel clock,   | ``test=overrun,sparse``; the  |
+|       |          | clock is gated off is lost, since the    | beside ``STATUS.overrun``, not on the    | flag's clock net in the fix   |
+|       |          | sweep datapath is gated.                 | sweep's gated clock.                     | table                         |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-2  | high     | The flag's readback through the crossing | Bit 3 joins the status snapshot, which   | ``test=overrun,sparse``;      |
+|       |          | reads a stale or wrong bit.              | follows the selected register while      | equiv of ``read_snapshot[3]`` |
+|       |          |                                          | request and acknowledge are both low.    | in the sign-off run           |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-3  | high     | A channel reset between the set and the  | The channel reset clears the flag        | The ``sparse_reset`` case of  |
+|       |          | read leaves the flag set.                | asynchronously, like ``STATUS.overrun``. | ``test=reset_chan,...``       |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-4  | high     | The new compare (C under 4) and its      | The compare is drawn with spares of      | Setup and slew of the         |
+|       |          | fanout to the divider's selects miss     | group 21 and drives the old select net,  | sign-off run; the fix stage's |
+|       |          | setup, or its long wires break the slew  | whose buffers reach the selects as       | slew report                   |
+|       |          | limit.                                   | before. The nor4 gates of the count bits |                               |
+|       |          |                                          | reach it through a base nand2 beside     |                               |
+|       |          |                                          | them, freed by the fix, since their own  |                               |
+|       |          |                                          | wires to the spares read 1.55 ns of slew |                               |
+|       |          |                                          | at slow.                                 |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-5  | high     | A write of 1 to bit 3 alone clears       | The decoder passes a STATUS write on     | ``test=overrun,sparse``       |
+|       |          | ``STATUS.overrun``, or one to bit 1      | bit 1 or bit 3 and holds both bits; the  |                               |
+|       |          | alone clears the flag.                   | channel gates each clear with its own    |                               |
+|       |          |                                          | bit.                                     |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-6  | medium   | The held STATUS bits are a new crossing  | They are held from the data word until   | Sign-off crossings (qualified |
+|       |          | from ``clk_ctrl``.                       | the acknowledge, used only with the      | entry) and exceptions; the    |
+|       |          |                                          | write strobe, and bounded like the held  | SDC of the fix                |
+|       |          |                                          | request by one channel period.           |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-7  | medium   | A set and a clear of the flag at the     | The set wins, as in the RTL.             | Equiv of the flag's next      |
+|       |          | same edge clear it.                      |                                          | state; the bench cannot line  |
+|       |          |                                          |                                          | the two up from the ports     |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-8  | medium   | A flop put into service is left off the  | Each is stitched ahead of a flop on its  | Scan shift simulation of the  |
+|       |          | scan chains, against section 9.3.        | own clock leaf.                          | fixed netlist                 |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R3-9  | medium   | The fix touches a cell or a wire that it | The fix stage edits pins alone and draws | Sign-off frozen check against |
+|       |          | should not.                              | again only the touched nets and their    | the base's final database     |
+|       |          |                                          | Metal2 neighbours, with the clock nets   |                               |
+|       |          |                                          | above the leaves held.                   |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+

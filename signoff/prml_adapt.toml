@@ -9,10 +9,23 @@ design  = "design.json"
 [vars]
 layout = "build/prml_adapt"
 
+# The layout is the base of release 1.2's RTL with revision 1.3 drawn in
+# metal on its spare cells; the netlist that equiv proves it against is the
+# revision's RTL synthesized alone
 [files]
-synth = "$layout/1_synth.v"
-odb   = "$layout/6_final.odb"
-gds   = "$layout/6_final.gds"
+synth = "$layout/fix/1_synth.v"
+odb   = "$layout/7_final.odb"
+gds   = "$layout/7_final.gds"
+
+# -----------------------------------------------------------------------------
+# Metal-only fix
+# -----------------------------------------------------------------------------
+
+[frozen]
+start  = "$layout/6_final.odb"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "revision 1.3 is drawn on the base's spare cells with metal and vias alone, so every cell and pin of the base stays as it is"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -20,11 +33,11 @@ gds   = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/prml_adapt_func.sdc"]
+sdc  = ["constraints/prml_adapt_func.sdc", "constraints/prml_adapt_fix.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/prml_adapt_shift.sdc"]
+sdc  = ["constraints/prml_adapt_shift.sdc", "constraints/prml_adapt_fix.sdc"]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -89,6 +102,11 @@ scheme = "qualified"
 from   = ["u_register_crossing.request_operation", "u_register_crossing.request_register",
           "u_register_crossing.request_data", "u_register_crossing.read_snapshot"]
 reason = "request and read data are held while request and acknowledge are both low, and used only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_30_sdfrbpq_1_0", "spare_31_sdfrbpq_1_0"]
+reason = "STATUS write bits 3 and 1 (spare flops in service since revision 1.3) are held from the data word until the write's acknowledge, and the channel uses them only gated by its write strobe, which follows the synchronized request"
 
 [[crossing]]
 scheme = "reset"

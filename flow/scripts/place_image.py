@@ -5,7 +5,16 @@
 # klayout -zz -r flow/scripts/place_image.py -rd layout_def=IN.def \
 #   -rd png=OUT.png -rd lefs="TECH.lef CELLS.lef ..." [-rd spares=SPARES.tsv]
 
+import sys
+
 import pya
+
+
+# KLayout exits with status 0 and prints nothing on SystemExit with a text,
+# so the message is printed and the status given as a number
+def fail(message):
+    print(f"place_image.py: {message}", file=sys.stderr)
+    raise SystemExit(1)
 
 # The DEF reader names its layers itself, so the kit's layer colours do not
 # apply. Cells show by their Metal1 (the SRAMs by their Metal1 obstruction),
@@ -47,12 +56,12 @@ if spare_list:
             name, cell, x, y, orient = line.split("\t")
             master = layout.cell(cell)
             if master is None:
-                raise SystemExit(f"place_image.py: no cell {cell} in the layout")
+                fail(f"no cell {cell} in the layout")
             box = pya.Box(int(x), int(y), int(x) + master.bbox().width(), int(y) + 3780)
             group = name.split("_")[1]
             groups[group] = groups[group] + box if group in groups else box
     if not groups:
-        raise SystemExit(f"place_image.py: no spares in {spare_list}")
+        fail(f"no spares in {spare_list}")
     marker = layout.layer(pya.LayerInfo(1000, 0, "SPARES"))
     for box in groups.values():
         layout.top_cell().shapes(marker).insert(box.enlarged(SPARE_GROW_DBU, SPARE_GROW_DBU))
