@@ -22,6 +22,7 @@ step views make views THREADS="$threads"
 step views-faults make views-faults
 step abstract make abstract-compare
 step abstract-faults make abstract-compare-faults
+step compare-faults make base-compare-faults
 step interface make interface-check THREADS="$threads"
 
 # ----------------------------------------------------------------------------

@@ -136,7 +136,9 @@ proc fix_net {block name} {
   return $net
 }
 
+# The scan stage keeps the spares' tie nets dont_touch
 proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
   $iterm disconnect
   $iterm connect $net
 }
