@@ -54,3 +54,6 @@ $(BUILD)/7_final.gds: $(STAMPS)/fix_finish.sum
 	  -rd png=$(REPORTS)/7_final_fix.png -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(word 1,$(SRAM_VIEWS))"
 
 $(BUILD)/7_final.odb $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.spef: $(BUILD)/7_final.gds ;
+
+# The layout and the netlist that sign-off proves it against
+final: $(FIX_SYNTH)
