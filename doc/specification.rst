@@ -851,9 +851,12 @@ at the scan and finish stages if one has not.
 
 The spares and their tie nets are kept from repair and fixed in place from
 the scan stage on, and every later stage holds them against the list that
-the scan stage writes. No stage may resize, move, use or remove a spare. The
-check that every buffer and inverter drives a load names the spares as its
-one exception, because a spare's output stays open until a fix uses it.
+the scan stage writes. No stage may resize, move or remove a spare, and
+only the fix stage may use one: it lists the spares it puts into service,
+and its check holds those to their masters and places and the rest to
+their ties. The check that every buffer and inverter drives a load names
+the free spares as its one exception, because a spare's output stays open
+until a fix uses it.
 
 10.5 Antenna diodes at the pins
 -------------------------------

@@ -93,3 +93,7 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | mutant-1  | 03ed9b8     | mutants   | -        | -         | -        | -     | -         | -          | Run mutant-1                 |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-1   | 314543a     | base x2   | +0.219   | 0         | +0.260   | -     | 0 markers | 2,866,280  | Run repro-1                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fix-1     | 06dec7f+    | metal fix | +0.227   | 0         | +0.260   | 0     | 0 markers | 2,866,280  | Run fix-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

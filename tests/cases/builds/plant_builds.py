@@ -124,7 +124,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: plant_builds.py SOURCE_BUILD WORK")
     source = Path(sys.argv[1]).resolve()
-    work = Path(sys.argv[2])
+    work = Path(sys.argv[2]).resolve()
     originals = {kind: source / f"{STAGE}.{kind}" for kind in ("def", "gds")}
     for path in originals.values():
         if not path.is_file():

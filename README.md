@@ -128,18 +128,27 @@ None of them is a sign-off item; each is stated with the run that shows it.
   the bench are unchanged.
 - The eco stage draws every signal wire again after its repair, and the
   route and eco stages keep 0.5 ns and 0.35 ns of setup margin, as in
-  release 1.1. What run inc-1 learned about choosing, before the route, the
-  neighbour nets that a route of the touched nets alone needs is written in
-  its record; the rule it suggests has not been tried.
-- There is no metal-only fix stage. The spares are in place and listed,
-  and the integration notes (section 10) give the steps a fix would take.
-- Two runs of the same flow differ from the eco stage's clock route on
-  (runs signoff-10 and signoff-11 on two machines: setup +0.264 and
-  +0.261 ns; run signoff-12 and a development build of the same commit on
-  one machine: +0.219 and +0.227 ns). Run signoff-12 found one cause: the
-  eco stage sorts its slew nets by the timer's object handles, which follow
-  memory addresses, so its slew buffers take their names in another order
-  in each run. It is left as it is in this release.
+  release 1.1. The rule that run inc-1 suggested for choosing the neighbours
+  of a partial route is used by the fix stage only.
+- Release 1.2's own layout cannot be rebuilt exactly: its eco stage
+  numbered its slew buffers in the order of the timer's handles, which
+  follow memory addresses (runs signoff-12 and repro-1). Release 1.3's base
+  is built from release 1.2's RTL with that cause removed, so its layers
+  differ from release 1.2's and it is a new full-mask base.
+- The fix uses spares of six neighbouring groups (18, 21, 22, 25, 30 and
+  31). Every cell keeps a group with free spares within 296.0 um, but the
+  nearest whole group is up to 519.1 um away, over the 320 um that the
+  spare plan gives for whole groups (run fix-1 and the finish stage's
+  report `7_final.whole_groups.rpt`). The grid was spaced for every group
+  whole, so any fix leaves the cells around its groups farther from a whole
+  one.
+- That a set of `STATUS.sparse_level` wins over a clear at the same edge
+  is proved by the equivalence checks against the RTL, not tested by the
+  bench: the two cannot be lined up from the ports through the crossing.
+- The fix stage's guide copy, DEF reading and spare check repeat code of
+  the eco stage's clock-hold script and of the stage checks. Those scripts
+  are inputs of the base's stages and were left unchanged, so that the
+  base is reused by its content stamps.
 - The clock inputs `clk_chan` and `clk_ctrl` have no antenna diode, because
   their nets are held to Metal4 and Metal5. The abstract states their gate
   areas, and a long chip wire into either needs a diode on the chip's side.
@@ -180,6 +189,8 @@ in the table below.
 | Fill timing report (`scripts/fill_timing.py`) | seven bad copies of its inputs (`make fill-timing-faults`) |
 | Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
+| Spares in service (`check_fix_spares` in `flow/scripts/fix_checks.tcl`): masters and places of the spares that a fix uses, ties of the rest | a spare in service moved by 4.8 um and a spare taken onto a net without being listed, in scratch copies of the stitched database, in CI (`flow-faults`) |
+| Build comparison (`scripts/compare_builds.py`): final DEF and GDS of two build folders, GDS dates left out | copies of a final layout with a component moved by 0.48 um, a boundary byte changed, the GDS and the DEF cut short, the DEF missing and the same file given twice, and copies that differ only in dates, which pass (`make base-compare-faults`, a step of `make signoff`) |
 | Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
 
 ## Tools
@@ -211,16 +222,19 @@ The targets are listed in the table below.
 
 | Target | Result |
 |---|---|
-| `make scan` | Synthesis, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
+| `make scan` | Synthesis of the frozen base RTL, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
-| `make finish` | From `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
+| `make finish` | The base, from `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
+| `make fix` | From `6_final.odb`, the base: revision 1.3 in metal on 25 spares (table in `flow/scripts/fix.tcl`), the three flops stitched into the chains, the touched nets and their Metal2 neighbours routed alone with the clock nets above the leaves held (`7_fix.odb`, `reports/7_fix.in_service.txt`, `reports/7_fix.chains.json`) |
+| `make final` | The fixed layout finished as the base is (`7_final.odb`, `.def`, `.v`, `.spef`, `.gds`, pictures with the spares in service and the rerouted nets marked) and the revision's RTL synthesized alone (`fix/1_synth.v`), which sign-off proves the layout against |
+| `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
 | `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
 | `make fill-timing FILL_SOURCE=...` | A layout folder filled by the platform's fill rules below TopMetal2, its metal density per layer, and `signoff run --only slack,electrical` on the bare, filled and grounded-fill copies |
 | `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
+| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the interface check, the floorplan and chain checks, the fix and `make final`, the build comparison's planted faults, the scan shift and four-state simulations of `7_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
@@ -231,7 +245,8 @@ failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, revision 1.3 of the specification |
+| `base/rtl/` | Release 1.2's RTL, frozen, from which the base layers are built, with a note of the commit it came from |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
