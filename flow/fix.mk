@@ -57,3 +57,9 @@ $(BUILD)/7_final.odb $(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.sp
 
 # The layout and the netlist that sign-off proves it against
 final: $(FIX_SYNTH)
+
+# The revision's bench cases seen to fail on release 1.2's RTL (base/rtl)
+# and to pass on the revision's
+.PHONY: bench-base
+bench-base:
+	bash scripts/bench_base.sh $(BUILD)/bench_base

@@ -39,6 +39,7 @@ vectors_current() {
 
 step vectors vectors_current
 step function signoff_step "$out/function.txt" --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
+step bench-base make bench-base
 
 # ----------------------------------------------------------------------------
 # Flow through placement and its checks
