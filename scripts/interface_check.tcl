@@ -120,9 +120,10 @@ if {$side eq "block"} {
   set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   read_liberty $::env(KIT_DIR)/sg13g2_stdcell_$cell_corner.lib
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
-  read_verilog $build/6_final.v
+  set source $::env(VIEWS_SOURCE)
+  read_verilog $build/$source.v
   link_design $design
-  read_spef $build/[dict get {slow 6_final_slow typ 6_final fast 6_final_fast} $corner].spef
+  read_spef $build/$source[dict get {slow _slow typ {} fast _fast} $corner].spef
 
   # The models are written without port drivers, so the block is timed
   # without them too. Derates, exceptions and case analysis stay as signed off.
@@ -131,6 +132,7 @@ if {$side eq "block"} {
   set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
   set clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
+  read_sdc [file dirname $::env(SDC_FUNC)]/${design}_fix.sdc
 
   set clocks [clock_ports]
   input_arcs [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]
