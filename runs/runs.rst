@@ -97,3 +97,9 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | fix-1     | 06dec7f+    | metal fix | +0.227   | 0         | +0.260   | 0     | 0 markers | 2,866,280  | Run fix-1                    |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-2   | c638b24     | base, fix | +0.219   | 0         | +0.257   | 0     | 0 markers | 2,866,280  | Run repro-2                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-14| baa81a6     | sign-off  | +0.219   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-14               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-15| a0d4f7b     | sign-off  | +0.219   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-15               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,55 +9,66 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of run signoff-13 (commit d169d25, the layout of run signoff-12), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
+![Routed layout of release 1.3, the base with revision 1.3 drawn in metal (runs signoff-14 and signoff-15, commit a0d4f7b; the same layout as run repro-2 built from empty), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
 
-Release 1.2 is commit 1898b3f, which records run signoff-13, tagged `v1.2`. Its
-layout was built by `make signoff` in a fresh clone of commit a097168 with
-an empty build folder (run signoff-12). Run signoff-13 is `make signoff` in
-a fresh clone of d169d25, which differs from a097168 in a fault case of the
-abstract check and in scripts and documents that build nothing, with run
-signoff-12's build folder copied in: every build stage was found unchanged
-by its content stamps and reused, and every check ran again. It ended with
-`SIGNOFF PASS` (28 checks, DRC with the kit's extra rules and LVS among
-them) and all 16 of its own steps passed. Setup slack is +0.219 ns and
-hold slack +0.056 ns. `signoff run --release` on that build, at the commit
-that records run signoff-13 (1898b3f), ended with `SIGNOFF PASS` (29
-checks, the record's 17 figures compared). Run signoff-12 itself ended with
-`SIGNOFF PASS` (28 checks), and 15 of its 16 own steps passed: a fault case of the abstract check had been written for release
-1.1's layout and planted the true figure on release 1.2's (runs
-signoff-12 and signoff-13).
+Release 1.3 is the commit that records runs signoff-14 and signoff-15,
+tagged `v1.3`. Run signoff-15 is `make signoff` in a fresh clone
+of commit a0d4f7b on the build folder of run signoff-14. It ended with
+`SIGNOFF PASS` (29 checks, equiv, rtl, gatesim, frozen, DRC with the kit's
+extra rules and LVS among them), and all 18 of its own steps passed.
+`signoff run --release` runs on that build at the release commit.
 
-Release 1.2 keeps release 1.1's RTL, outline, signal pins and supply straps;
-its abstract compares equal to release 1.1's in all of them
-(`make abstract-compare`). It adds the following.
+The build folder came about as follows. It was seeded with run repro-1's
+first build, a clean clone of 314543a built into an empty folder. Run
+signoff-14, a fresh clone of c638b24 and then of baa81a6, re-ran the
+placement and the base's finish, whose scripts had changed and which gave
+the same databases, reused the other base stages by their content stamps,
+and built the fix, the fixed layout and the views. It ended with `SIGNOFF
+PASS` (29 checks) and 16 of 18 own steps: the interface check timed the base
+in place of the fixed layout, and a fault case of the results generator
+expected release 1.2's pin count. Commit a0d4f7b mends both, and run
+signoff-15 ran every check again. Run repro-2, a fresh clone of c638b24
+built into an empty folder, gave the same base and fixed layouts, DEF and
+GDS, as that build folder.
 
-- Spare cells: 33 groups of 16 cells (528 cells, 1.3% of the other cells of
-  the final layout) in the base layers, each with inverters, buffers,
-  NAND, NOR, AOI, OAI, XOR, MUX2 and a scan flop with reset, inputs tied low
-  and outputs open, kept from every repair and fixed in place. Every cell
-  has a whole group within 296.0 um (limit 320 um). The choice is in the
-  specification, section 10.4, and the groups are marked in
-  `doc/images/prml_adapt_spares.png`. The spare flops are not on the scan
-  chains.
-- Antenna diodes and data: every input but the two clocks has an antenna
-  diode beside its port buffer, and the abstract gives every pin the gate
-  and diffusion areas of the netlist behind it (72 pins with gate area, 150
-  with diffusion area), checked against the final netlist.
-- Fill: the chip fills Metal1 to Metal5 and TopMetal1 in its merged GDS
-  (specification, section 10.6). Run fill-1 filled signoff-12's layout by the
-  platform's rules: with the fill as grounded wires, setup slack fell from
-  +0.219 to +0.181 ns and no electrical limit broke; the sign-off
-  extraction does not see fill shapes, and the platform's rules leave
-  Metal1 to Metal5 under the kit's density minimum (integration notes,
-  section 9.1).
-- Clock-net router markers: the router's own check of the layout finds 16
-  markers, all within single clock nets and none a fault by the kit's rules
-  (run fill-1).
+Release 1.3 adds the following to release 1.2.
+
+- A base that rebuilds exactly. The base is built from release 1.2's RTL,
+  kept frozen in `base/rtl` with the commit it came from. The eco stage
+  took its slew nets in the order of memory addresses and the GDS writer
+  stamped the date; with both causes removed, two builds of one commit
+  into empty folders gave the same final DEF, GDS and netlist (run
+  repro-1, `make base-compare`, seen to fail on a copy with one cell
+  moved). Release 1.2's own layout cannot be rebuilt exactly, so this base
+  is a new full-mask base; its abstract compares equal to release 1.1's
+  (`make abstract-compare`).
+- Revision 1.3 of the specification: a context with a total count of 1 to
+  3 takes its nominal level, as an empty one does, and `STATUS` bit 3,
+  `sparse_level` (R/W1C, channel domain), is set when the sweep does so.
+  The specification lists the change in its section 11; the interface
+  document, the integration notes, the model, the RTL and the bench follow
+  it. The bench's cases `sparse` and `sparse_reset` fail on release 1.2's
+  RTL and pass on 1.3's (`make bench-base`), and the design review's
+  section 3 lists the change's risks with the test or run for each.
+- The fix in metal. `make fix` puts 25 spare cells of six groups into
+  service, moves 8 pins of base cells, stitches its three flops into the
+  scan chains, and routes the touched nets and their Metal2 neighbours
+  alone with the clock nets above the leaves held. Sign-off proves the
+  fixed netlist against the resynthesized revision 1.3 RTL (equiv, rtl,
+  gatesim), and its frozen check against the base's final database keeps
+  the base layers, pins, pin order and outline. Its figures are 0 cells
+  added, removed, resized and moved and 162 nets rerouted. The picture
+  `doc/images/prml_adapt_fix.png` marks the spares in service and the
+  rerouted nets.
 
 What stays open is listed under "Known limits" below: mutant 102, the eco
-stage's full redraw and its margins, the spread between runs, a metal-only
-fix stage, the clock inputs without diodes, and fill denser than the
+stage's full redraw and its margins, the distance to a whole spare group
+after the fix, the clock inputs without diodes, and fill denser than the
 platform's rules.
+
+Release 1.2 is commit 1898b3f (runs signoff-12 and signoff-13), tagged
+`v1.2`, and stays buildable from that commit; its layout is not rebuilt
+exactly (see above).
 
 Release 1.1 is commit 0c829e8 (run signoff-11), tagged `v1.1`, and stays
 buildable from that commit: run signoff-11, a fresh clone of 675a284 with an
@@ -72,46 +83,52 @@ so there is no separate `tb/pending`, and the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+Commit ec3a52d changed it for revision 1.3 of the specification.
 
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-13 (a clean checkout of d169d25 on run signoff-12's build)
-are generated into the sign-off results (`doc/results.rst`).
+and the sign-off figures of run signoff-15 (a clean checkout of a0d4f7b on
+the build of run signoff-14) are generated into the sign-off results
+(`doc/results.rst`). Runs signoff-14 and signoff-15 judged the same layout,
+which run repro-2 rebuilt from empty.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock compared in the project's checkout, passes) | signoff-13 (d169d25, build of signoff-12) |
-| Sign-off, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-11 (675a284), 0c829e8 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.219 ns | signoff-13 |
-| Hold at every corner, both modes | no violation | met, worst +0.056 ns at fast | signoff-13 |
-| Slew | 1.2 ns (SDC) | met | signoff-13 |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-13 |
-| Buffer at each port | every switching port | met | signoff-13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, equiv, rtl, gatesim and frozen among them (lock compared in the project's checkout, passes) | signoff-15 (a0d4f7b) |
+| Sign-off, releases 1.2 and 1.1 | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and `--release` 29 checks, each | signoff-13 (1898b3f), signoff-11 (0c829e8) |
+| Base rebuilt exactly | two builds of one commit into empty folders | same final DEF and GDS (and netlist) for the base; same base and fixed layout from a fresh clone of the release's build inputs | repro-1 (314543a), repro-2 (c638b24) |
+| Metal-only fix | spares, metal and vias alone | 25 spares in service; 0 cells added, removed, resized or moved; 162 nets rerouted (sign-off's frozen figures); base layers, pins, pin order and outline kept | signoff-15 |
+| Fixed netlist against revision 1.3 | proved | equiv against the resynthesized RTL and rtl against the RTL pass; gatesim runs the bench on both netlists | signoff-15 |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.219 ns | signoff-15 |
+| Hold at every corner, both modes | no violation | met, worst +0.056 ns at fast | signoff-15 |
+| Slew | 1.2 ns (SDC) | met | signoff-15 |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-15 |
+| Buffer at each port | every switching port | met | signoff-15 |
 | Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-13 |
-| Cells | at most 62,000 | 30,449 logic cells (5 taps), sign-off's size check | signoff-13 |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-13 |
-| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-13 |
-| Antenna data at the pins | gate and diffusion areas from the final netlist | gate area at 72 pins, diffusion area at 150; 70 input diodes; abstract check passes | signoff-13 |
-| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups (1.28% of 41,368 other cells), every cell within 296.0 um of a group (limit 320 um) | signoff-13 |
-| Starting utilization | 52% (release 1.1, which set the outline) | 52.00% at the floorplan (floorplan check) | signoff-13 |
-| Global route overflow | 0 | 0 | signoff-13 |
-| Router markers, antenna | 0 | 0, antenna check passes | signoff-13 |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-13 |
-| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-13 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 102 survives (run mutant-1) | signoff-13 |
-| Coverage | 90% lines and branches | passes, one exclusion with its reason | signoff-13 |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 120 on clk_ctrl, spare flops off the chains; shift simulation of 6_final.v passes | signoff-13 |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.563 ns, 2.725 ns at slow (own clock report, extracted) | signoff-13 |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 97 ps (own report); sign-off's clocks check passes | signoff-13 |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width | no layer, width or stub fault on any of the 261 nets; release 1.0: 802 faults | signoff-13; signoff-4 (4641a57) |
-| Clock nets above the leaves, spacing | twice the minimum (0.42 um) | 0 faults (clock-route check); router's own check: 16 markers, all within one net, none a fault by the kit's rules | signoff-13; fill-1 |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.219 ns (slow), input hold +0.082 ns (fast); the raw SRAM leads a read register by 0.327 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-13 |
-| Timing with the platform's fill | none set | setup +0.181 ns, hold +0.056 ns, electrical met, fill as grounded wires | fill-1 on signoff-12's layout |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-13 |
-| Static IR drop | 3% per rail | 0.088% worst rail (1.057 mV) | signoff-13 |
-| Power, functional workload | none set | 108.04 mW at typical | signoff-13 |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-15 |
+| Cells | at most 62,000 | 29,674 logic cells of the revision's synthesis (5 taps), sign-off's size check | signoff-15 |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-15 |
+| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-15 |
+| Antenna data at the pins | gate and diffusion areas from the final netlist | abstract check with the areas against the fixed layout's DEF passes; 70 input diodes | signoff-15 |
+| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups, 25 in service after the fix; every cell within 296.0 um of a group with free spares, but up to 519.1 um from a whole group (limit 320 um, not met) | signoff-15 |
+| Starting utilization | 52% (release 1.1, which set the outline) | 52.00% at the floorplan (floorplan check) | signoff-15 |
+| Global route overflow | 0 | 0 (base route stage; the fix's route of 179 nets also 0) | repro-1, signoff-14 |
+| Router markers, antenna | 0 | 0 in the base and in the fix's route, antenna checks pass | signoff-15 |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-15 |
+| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-15 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 102 survives (run mutant-1) | signoff-15 |
+| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | signoff-15 |
+| Revision 1.3 cases | fail on release 1.2's RTL | `sparse` and `sparse_reset` fail on `base/rtl` and pass on `rtl` (`make bench-base`) | signoff-15 build, CI |
+| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 122 on clk_ctrl, the fix's three flops stitched in; shift simulation of 7_final.v passes | signoff-15 |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.555 ns, 2.718 ns at slow (own clock report, extracted), with the fix's flops on their leaves | signoff-15 |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 97 ps on clk_ctrl, 86 ps on clk_chan (own report); sign-off's clocks check passes | signoff-15 |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width and spacing | no fault on any of the 261 nets (clock-route check) | signoff-15 |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.219 ns (slow), input hold +0.082 ns (fast); the raw SRAM leads a read register by 0.324 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-15 |
+| Timing with the platform's fill | none set | setup +0.181 ns, hold +0.056 ns, electrical met, fill as grounded wires | fill-1 on signoff-12's layout (release 1.2) |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-15 |
+| Static IR drop | 3% per rail | 0.088% worst rail (1.056 mV) | signoff-15 |
+| Power, functional workload | none set | 108.07 mW at typical | signoff-15 |
 
 ## Known limits
 
@@ -141,7 +158,9 @@ None of them is a sign-off item; each is stated with the run that shows it.
   spare plan gives for whole groups (run fix-1 and the finish stage's
   report `7_final.whole_groups.rpt`). The grid was spaced for every group
   whole, so any fix leaves the cells around its groups farther from a whole
-  one.
+  one. The stage checks' spare report (`7_final.spares.rpt`) still names
+  its 296.0 um the distance to a whole group, though it counts every group
+  with free spares.
 - That a set of `STATUS.sparse_level` wins over a clear at the same edge
   is proved by the equivalence checks against the RTL, not tested by the
   bench: the two cannot be lined up from the ports through the crossing.
@@ -159,7 +178,8 @@ None of them is a sign-off item; each is stated with the run that shows it.
   run fill-1 timed. The sign-off extraction does not see fill; run fill-1
   timed fill as grounded wires, an upper bound, and no floating-fill
   extraction was made. The block's GDS holds no fill, and no run checks
-  metal density.
+  metal density. Run fill-1 measured release 1.2's layout; release 1.3's
+  fixed layout was not filled and timed.
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
@@ -167,7 +187,7 @@ None of them is a sign-off item; each is stated with the run that shows it.
   run signoff-12) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
   over 10,000 cells; the whole runs ran them.
-- The raw SRAM leads one of its read registers by 0.327 ns at slow, over
+- The raw SRAM leads one of its read registers by 0.324 ns at slow, over
   the 0.3 ns that DR-5 planned; the clock report lists it as a departure,
   judged by the read setup and input hold slacks, which are met.
 
@@ -189,6 +209,7 @@ in the table below.
 | Fill timing report (`scripts/fill_timing.py`) | seven bad copies of its inputs (`make fill-timing-faults`) |
 | Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
+| Bench cases of revision 1.3 (`sparse` and `sparse_reset`, run by `scripts/bench_base.sh`) | release 1.2's RTL (`base/rtl`), on which both fail while they pass on the revision's RTL (`make bench-base`, in CI) |
 | Spares in service (`check_fix_spares` in `flow/scripts/fix_checks.tcl`): masters and places of the spares that a fix uses, ties of the rest | a spare in service moved by 4.8 um and a spare taken onto a net without being listed, in scratch copies of the stitched database, in CI (`flow-faults`) |
 | Build comparison (`scripts/compare_builds.py`): final DEF and GDS of two build folders, GDS dates left out | copies of a final layout with a component moved by 0.48 um, a boundary byte changed, the GDS and the DEF cut short, the DEF missing and the same file given twice, and copies that differ only in dates, which pass (`make base-compare-faults`, a step of `make signoff`) |
 | Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
@@ -206,7 +227,8 @@ OpenROAD flow platform in `$FLOW_HOME`.
     bash .ci/run
 
 It runs `make ci`: a check that the committed vectors equal the generator's
-output, `signoff run --only lock,design,bench,mutants,coverage`, the flow through
+output, `signoff run --only lock,design,bench,mutants,coverage`, the revision 1.3
+cases of the bench on release 1.2's RTL, where they must fail (`make bench-base`), the flow through
 placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
