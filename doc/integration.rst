@@ -611,9 +611,10 @@ LEF text and fails on a difference over 1e-4 um2.
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-13 (commit d169d25 on
-the layout of run signoff-12, a clean checkout of a097168), the sign-off run
-of release 1.2; earlier releases' are in the notes of their tags. The figures of
+The figures in the table below come from run signoff-15 (commit a0d4f7b on
+the build of run signoff-14), the sign-off run of release 1.3, whose layout
+run repro-2 rebuilt from empty; earlier releases' are in the notes of their
+tags. The figures of
 each sign-off run are generated into the sign-off results.
 
 +------------------------------------------+---------------------------------+
@@ -626,7 +627,7 @@ each sign-off run are generated into the sign-off results.
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.725 ns and 0.563 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.718 ns and 0.555 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
 | Clock-pin slew, typical corner           | 97 ps                           |
@@ -641,7 +642,7 @@ each sign-off run are generated into the sign-off results.
 | Clock nets above the leaves closer than  | none                            |
 | 0.42 um to another net                   |                                 |
 +------------------------------------------+---------------------------------+
-| Power, functional workload, typical      | 108.04 mW                       |
+| Power, functional workload, typical      | 108.07 mW                       |
 +------------------------------------------+---------------------------------+
 | Static IR drop, worst rail               | 0.088%                          |
 +------------------------------------------+---------------------------------+

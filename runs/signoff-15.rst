@@ -68,3 +68,19 @@ passes in the project's own checkout (``signoff lock``).
 The figures (``runs/signoff.csv``), results document, report excerpts
 (``runs/signoff-15-excerpts.txt``), layout picture and picture of the fix
 of this run are committed with it.
+
+Release run
+===========
+
+``signoff run signoff/prml_adapt.toml --release -j 8`` then ran in the same
+clone, pulled forward to the commit that records this run (66fb922), on the
+same build, in 894 s. It ended with ``SIGNOFF PASS``, its DRC without the
+kit's extra rules, which it leaves out for a release of over 10,000 cells:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 884 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS prml_adapt: 30 passed; not applicable: lock, rebuilt, levels, faults

@@ -11,12 +11,14 @@ about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
 ![Routed layout of release 1.3, the base with revision 1.3 drawn in metal (runs signoff-14 and signoff-15, commit a0d4f7b; the same layout as run repro-2 built from empty), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
 
-Release 1.3 is the commit that records runs signoff-14 and signoff-15,
-tagged `v1.3`. Run signoff-15 is `make signoff` in a fresh clone
+Release 1.3 is commit 66fb922, which records runs signoff-14 and
+signoff-15, tagged `v1.3`. Run signoff-15 is `make signoff` in a fresh clone
 of commit a0d4f7b on the build folder of run signoff-14. It ended with
 `SIGNOFF PASS` (29 checks, equiv, rtl, gatesim, frozen, DRC with the kit's
 extra rules and LVS among them), and all 18 of its own steps passed.
-`signoff run --release` runs on that build at the release commit.
+`signoff run --release` on that build at 66fb922 ended with `SIGNOFF PASS`
+(30 checks, the record's 17 figures compared; its DRC without the kit's
+extra rules, as for any release of over 10,000 cells).
 
 The build folder came about as follows. It was seeded with run repro-1's
 first build, a clean clone of 314543a built into an empty folder. Run
