@@ -211,6 +211,58 @@ passed.
 The block's own drop is 2.1% of its 36 mV on VDD and 3.5% on VSS. The
 figures of the release run are given in the sign-off results, section 5.
 
+3.3 Power recovery plan
+-----------------------
+
+Release 1.3 draws 108.07 mW at the workload (run signoff-15). Sign-off's
+table of instance power from that run, grouped by instance name and cell,
+puts 47.4 mW in the SRAMs (17.0 mW in the two delay-line macros and 30.4 mW
+in the eight accumulator banks), 30.3 mW in the registers, 16.0 mW in the
+clock network and 14.4 mW in the other logic. Repair cells are 6.3 mW of
+that, of which 1.6 mW are hold delay cells.
+
+An RTL simulation of the workload counted each accumulator bank's accesses.
+A bank takes 13,056 reads and 13,316 writes in 19,362 lane-clock edges, and
+a third of them are the sweep's reads and clears. An update touches only 64
+to 69 of the 256 contexts in an epoch, because the class fixes the pattern
+bits next to the centre decision, and the sweep still reads and clears
+every context. Release 1.4 plans the savings in the table below. The
+estimates count accesses at the macro's typical energies (26.0 pJ a read,
+33.4 pJ a write) and registers at 8.9 uW each.
+
++------------------------------------------+---------------+---------------------------------------------+
+| Change                                   | Estimate      | Cause in the report                         |
++==========================================+===============+=============================================+
+| The sweep neither reads nor clears a     | 10.6 mW       | 3,130 reads and 3,130 clears a bank of the  |
+| group of four contexts that no update of |               | workload's 13,056 and 13,316 find words     |
+| the epoch touched                        |               | that are still zero                         |
++------------------------------------------+---------------+---------------------------------------------+
+| An update whose word comes from          | 0.6 mW        | 858 of 17,408 update reads a lane return    |
+| forwarding issues no read                |               | data that the merge does not use            |
++------------------------------------------+---------------+---------------------------------------------+
+| The equalizer forms each product in one  | 5.5 mW        | The low and high product registers are 560  |
+| stage, with an 8-bit register after      |               | flops, a third of the equalizers' register  |
+| saturation to keep the latency           |               | power, and their clock leaves               |
++------------------------------------------+---------------+---------------------------------------------+
+| Route stage hold margin from 0.12 ns to  | small         | Hold read 0.063 ns worse extracted than at  |
+| 0.08 ns                                  |               | global route on release 1.3 (run repro-2)   |
++------------------------------------------+---------------+---------------------------------------------+
+
+Sign-off computes an SRAM's power from the probability of its enable pins,
+multiplied as if they were independent, while the wrapper ties A_MEN to
+A_REN and B_MEN to B_WEN. Its figure for a bank therefore falls with the
+square of the access rate, and the sweep change should show about 12 mW
+there rather than 10.6 mW.
+
+Three candidates were measured and left out. Back-to-back updates of one
+context are 2.3% of the workload's updates (404 of 17,408 in lane 0), so
+combining them would save about 0.3 mW of writes for the largest change to
+the learner. The tap trainer's update enable is high in 17,437 of 19,707
+edges, so a clock gate on its operand registers would save little, and the
+configuration copy is already gated (65 edges). A gate on the equalizers'
+tap copies would save about 1 mW, but each new gated branch costs clock
+skew, which stood at 0.555 ns against the limit of 0.6 ns.
+
 4 Clocks
 ========
 
