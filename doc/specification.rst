@@ -225,8 +225,8 @@ row m therefore uses lanes of rows m, m-1 and m-2 (a tap reaches at most eight
 samples back). The taps used for row m are the accumulator values held between
 edges m-1 and m, that is, the values after edge m-1.
 
-The pipeline has an input register, two product stages, two adder-tree stages,
-a round-and-saturate stage and an output register. ``det_eq_sample`` for row m
+The pipeline has an input register, a product stage, two adder-tree stages,
+a saturate stage and an output register. ``det_eq_sample`` for row m
 is launched at edge m + 6 and ``det_eq_valid`` carries the valid bit of row m.
 The front end's timing-recovery loop allows at most 7 cycles from sample
 capture to equalized output, so 6 cycles leave one cycle of margin.
@@ -328,7 +328,8 @@ SRAM output (edge c+6). Stage 3 selects the newest of the registered read word
 and the two writes still in flight that match on bank and context, adds the
 sample to the sum and one to the count, and writes on port B (edge c+7). A word
 whose count is already 4095 is not written again, so its sum and count stay a
-true mean.
+true mean. An update that matches one of the two writes in flight on bank and
+context issues no read, since the write supplies its word.
 
 The stage registers run while learning is enabled and until every stage and
 in-flight write is empty, so a disable of learning lets the updates in flight
@@ -361,7 +362,11 @@ number of edges since the previous swap (saturating at 65535), and
 The sweep starts at the swap. Its first read comes three edges after the swap
 edge, once the last update of the ending epoch has been written. For each
 context k from 0 to 255 it reads the word of all four lanes from the inactive
-bank at one edge, and clears those words two edges later. It sums the four
+bank at one edge, and clears those words two edges later. A group is the four
+contexts that differ only in pattern bits 1:0. A group that no update of the
+ending epoch touched holds zeros, so the sweep neither reads nor clears it
+and takes its words as zero. The levels and their timing are the same as if
+it had read them. It sums the four
 sums (22 bits) and counts (14 bits) and computes
 
 .. code-block:: text
@@ -896,7 +901,8 @@ tool. Its figures are given in the integration notes.
 ============
 
 Revision 1.3 of this specification changes one function and adds one status
-bit. Nothing else changes. The changes are listed in the table below.
+bit. Revision 1.4 saves SRAM accesses and registers and changes no function
+at the ports. The changes are listed in the table below.
 
 +----------+---------------------+------------------------------------------------------------+
 | Revision | Section             | Change                                                     |
@@ -910,7 +916,17 @@ bit. Nothing else changes. The changes are listed in the table below.
 |          |                     | nominal level. A write to ``STATUS`` now reaches the       |
 |          |                     | channel when bit 1 or bit 3 of its data is 1.              |
 +----------+---------------------+------------------------------------------------------------+
+| 1.4      | 4.2 FIR equalizer   | One product stage in place of two, and a saturate stage    |
+|          |                     | before the output register. The latency is unchanged.      |
++----------+---------------------+------------------------------------------------------------+
+| 1.4      | 4.7 Level learner   | An update whose word comes from a write in flight issues   |
+|          |                     | no SRAM read.                                              |
++----------+---------------------+------------------------------------------------------------+
+| 1.4      | 4.8 Epochs, bank    | The sweep neither reads nor clears a group of four         |
+|          | swap and sweep      | contexts that no update of the epoch touched.              |
++----------+---------------------+------------------------------------------------------------+
 
 Release 1.3 of the block implements revision 1.3. Its layout keeps release
 1.2's base layers' logic and draws the change in metal with the spare cells
-(section 9.3).
+(section 9.3). Release 1.4 implements revision 1.4 on a new base built from
+the RTL.

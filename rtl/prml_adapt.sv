@@ -361,6 +361,7 @@ module prml_adapt #(
     .rst_n               (chan_rst_n),
     .test_mode           (test_mode),
     .update_valid        (ctx_update_valid),
+    .update_contexts     (ctx_context),
     .learn_active        (cfg_learn_active),
     .epoch_length        (cfg_epoch_length),
     .target_gain         (cfg_target_gain),

@@ -16,11 +16,10 @@ module prml_equalizer #(
   localparam int GROUPS = (TAPS + 2) / 3;
 
   logic [TAPS-1:0][9:0]    tap_copy;
-  logic [TAPS-1:0][13:0]   low_product;
-  logic [TAPS-1:0][13:0]   high_product;
   logic [TAPS-1:0][17:0]   product;
   logic [GROUPS-1:0][19:0] group_sum;
   logic [12:0]             rounded;
+  logic [7:0]              saturated_sample;
 
   logic [TAPS-1:0][3:0][11:0] partial;
   logic [TAPS-1:0][3:0]    partial_negative;
@@ -69,31 +68,24 @@ module prml_equalizer #(
     end
   end
 
-  // Digits 0 and 1 form the low product, digits 2 and 3 the high product
+  // Digits 0 and 1 form the low product, digits 2 and 3 the high product,
+  // and both go into the product in the same stage. The cycle this saves is
+  // spent on an 8-bit register after saturation, which costs fewer flops.
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
       low_product_next[k]  = 14'($signed(partial[k][0])) + {partial[k][1], 2'b00}
                            + {11'd0, partial_negative[k][1], 1'b0, partial_negative[k][0]};
       high_product_next[k] = 14'($signed(partial[k][2])) + {partial[k][3], 2'b00}
                            + {11'd0, partial_negative[k][3], 1'b0, partial_negative[k][2]};
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      product_next[k] = {high_product[k], 4'b0000} + 18'($signed(low_product[k]));
+      product_next[k]      = {high_product_next[k], 4'b0000} + 18'($signed(low_product_next[k]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_product  <= '0;
-      high_product <= '0;
-      product      <= '0;
+      product <= '0;
     end else begin
-      low_product  <= low_product_next;
-      high_product <= high_product_next;
-      product      <= product_next;
+      product <= product_next;
     end
   end
 
@@ -147,9 +139,11 @@ module prml_equalizer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_sample <= '0;
+      saturated_sample <= '0;
+      eq_sample        <= '0;
     end else begin
-      eq_sample <= saturated;
+      saturated_sample <= saturated;
+      eq_sample        <= saturated_sample;
     end
   end
 

@@ -64,6 +64,7 @@ module prml_level_learner (
   logic        update_write;
 
   // Bank ports
+  logic        issue_forwarded;
   logic        bank_read_enable_0;
   logic [7:0]  bank_read_address_0;
   logic [31:0] bank_read_data_0;
@@ -229,14 +230,19 @@ module prml_level_learner (
   // Bank ports
   // --------------------------------------------------------------------------
 
+  // An update whose context matches one of the two ahead takes their word
+  // from forwarding, so its read is not issued
+  assign issue_forwarded = (access_valid & (access_bank == issue_bank) & (access_context == issue_context))
+                         | (merge_valid & (merge_bank == issue_bank) & (merge_context == issue_context));
+
   // The sweep only touches the bank that takes no updates
-  assign bank_read_enable_0   = (issue_valid & !issue_bank) | sweep_read_bank[0];
+  assign bank_read_enable_0   = (issue_valid & !issue_forwarded & !issue_bank) | sweep_read_bank[0];
   assign bank_read_address_0  = sweep_read_bank[0] ? sweep_read_address : issue_context;
   assign bank_write_enable_0  = (update_write & !merge_bank) | sweep_clear_bank[0];
   assign bank_write_address_0 = sweep_clear_bank[0] ? sweep_clear_address : merge_context;
   assign bank_write_data_0    = sweep_clear_bank[0] ? 32'd0 : updated_word;
 
-  assign bank_read_enable_1   = (issue_valid & issue_bank) | sweep_read_bank[1];
+  assign bank_read_enable_1   = (issue_valid & !issue_forwarded & issue_bank) | sweep_read_bank[1];
   assign bank_read_address_1  = sweep_read_bank[1] ? sweep_read_address : issue_context;
   assign bank_write_enable_1  = (update_write & merge_bank) | sweep_clear_bank[1];
   assign bank_write_address_1 = sweep_clear_bank[1] ? sweep_clear_address : merge_context;

@@ -7,6 +7,7 @@ module prml_sweep (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         update_valid,
+  input  logic [31:0]  update_contexts,
   input  logic         learn_active,
   input  logic [11:0]  epoch_length,
   input  logic [7:0]   target_gain,
@@ -55,6 +56,12 @@ module prml_sweep (
   logic [15:0] cycle_tally;
   logic [15:0] cycle_tally_next;
 
+  // Context groups touched in each bank
+  logic [63:0] group_update;
+  logic [63:0] touched_0;
+  logic [63:0] touched_1;
+  logic        read_touched;
+
   // Reads and clears
   logic        reading;
   logic        read_issue;
@@ -62,6 +69,7 @@ module prml_sweep (
   logic [7:0]  read_address;
   logic [7:0]  read_gain;
   logic        clear_write;
+  logic        clear_touched;
   logic [7:0]  clear_address;
   logic        clear_last;
 
@@ -72,9 +80,11 @@ module prml_sweep (
   logic [9:0]  nominal_product;
   logic [8:0]  nominal_magnitude;
   logic        fetch_valid;
+  logic        fetch_touched;
   logic [8:0]  fetch_nominal;
   logic        fetch_negative;
   logic        word_valid;
+  logic        word_touched;
   logic [8:0]  word_nominal;
   logic        word_negative;
 
@@ -224,6 +234,41 @@ module prml_sweep (
   assign sweep_clear_done = clear_done;
 
   // --------------------------------------------------------------------------
+  // Touched context groups
+  // --------------------------------------------------------------------------
+
+  // A group is four contexts that differ only in pattern bits 1:0. A group
+  // that no update of an epoch touched still holds zeros, so the sweep
+  // neither reads nor clears it and takes its words as zero. A bank's map is
+  // cleared at the swap that makes it active, which its sweep has ended.
+  always_comb begin
+    group_update = '0;
+    for (int i = 0; i < 4; i++) begin
+      group_update[update_contexts[8*i+2 +: 6]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched_0 <= '0;
+      touched_1 <= '0;
+    end else begin
+      if (update_cycle & !active_bank) begin
+        touched_0 <= touched_0 | group_update;
+      end else if (swap & active_bank) begin
+        touched_0 <= '0;
+      end
+      if (update_cycle & active_bank) begin
+        touched_1 <= touched_1 | group_update;
+      end else if (swap & !active_bank) begin
+        touched_1 <= '0;
+      end
+    end
+  end
+
+  assign read_touched = active_bank ? touched_0[read_address[7:2]] : touched_1[read_address[7:2]];
+
+  // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
 
@@ -278,9 +323,11 @@ module prml_sweep (
   always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_write   <= 1'b0;
+      clear_touched <= 1'b0;
       clear_address <= '0;
     end else if (clear_done) begin
       clear_write   <= read_valid;
+      clear_touched <= read_touched;
       clear_address <= read_address;
     end else begin
       clear_write   <= !clear_last;
@@ -289,10 +336,10 @@ module prml_sweep (
   end
 
   assign sweep_busy          = sweep_active | !clear_done;
-  assign sweep_read_bank     = {read_valid & !active_bank, read_valid & active_bank};
+  assign sweep_read_bank     = {read_valid & read_touched & !active_bank, read_valid & read_touched & active_bank};
   assign sweep_read_address  = read_address;
-  assign sweep_clear_bank[0] = clear_write & (!clear_done | active_bank);
-  assign sweep_clear_bank[1] = clear_write & (!clear_done | !active_bank);
+  assign sweep_clear_bank[0] = clear_write & (!clear_done | (clear_touched & active_bank));
+  assign sweep_clear_bank[1] = clear_write & (!clear_done | (clear_touched & !active_bank));
   assign sweep_clear_address = clear_address;
 
   // --------------------------------------------------------------------------
@@ -311,16 +358,20 @@ module prml_sweep (
   always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid    <= 1'b0;
+      fetch_touched  <= 1'b0;
       fetch_nominal  <= '0;
       fetch_negative <= 1'b0;
       word_valid     <= 1'b0;
+      word_touched   <= 1'b0;
       word_nominal   <= '0;
       word_negative  <= 1'b0;
     end else begin
       fetch_valid    <= read_valid;
+      fetch_touched  <= read_touched;
       fetch_nominal  <= nominal_magnitude;
       fetch_negative <= pattern_negative;
       word_valid     <= fetch_valid;
+      word_touched   <= fetch_touched;
       word_nominal   <= fetch_nominal;
       word_negative  <= fetch_negative;
     end
@@ -346,10 +397,10 @@ module prml_sweep (
       lane_valid    <= word_valid;
       lane_nominal  <= word_nominal;
       lane_negative <= word_negative;
-      lane_word_0   <= lane_words[31:0];
-      lane_word_1   <= lane_words[63:32];
-      lane_word_2   <= lane_words[95:64];
-      lane_word_3   <= lane_words[127:96];
+      lane_word_0   <= word_touched ? lane_words[31:0] : '0;
+      lane_word_1   <= word_touched ? lane_words[63:32] : '0;
+      lane_word_2   <= word_touched ? lane_words[95:64] : '0;
+      lane_word_3   <= word_touched ? lane_words[127:96] : '0;
     end
   end
 
