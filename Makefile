@@ -99,18 +99,15 @@ $(KIT_VIEWS) &: $(KIT)/kit.sum
 
 synth: $(BUILD)/1_synth.v
 
-# The layout's base layers come from the frozen base RTL (release 1.2's);
-# the revision's RTL under rtl/ reaches the layout only through the fix
-# stage's spare cells
-BASE_RTL := $(sort $(wildcard base/rtl/*.sv))
+RTL := $(sort $(wildcard rtl/*.sv))
 
-$(STAMPS)/synth.sum: $(BASE_RTL) $(SCRIPTS)/synth.tcl $(KIT_LIBS) $(SRAM_VIEWS) FORCE
+$(STAMPS)/synth.sum: $(RTL) $(SCRIPTS)/synth.tcl $(KIT_LIBS) $(SRAM_VIEWS) FORCE
 	$(call stamp,$(YOSYS_VERSION))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
-	RTL_FILES="$(BASE_RTL)" $(YOSYS) -q -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl; \
+	RTL_FILES="$(RTL)" $(YOSYS) -q -l $(LOGS)/1_synth.log -c $(SCRIPTS)/synth.tcl; \
 	echo "synth $$(( $$(date +%s) - start )) s 1 thread" >> $(LOGS)/times.txt
 
 # ----------------------------------------------------------------------------
@@ -199,9 +196,8 @@ route:  $(BUILD)/6_route.odb
 eco:    $(BUILD)/6_eco.odb
 finish: $(BUILD)/6_final.gds
 
-# The layout that the checks and views take: the base with the fix of
-# flow/fix.mk (FINAL=6_final takes the base alone)
-FINAL ?= 7_final
+# The layout that the checks and views take
+FINAL ?= 6_final
 .PHONY: final
 final: $(BUILD)/$(FINAL).gds
 
@@ -256,7 +252,7 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,6_eco_import,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=import)
 	$(call openroad_stage,6_eco_timing,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=timing)
 
-$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/fix_checks.tcl constraints/$(DESIGN)_fix.sdc $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
+$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
                       $(SCRIPTS)/place_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
@@ -500,5 +496,4 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include flow/fill.mk
-include flow/fix.mk
 include flow/compare.mk

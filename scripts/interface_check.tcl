@@ -132,7 +132,6 @@ if {$side eq "block"} {
   set ::env(SIGNOFF_ROLE) [dict get {slow slow typ typical fast fast} $corner]
   set clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
-  read_sdc [file dirname $::env(SDC_FUNC)]/${design}_fix.sdc
 
   set clocks [clock_ports]
   input_arcs [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]

@@ -414,7 +414,7 @@ def gather(folder, reports, limits_path, feed_path, require_verdict):
             data["fanout"][mode, corner] = read_limit_report(where / "max_fanout.rpt", "max fanout")
 
     data["clock"] = {corner: read_clock_report(reports / f"clock_{corner}.rpt", corner) for corner, _ in CORNERS}
-    data["clock_route"] = read_clock_route(reports / "7_final.clock_route.rpt")
+    data["clock_route"] = read_clock_route(reports / "6_final.clock_route.rpt")
     data["power"] = read_power(folder)
     data["ir"] = {rail: read_ir(folder, rail) for rail in RAILS}
     data["feed_plan"] = read_feed_plan(feed_path)
@@ -818,7 +818,7 @@ def write_excerpts(folder, reports, run, commit):
     out += excerpt_lines(folder / "timing" / "func" / "slow_1p08V_125C" / "max_fanout.rpt", lambda lines: lines[:12])
     for corner, _ in CORNERS:
         out += excerpt_lines(reports / f"clock_{corner}.rpt", lambda lines: lines[:8])
-    out += excerpt_lines(reports / "7_final.clock_route.rpt",
+    out += excerpt_lines(reports / "6_final.clock_route.rpt",
                          lambda lines: [line for line in lines
                                                 if re.match(r"^(\d+ clock nets|\d+ spacing faults|PASS|FAIL|all )", line)])
     out += excerpt_lines(folder / "activity" / "run.log", lambda lines: lines[:5])

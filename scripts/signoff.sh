@@ -17,7 +17,6 @@ source scripts/steps.sh
 # ----------------------------------------------------------------------------
 
 step build make finish THREADS="$threads"
-step fix make final THREADS="$threads"
 step views make views THREADS="$threads"
 step views-faults make views-faults
 step abstract make abstract-compare
@@ -31,8 +30,8 @@ step interface make interface-check THREADS="$threads"
 
 step floorplan make check-floorplan
 step chains make check-chains
-step scan-sim make scan-sim SCAN_NETLIST=$layout/7_final.v SCAN_CHAINS=$layout/reports/7_fix.chains.json
-step xcheck make xcheck XCHECK_NETLIST=$layout/7_final.v
+step scan-sim make scan-sim SCAN_NETLIST=$layout/6_final.v
+step xcheck make xcheck XCHECK_NETLIST=$layout/6_final.v
 step clock-report make clock-report THREADS="$threads"
 step clock-report-faults make clock-report-faults THREADS="$threads"
 step clock-route make clock-route-check

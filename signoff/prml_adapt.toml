@@ -9,23 +9,24 @@ design  = "design.json"
 [vars]
 layout = "build/prml_adapt"
 
-# The layout is the base of release 1.2's RTL with revision 1.3 drawn in
-# metal on its spare cells; the netlist that equiv proves it against is the
-# revision's RTL synthesized alone
 [files]
-synth = "$layout/fix/1_synth.v"
-odb   = "$layout/7_final.odb"
-gds   = "$layout/7_final.gds"
+synth = "$layout/1_synth.v"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Metal-only fix
+# Goals
 # -----------------------------------------------------------------------------
 
-[frozen]
-start  = "$layout/6_final.odb"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "revision 1.3 is drawn on the base's spare cells with metal and vias alone, so every cell and pin of the base stays as it is"
+# Power at the workload, 10% under release 1.3's 108.07 mW, with no more
+# cell area than release 1.3's
+[[goal]]
+figure = "power_mw"
+max    = 97.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 647040
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -33,11 +34,11 @@ reason = "revision 1.3 is drawn on the base's spare cells with metal and vias al
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/prml_adapt_func.sdc", "constraints/prml_adapt_fix.sdc"]
+sdc  = ["constraints/prml_adapt_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/prml_adapt_shift.sdc", "constraints/prml_adapt_fix.sdc"]
+sdc  = ["constraints/prml_adapt_shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -105,8 +106,8 @@ reason = "request and read data are held while request and acknowledge are both 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_30_sdfrbpq_1_0", "spare_31_sdfrbpq_1_0"]
-reason = "STATUS write bits 3 and 1 (spare flops in service since revision 1.3) are held from the data word until the write's acknowledge, and the channel uses them only gated by its write strobe, which follows the synchronized request"
+from   = ["u_config_decoder.status_clear"]
+reason = "STATUS write bits 3 and 1 are held from the data word until the write's acknowledge, and the channel uses them only gated by its write strobe, which follows the synchronized request"
 
 [[crossing]]
 scheme = "reset"

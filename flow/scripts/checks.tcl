@@ -390,16 +390,21 @@ proc write_spares {path} {
 }
 
 # Count by kind and the largest Manhattan distance from a logic cell's
-# centre to the centre of the nearest whole group
+# centre to the centre of the nearest whole group. A group is whole while
+# none of its spares drives a net.
 proc report_spares {path limit_um} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set kinds  [dict create]
   set groups [dict create]
+  set in_service [dict create]
   foreach inst [$block getInsts] {
     if {![is_spare $inst]} continue
     dict incr kinds [[$inst getMaster] getName]
     regexp {^spare_(\d+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set in_service $group 1 }
+    }
     set box [$inst getBBox]
     if {[dict exists $groups $group]} {
       lassign [dict get $groups $group] x0 y0 x1 y1
@@ -409,10 +414,13 @@ proc report_spares {path limit_um} {
       dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set centres [lmap {group box} $groups {
+  set centres {}
+  dict for {group box} $groups {
+    if {[dict exists $in_service $group]} continue
     lassign $box x0 y0 x1 y1
-    list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
-  }]
+    lappend centres [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  }
+  if {[llength $centres] == 0} { error "report_spares: no whole spare group" }
 
   set worst 0.0
   set worst_cell ""
@@ -444,6 +452,7 @@ proc report_spares {path limit_um} {
     puts $file [format "%-20s %6d" $kind [dict get $kinds $kind]]
   }
   puts $file ""
+  puts $file [format "Whole groups: %d of %d" [llength $centres] [dict size $groups]]
   puts $file [format "Largest distance to a whole group: %.1f um (%s)" $worst $worst_cell]
   puts $file ""
   puts $file [format "%-6s %10s %10s" Group x_um y_um]
@@ -452,9 +461,10 @@ proc report_spares {path limit_um} {
     puts $file [format "%-6s %10.1f %10.1f" $group [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
   }
   close $file
-  puts [format "spares: %d cells in %d groups, largest distance %.1f um" $spares [dict size $groups] $worst]
+  puts [format "spares: %d cells in %d groups, %d whole, largest distance to a whole group %.1f um" \
+    $spares [dict size $groups] [llength $centres] $worst]
   if {$worst > $limit_um} {
-    error [format "%s lies %.1f um from the nearest spare group, over %.0f um" $worst_cell $worst $limit_um]
+    error [format "%s lies %.1f um from the nearest whole spare group, over %.0f um" $worst_cell $worst $limit_um]
   }
 }
 

@@ -194,7 +194,9 @@ puts "eco: $skew_cells buffers for clock skew"
 # +0.008 ns from its repaired slack (runs eco-2, eco-3 and signoff-4), and by
 # -0.264 ns once the clock nets were held on Metal4 and Metal5 (run eco-4,
 # +0.265 repaired, +0.001 routed). The margin is that loss and 0.09 ns for
-# the spread of a new placement.
+# the spread of a new placement. Release 1.3's base gained 0.019 ns instead
+# (+0.200 repaired, +0.219 routed and at sign-off, runs repro-2 and
+# signoff-15), which is one redraw and no reason to take the guard away.
 set setup_margin 0.35
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -53,11 +53,12 @@ proc timing_met {setup_floor hold_floor} {
   return [expr {[sta::worst_slack_cmd max] >= $setup_floor * 1e-9 && [sta::worst_slack_cmd min] >= $hold_floor * 1e-9}]
 }
 
-# Global-route parasitics read this layout 0.54 ns short of its extracted
-# setup slack and 0.13 ns short of its hold slack (runs route-2 and
-# signoff-1), so repair keeps margins of that size.
+# Release 1.3's base lost 0.435 ns of setup slack from its repaired global
+# route to its extracted layout, and 0.063 ns of hold at fast (run
+# repro-2). The margins are those losses with a guard of 0.065 ns on setup
+# and 0.017 ns on hold, since the eco stage mends hold on extracted wires.
 set setup_margin 0.5
-set hold_margin  0.12
+set hold_margin  0.08
 
 # A net of a millimetre or more, driven by a small repair buffer, read
 # 0.5 ns of slew at global route and 1.2 to 1.7 ns extracted, and two such

@@ -142,7 +142,6 @@ if {$mode eq ""} {
   set ::env(SIGNOFF_ROLE) typical
   set ::clock_tree_built $routed
   read_sdc [file dirname $::env(SDC_FUNC)]/${design}_$mode.sdc
-  read_sdc [file dirname $::env(SDC_FUNC)]/${design}_fix.sdc
 
   # Derates belong to the corner, not the mode, so the chip's session sets them
   set_timing_derate -early 1.0

@@ -223,42 +223,20 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-""", f"report_spares {BUILD}/faults/spare_column_missing/spares.rpt 320", "from the nearest spare group")
+""", f"report_spares {BUILD}/faults/spare_column_missing/spares.rpt 320", "from the nearest whole spare group")
 
 
-# A fix's spare check, with spare_25_sdfrbpq_1_0 listed in service and taken
-# onto a logic net, as the fix stage does
-def fix_spare_check(name, edit_tcl, message):
-    listed = FAULTS / f"{name}.in_service.txt"
-    listed.parent.mkdir(parents=True, exist_ok=True)
-    listed.write_text("spare_25_sdfrbpq_1_0\n")
-    edit_tcl = f"""source {SCRIPTS}/fix_checks.tcl
-set flop [$block findInst spare_25_sdfrbpq_1_0]
-$flop setDoNotTouch 0
-[[$flop findITerm D] getNet] setDoNotTouch 0
-[$flop findITerm D] disconnect
-[$flop findITerm D] connect [odb::dbNet_create $block planted_flag_d]
-""" + edit_tcl
-    return netlist_check(name, "4_scan", edit_tcl, f"check_fix_spares {BUILD}/reports/4_scan.spares.tsv {listed}", message)
-
-
-def fix_spare_moved():
-    return fix_spare_check("fix_spare_moved", """
-$flop setPlacementStatus PLACED
-$flop setLocation [expr {[lindex [$flop getLocation] 0] + 4800}] [lindex [$flop getLocation] 1]
-""", "spare_25_sdfrbpq_1_0 moved")
-
-
-def fix_spare_unlisted():
-    # A spare put into service without being listed
-    return fix_spare_check("fix_spare_unlisted", """
-set inverter [$block findInst spare_24_inv_2_0]
-$inverter setDoNotTouch 0
-[$inverter findITerm Y] connect [odb::dbNet_create $block planted_spare_output]
-[[$flop findITerm SCD] getNet] setDoNotTouch 0
-[$flop findITerm SCD] disconnect
-[$flop findITerm SCD] connect [[$inverter findITerm Y] getNet]
-""", "spare_24_inv_2_0 lost its dont_touch")
+def spare_column_in_service():
+    # A spare inverter of each group in one column drives a net, so those
+    # groups no longer count as whole
+    return netlist_check("spare_column_in_service", "4_scan", """
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_1[5-7]_inv_2_0$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm Y] connect [odb::dbNet_create $block planted_[$inst getName]]
+  }
+}
+""", f"report_spares {BUILD}/faults/spare_column_in_service/spares.rpt 320", "from the nearest whole spare group")
 
 
 # ----------------------------------------------------------------------------
@@ -342,8 +320,7 @@ FAULT_LIST = [
     spare_used,
     spare_resized,
     spare_column_missing,
-    fix_spare_moved,
-    fix_spare_unlisted,
+    spare_column_in_service,
     lambda: facts_check("wider_die", wider_die, "release 1.1's outline", stage="2_floorplan"),
     lambda: facts_check("flipped_sram", flipped_sram, "u_learner_2.u_bank_1.u_macro in R0"),
     lambda: facts_check("pin_on_wrong_edge", pin_on_wrong_edge, "det_.* on the south edge"),

@@ -20,7 +20,7 @@ SCRATCH = Path(os.environ.get("RESULTS_SCRATCH", BUILD / "faults" / "results")).
 
 # Only the folders that the generator reads are linked into each copy
 FOLDERS = ("timing", "power", "ir", "activity")
-CLOCK_REPORTS = ("clock_slow.rpt", "clock_typ.rpt", "clock_fast.rpt", "7_final.clock_route.rpt")
+CLOCK_REPORTS = ("clock_slow.rpt", "clock_typ.rpt", "clock_fast.rpt", "6_final.clock_route.rpt")
 FEED_POINTS = ROOT / "signoff" / "prml_adapt.power.toml"
 
 
