@@ -391,7 +391,7 @@ proc write_spares {path} {
 
 # Count by kind and the largest Manhattan distance from a logic cell's
 # centre to the centre of the nearest whole group. A group is whole while
-# none of its spares drives a net.
+# none of its spares drives a cell outside the spares or a port.
 proc report_spares {path limit_um} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -403,7 +403,11 @@ proc report_spares {path limit_um} {
     dict incr kinds [[$inst getMaster] getName]
     regexp {^spare_(\d+)_} [$inst getName] -> group
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set in_service $group 1 }
+      if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      if {[$net getBTermCount] > 0} { dict set in_service $group 1 }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![is_spare [$load getInst]]} { dict set in_service $group 1 }
+      }
     }
     set box [$inst getBBox]
     if {[dict exists $groups $group]} {

@@ -227,13 +227,16 @@ foreach inst [$block getInsts] {
 
 
 def spare_column_in_service():
-    # A spare inverter of each group in one column drives a net, so those
-    # groups no longer count as whole
+    # A spare inverter of each group in one column drives a logic cell, so
+    # those groups no longer count as whole
     return netlist_check("spare_column_in_service", "4_scan", """
+set inverter [[ord::get_db] findMaster sg13g2_inv_1]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_1[5-7]_inv_2_0$} [$inst getName]]} {
     $inst setDoNotTouch 0
-    [$inst findITerm Y] connect [odb::dbNet_create $block planted_[$inst getName]]
+    set net [odb::dbNet_create $block planted_[$inst getName]]
+    [$inst findITerm Y] connect $net
+    [[odb::dbInst_create $block $inverter planted_load_[$inst getName]] findITerm A] connect $net
   }
 }
 """, f"report_spares {BUILD}/faults/spare_column_in_service/spares.rpt 320", "from the nearest whole spare group")
