@@ -111,6 +111,13 @@ set held_request [get_pins $crossing.request_*/CLK]
 set_max_delay -ignore_clock_latency 7.1428 -from $held_request -to [get_clocks clk_chan]
 set_false_path -hold -from $held_request -to [get_clocks clk_chan]
 
+# The STATUS clear bits are held in the decoder from the data word until the
+# acknowledge, and the channel uses them only with its write strobe, which
+# follows the synchronized request. They are bounded like the request data.
+set held_status [get_pins u_config_decoder.status_clear*/CLK]
+set_max_delay -ignore_clock_latency 7.1428 -from $held_status -to [get_clocks clk_chan]
+set_false_path -hold -from $held_status -to [get_clocks clk_chan]
+
 # -----------------------------------------------------------------------------
 # Register crossing, clk_chan to clk_ctrl
 # -----------------------------------------------------------------------------

@@ -27,6 +27,7 @@ module prml_level_learner (
   logic        issue_bank;
   logic [7:0]  issue_context;
   logic [7:0]  issue_sample;
+  logic        issue_forwarded;
 
   // SRAM access cycle
   logic        access_valid;
@@ -64,7 +65,6 @@ module prml_level_learner (
   logic        update_write;
 
   // Bank ports
-  logic        issue_forwarded;
   logic        bank_read_enable_0;
   logic [7:0]  bank_read_address_0;
   logic [31:0] bank_read_data_0;
@@ -105,12 +105,16 @@ module prml_level_learner (
   // Update pipeline
   // --------------------------------------------------------------------------
 
+  // An update whose context matches one of the two ahead takes their word
+  // from forwarding, so its read is not issued. The match is registered
+  // with the update, because the read enable reaches the SRAM late.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid    <= 1'b0;
-      issue_bank     <= 1'b0;
-      issue_context  <= '0;
-      issue_sample   <= '0;
+      issue_valid     <= 1'b0;
+      issue_bank      <= 1'b0;
+      issue_context   <= '0;
+      issue_sample    <= '0;
+      issue_forwarded <= 1'b0;
       access_valid   <= 1'b0;
       access_bank    <= 1'b0;
       access_context <= '0;
@@ -120,10 +124,12 @@ module prml_level_learner (
       merge_context  <= '0;
       merge_sample   <= '0;
     end else begin
-      issue_valid    <= update_valid & learn_active;
-      issue_bank     <= active_bank;
-      issue_context  <= update_context;
-      issue_sample   <= update_sample;
+      issue_valid     <= update_valid & learn_active;
+      issue_bank      <= active_bank;
+      issue_context   <= update_context;
+      issue_sample    <= update_sample;
+      issue_forwarded <= (issue_valid & (issue_bank == active_bank) & (issue_context == update_context))
+                       | (access_valid & (access_bank == active_bank) & (access_context == update_context));
       access_valid   <= issue_valid;
       access_bank    <= issue_bank;
       access_context <= issue_context;
@@ -229,11 +235,6 @@ module prml_level_learner (
   // --------------------------------------------------------------------------
   // Bank ports
   // --------------------------------------------------------------------------
-
-  // An update whose context matches one of the two ahead takes their word
-  // from forwarding, so its read is not issued
-  assign issue_forwarded = (access_valid & (access_bank == issue_bank) & (access_context == issue_context))
-                         | (merge_valid & (merge_bank == issue_bank) & (merge_context == issue_context));
 
   // The sweep only touches the bank that takes no updates
   assign bank_read_enable_0   = (issue_valid & !issue_forwarded & !issue_bank) | sweep_read_bank[0];

@@ -60,6 +60,8 @@ module prml_sweep (
   logic [63:0] group_update;
   logic [63:0] touched_0;
   logic [63:0] touched_1;
+  logic [63:0] touched_inactive;
+  logic [7:0]  next_address;
   logic        read_touched;
 
   // Reads and clears
@@ -266,7 +268,11 @@ module prml_sweep (
     end
   end
 
-  assign read_touched = active_bank ? touched_0[read_address[7:2]] : touched_1[read_address[7:2]];
+  // The bit of the group read next is registered with the read, since the
+  // read enables reach the SRAMs late. The inactive bank's map stays as it
+  // is while the sweep reads it.
+  assign touched_inactive = active_bank ? touched_0 : touched_1;
+  assign next_address     = read_address + 8'd1;
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -299,6 +305,7 @@ module prml_sweep (
       reading      <= 1'b0;
       read_valid   <= 1'b0;
       read_address <= 8'hFF;
+      read_touched <= 1'b0;
       read_gain    <= '0;
       outstanding  <= '0;
     end else begin
@@ -309,7 +316,8 @@ module prml_sweep (
       end
       read_valid <= read_issue;
       if (read_issue) begin
-        read_address <= read_address + 8'd1;
+        read_address <= next_address;
+        read_touched <= touched_inactive[next_address[7:2]];
       end
       read_gain   <= target_gain;
       outstanding <= outstanding + 5'(read_issue) - 5'(level_accept);
