@@ -327,6 +327,66 @@ clock-route-faults: $(KIT_TECH_LEF)
 	$(PYTHON) tests/cases/clock_route/cases.py check $(KIT_TECH_LEF)
 
 # ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+.PHONY: power-report power-report-faults
+
+# Sign-off's power figure split into SRAM, clock, register, repair and
+# logic groups, from a finished sign-off run's parasitics and activity. The
+# inputs are not prerequisites, so that a missing one fails the report and
+# never starts a build.
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_REPORT  := $(REPORTS)/$(FINAL).power_groups.rpt
+POWER_ENV     := POWER_ODB=$(BUILD)/$(FINAL).odb \
+                 POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+                 POWER_PORTS_SDC=$(POWER_SIGNOFF)/power/ports.sdc \
+                 POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+                 POWER_SIGNOFF_JSON=$(POWER_SIGNOFF)/report.json \
+                 POWER_CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 POWER_SRAM_LIB=$(SRAM_LIB)_typ_1p20V_25C.lib
+
+power-report:
+	@mkdir -p $(REPORTS); rm -f $(POWER_REPORT)
+	@echo "power-report: openroad, $(THREADS) threads, log $(REPORTS)/$(FINAL).power_groups.log"
+	@status=0; env $(POWER_ENV) POWER_REPORT=$(POWER_REPORT) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  $(SCRIPTS)/power_groups.tcl > $(REPORTS)/$(FINAL).power_groups.log 2>&1 || status=$$?; \
+	test -s $(POWER_REPORT) || { tail -20 $(REPORTS)/$(FINAL).power_groups.log; echo "power-report: no report"; exit 1; }; \
+	sed -n '/^Group/,/^Difference/p' $(POWER_REPORT); \
+	grep '^PASS\|^FAIL' $(POWER_REPORT); \
+	test $$status -eq 0 && tail -1 $(POWER_REPORT) | grep -q '^PASS' \
+	  || { echo "power-report: failed, see $(POWER_REPORT)"; exit 1; }
+
+# The power report seen to fail on bad inputs: the activity without the
+# SRAM pins' lines (OpenSTA then gives those pins their drivers' activity
+# and the sum holds, but the access counts have no data), the SRAM pins with
+# no toggles, sign-off's power_mw doubled, the Liberty of another SRAM and
+# a missing SPEF
+POWER_FAULTS := $(BUILD)/faults/power_report
+
+power-report-faults:
+	@rm -rf $(POWER_FAULTS); mkdir -p $(POWER_FAULTS)
+	$(PYTHON) scripts/power_faults.py $(POWER_SIGNOFF) $(POWER_FAULTS)
+	@for case in \
+	  "sram_lines|POWER_ACTIVITY=$(POWER_FAULTS)/sram_lines/activity.tcl|has no entry for u_delay_line" \
+	  "sram_idle|POWER_ACTIVITY=$(POWER_FAULTS)/sram_idle/activity.tcl|outside 1 %" \
+	  "figure|POWER_SIGNOFF_JSON=$(POWER_FAULTS)/figure/report.json|outside 1 %" \
+	  "sram_view|POWER_SRAM_LIB=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib|have no Liberty cell;SRAM, delay line is empty" \
+	  "spef|POWER_SPEF=$(POWER_FAULTS)/spef/missing.spef|missing parasitics"; do \
+	  IFS='|' read name setting expected <<< "$$case"; \
+	  mkdir -p $(POWER_FAULTS)/$$name; report=$(POWER_FAULTS)/$$name/power_groups.rpt; \
+	  if env $(POWER_ENV) $$setting POWER_REPORT=$$report \
+	     $(OPENROAD) -no_init -exit -threads $(THREADS) $(SCRIPTS)/power_groups.tcl > $(POWER_FAULTS)/$$name/run.log 2>&1; then \
+	    echo "power-report-faults: $$name case passed the power report"; exit 1; fi; \
+	  IFS=';' read -a wanted <<< "$$expected"; \
+	  for want in "$${wanted[@]}"; do \
+	    grep -q "^FAIL.*$$want" $$report 2>/dev/null \
+	      || { echo "power-report-faults: $$name case failed without '$$want'"; exit 1; }; \
+	    echo "power-report-faults: $$name case fails as planted: $$(grep -m1 "^FAIL.*$$want" $$report)"; \
+	  done; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off inputs
 # ----------------------------------------------------------------------------
 
