@@ -61,7 +61,7 @@
       "+test=reset_ctrl",
       "+test=reset_phases",
       "+test=write_reset",
-      "+test=forwarding",
+      "+test=forwarding,group_edges,group_overrun,group_learn,group_reset",
       "+test=delay",
       "+test=learn_enable",
       "+test=overrun,sparse",

@@ -162,3 +162,64 @@ answers each.
 |       |          |                                          | Metal2 neighbours, with the clock nets   |                               |
 |       |          |                                          | above the leaves held.                   |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+
+4 Review of revision 1.4
+========================
+
+Revision 1.4 saves SRAM accesses and registers (the integration notes,
+section 3.3) and changes no function at the ports, so a fault shows only
+as a wrong level, a wrong status or a missed timing. The risks are listed
+in the table below with the test or run that answers each. The bench cases
+named ``group_*`` run in the bench entry that begins with
+``test=forwarding``. Each was seen to fail on at least one fault planted in
+a copy of the RTL, as the table's last column says.
+
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| ID    | Severity | Risk                                     | Answer                                   | Covered by                    |
++=======+==========+==========================================+==========================================+===============================+
+| R4-1  | high     | A group touched only by the last update  | The map takes the bank bit at the edge   | ``group_edges`` and           |
+|       |          | of an epoch, which also swaps the banks, | at which the update enters stage 1, as   | ``group_overrun``, which fail |
+|       |          | is missing from the map, so the sweep    | the learner does, so that update counts  | when the swap-edge update     |
+|       |          | gives it the nominal level.              | for the ending bank.                     | sets no bit                   |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-2  | high     | A group touched only by the first update | A bank's map is cleared at the swap that | ``group_edges``; ``overrun``  |
+|       |          | of an epoch is lost, or a clear at the   | makes it active, when no update enters   | and ``group_overrun`` fail    |
+|       |          | swap wipes the ending bank's map.        | it, and the ending bank's map is kept.   | when every swap clears both   |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-3  | high     | After an overrun, updates past the       | The map follows the active bank, not the | ``group_overrun``, which      |
+|       |          | epoch's length go on into the same bank  | epoch count, until the delayed swap.     | fails when updates after the  |
+|       |          | and their groups are not marked.         |                                          | epoch's end set no bit        |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-4  | high     | Learning is disabled with updates in     | The map is set with the update at stage  | ``group_learn``, which fails  |
+|       |          | flight, one of them the only touch of    | 1, so updates in flight are marked       | when the map is set at the    |
+|       |          | its group.                               | before the disable.                      | stage 3 write                 |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-5  | high     | A channel reset during a sweep or an     | The reset clears both maps, and the      | ``group_reset``;              |
+|       |          | epoch leaves map bits or words behind.   | post-reset clear writes every word of    | ``reset_chan``,               |
+|       |          |                                          | both banks whatever the map says.        | ``sparse_reset`` and          |
+|       |          |                                          |                                          | ``write_reset`` also fail     |
+|       |          |                                          |                                          | when the map gates the clear  |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-6  | high     | An update that follows one of the same   | The match that withholds the read        | ``group_edges``, ``workload`` |
+|       |          | context in the other bank, at a swap,    | includes the bank, as the merge's        | and ``forwarding``, which     |
+|       |          | issues no read and merges a stale word.  | forwarding does.                         | fail when the bank is         |
+|       |          |                                          |                                          | ignored; ``group_edges`` also |
+|       |          |                                          |                                          | when the bank ahead is taken  |
+|       |          |                                          |                                          | as 0 at a swap to bank 0      |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-7  | medium   | A group skipped by the sweep returns the | The sweep carries the group's bit beside | ``group_reset``, whose clean  |
+|       |          | SRAM's last read word, which the macro   | the read and zeroes the lane words of a  | epoch reads groups that held  |
+|       |          | holds.                                   | skipped group.                           | words before the reset        |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-8  | medium   | The read enables' new terms miss setup   | Both terms come from registers loaded    | Setup at slow in the sign-off |
+|       |          | into the SRAMs, whose enables cross the  | one edge early; the tree stage of the    | run                           |
+|       |          | die.                                     | unregistered version read -0.96 ns.      |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R4-9  | medium   | The equalizer's single product stage     | The stage sums four Booth rows with the  | Setup at slow in the sign-off |
+|       |          | misses setup at slow with OCV and aging. | same adders as before.                   | run; ``delay`` and            |
+|       |          |                                          |                                          | ``workload`` check latency    |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+
+The plan left out combining updates and new clock gates, so the risks of a
+combine pending at the bank swap or hit again after a flush, and of a clock
+gate enabled from the crossing, do not arise in this revision.
