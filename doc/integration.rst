@@ -458,27 +458,26 @@ port and register behaviour notes, section 4.
 for scan test, where it opens every clock gate and lets the reset pins drive
 the flops directly, bypassing the synchronizers. ``scan_enable`` selects
 shift. Every functional flop of the block is on one of 8 chains, each
-clocked by a single domain. The free spare flops are not on the chains, and
-the three that the fix of release 1.3 puts into service are stitched into
-chains 3 and 7 (specification, section 9.3). The chains of release 1.3, as
-the fix stage writes them in ``reports/7_fix.chains.json``, are listed in
-the table below.
+clocked by a single domain. The spare flops are not on the chains
+(specification, section 9.3). The chains of release 1.4, as the scan stage
+writes them in ``reports/4_scan.chains.json``, are listed in the table
+below.
 
 +-----------------+-------------------------+--------------+-------+
 | Chains          | Ports                   | Clock        | Flops |
 +=================+=========================+==============+=======+
-| 0               | ``scan_in[0]``,         | ``clk_chan`` | 620   |
+| 0               | ``scan_in[0]``,         | ``clk_chan`` | 564   |
 |                 | ``scan_out[0]``         |              |       |
 +-----------------+-------------------------+--------------+-------+
-| 1 to 6          | ``scan_in[6:1]``,       | ``clk_chan`` | 621   |
+| 1 to 6          | ``scan_in[6:1]``,       | ``clk_chan`` | 565   |
 |                 | ``scan_out[6:1]``       |              | each  |
 +-----------------+-------------------------+--------------+-------+
 | 7               | ``scan_in[7]``,         | ``clk_ctrl`` | 122   |
 |                 | ``scan_out[7]``         |              |       |
 +-----------------+-------------------------+--------------+-------+
 
-The chains hold 4,468 flops, and a full load takes 621 shift cycles
-(24.84 us at 25 MHz). Both clocks must run during shift, because chain 7 is
+The chains hold 4,076 flops, and a full load takes 565 shift cycles
+(22.60 us at 25 MHz). Both clocks must run during shift, because chain 7 is
 clocked by ``clk_ctrl``. The scan ports are timed with 2.9 ns of input and
 output delay against their chain's clock in both modes. In run signoff-4
 every scan port meets hold at every corner, with the delay cells that hold
@@ -745,27 +744,16 @@ specification's table and a scan flop with reset (specification, section
 320 um. The scan stage lists every spare with its master, place and
 orientation in ``build/prml_adapt/reports/4_scan.spares.tsv``.
 
-Release 1.3 draws revision 1.3 of the specification in metal on the base of
-release 1.2's RTL. The fix stage (``make fix``) takes the base's final
-database, puts 25 spares of groups 18, 21, 22, 25, 30 and 31 into service,
-moves 8 pins of base cells to other nets, and stitches the three flops it
-uses into the scan chains ahead of a flop on their own clock leaf. It
-destroys the wires of the touched nets and of every net with Metal2 wiring
-within three tracks of a changed pin, holds the clock nets above the leaves
-as special nets, and routes the rest alone. No cell is added, moved,
-resized or removed, and the sign-off tool's frozen check holds the base
-layers, pins, pin order and outline to the base's final database. The
-spares in service are listed in ``reports/7_fix.in_service.txt`` with their
-roles in ``reports/7_fix.spares.rpt``, and ``reports/7_final_fix.png``
-marks them and the rerouted nets.
-
-The cells of a group in service are no longer a whole group. After the fix
-every cell still has a group with free spares within 296.0 um, but the
-nearest whole group may be up to 519.1 um away (run fix-1), so a second fix
-near the sweep or the register crossing would reach farther for its spares.
+Release 1.3 drew revision 1.3 of the specification in metal on 25 spares
+of six groups of release 1.2's base (``make fix`` of commit 66fb922).
+Release 1.4 is a new full-mask base built from the RTL of revision 1.4, so
+no spare is in service and every group is whole again. The finish stage's
+spare report (``reports/6_final.spares.rpt``) counts a group as whole while
+none of its spares drives a cell outside the spares, and gives the largest
+distance from a cell to a whole group.
 
 The base must be rebuilt exactly for a fix to be drawn on it. Two builds of
 one commit into empty build folders give the same final DEF and GDS (run
 repro-1, ``make base-compare``). Release 1.2's own layout cannot be rebuilt
 so, because its eco stage numbered its slew buffers in the order of memory
-addresses; release 1.3's base is therefore a new full-mask base.
+addresses; release 1.3's base was therefore a new full-mask base.

@@ -200,7 +200,7 @@ in the table below.
 
 | Check | Seen to fail on |
 |---|---|
-| Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing (spares excepted), ports without a buffer of their own or an input without its antenna diode, spares moved, resized, used or removed, and a cell farther than 320 um from a whole spare group | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`): among them a missing diode, a moved, a used and a resized spare, and three spare groups removed (a cell then 442.9 um from the nearest group) |
+| Stage checks (`flow/scripts/checks.tcl`): unconstrained endpoints, SDC commands matching nothing, SRAM placement, supply pins, buffers driving nothing (spares excepted), ports without a buffer of their own or an input without its antenna diode, spares moved, resized, used or removed, and a cell farther than 320 um from a whole spare group (one whose spares drive no cell outside the spares) | faults planted in scratch copies of the floorplan and the stitched database, in CI (`flow-faults`): among them a missing diode, a moved, a used and a resized spare, three spare groups removed and three groups put in service |
 | Floorplan and utilization, release 1.1's outline, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the floorplan and placement facts, in CI (`flow-faults`), a die 0.48 um wider among them |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
 | Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, pin-access stubs over the bound or outside the cell, and Metal4 and Metal5 neighbours closer than twice the minimum spacing (a signal wire at 0.21 um, a corner at 0.41 um, a signal via pad and a supply strap at 0.30 um, a short), with clean copies at 0.42 um and at a 0.424 um corner, in CI (`clock-route-faults`) |
@@ -212,7 +212,7 @@ in the table below.
 | Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
 | Bench cases of revision 1.3 (`sparse` and `sparse_reset`, run by `scripts/bench_base.sh`) | release 1.2's RTL (`base/rtl`), on which both fail while they pass on the revision's RTL (`make bench-base`, in CI) |
-| Spares in service (`check_fix_spares` in `flow/scripts/fix_checks.tcl`): masters and places of the spares that a fix uses, ties of the rest | a spare in service moved by 4.8 um and a spare taken onto a net without being listed, in scratch copies of the stitched database, in CI (`flow-faults`) |
+| Power report by group (`flow/scripts/power_groups.tcl`) | the activity without the SRAM pins' lines, the SRAM pins without toggles, sign-off's `power_mw` doubled, another SRAM's Liberty and a missing SPEF (`make power-report-faults`, run power-1; needs a finished sign-off run, so not in CI) |
 | Build comparison (`scripts/compare_builds.py`): final DEF and GDS of two build folders, GDS dates left out | copies of a final layout with a component moved by 0.48 um, a boundary byte changed, the GDS and the DEF cut short, the DEF missing and the same file given twice, and copies that differ only in dates, which pass (`make base-compare-faults`, a step of `make signoff`) |
 | Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
 
@@ -246,19 +246,18 @@ The targets are listed in the table below.
 
 | Target | Result |
 |---|---|
-| `make scan` | Synthesis of the frozen base RTL, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
-| `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
+| `make scan` | Synthesis of `rtl/`, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
+| `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, 0.5 ns setup and 0.08 ns hold margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
 | `make finish` | The base, from `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
-| `make fix` | From `6_final.odb`, the base: revision 1.3 in metal on 25 spares (table in `flow/scripts/fix.tcl`), the three flops stitched into the chains, the touched nets and their Metal2 neighbours routed alone with the clock nets above the leaves held (`7_fix.odb`, `reports/7_fix.in_service.txt`, `reports/7_fix.chains.json`) |
-| `make final` | The fixed layout finished as the base is (`7_final.odb`, `.def`, `.v`, `.spef`, `.gds`, pictures with the spares in service and the rerouted nets marked) and the revision's RTL synthesized alone (`fix/1_synth.v`), which sign-off proves the layout against |
 | `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
 | `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
 | `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
 | `make fill-timing FILL_SOURCE=...` | A layout folder filled by the platform's fill rules below TopMetal2, its metal density per layer, and `signoff run --only slack,electrical` on the bare, filled and grounded-fill copies |
 | `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
-| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the interface check, the floorplan and chain checks, the fix and `make final`, the build comparison's planted faults, the scan shift and four-state simulations of `7_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
+| `make power-report POWER_SIGNOFF=...` | Sign-off's power at the workload split into SRAMs by role (with each macro's reads and writes per cycle), clock network (buffers, gates, register clock pins), registers, port buffers, repair cells and other logic, from a finished sign-off run's parasitics and activity; fails unless the groups sum to sign-off's `power_mw` within 1% |
+| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the build comparison's planted faults, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
@@ -269,8 +268,8 @@ failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, revision 1.3 of the specification |
-| `base/rtl/` | Release 1.2's RTL, frozen, from which the base layers are built, with a note of the commit it came from |
+| `rtl/` | SystemVerilog, one module per file, revision 1.4 of the specification |
+| `base/rtl/` | Release 1.2's RTL, frozen, with a note of the commit it came from, on which `make bench-base` runs revision 1.3's cases |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
