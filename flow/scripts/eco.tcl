@@ -129,6 +129,42 @@ foreach net [slew_nets] {
 puts "eco: $slew_cells buffers at drivers of long wires, [sta::max_slew_violation_count] nets left over $slew_target ns"
 set_max_transition 1.2 [current_design]
 
+# repair_design leaves an SRAM output over its 64 fF when the output's read
+# register lies far from the pin: u_delay_line.u_eq_sram A_DOUT[29] read
+# 70 fF to a register 245 um away, before and after the repair of run
+# repro-3. A buffer just outside the macro at the pin takes the wire. The
+# eq SRAM's read setup was +0.401 ns at slow, room for the buffer's delay.
+proc capacitance_nets {} {
+  with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet $name] }
+    if {[llength $pin] != 1} {
+      puts "eco: capacitance miss at $name left to sign-off, the pin is not found by name"
+      continue
+    }
+    lappend nets [list $name $pin]
+  }
+  return [lsort -unique -index 0 $nets]
+}
+
+set capacitance_cells 0
+foreach entry [capacitance_nets] {
+  lassign $entry name pin
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    set y [expr {$y + ([$inst getOrient] eq "MX" ? 15 : -15) * $dbu}]
+  }
+  incr capacitance_cells
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_cap_$capacitance_cells -net_name eco_cap_net_$capacitance_cells
+}
+puts "eco: $capacitance_cells buffers at drivers over their capacitance limit, [sta::max_capacitance_violation_count] left"
+
 # A few registers hang high in the tree, on nets that otherwise drive
 # buffers, and arrive ahead of the rest of the clock's window (run route-5:
 # one at 2.085 ns, the others from 2.169 to 2.760 ns at slow in the clock
