@@ -137,61 +137,62 @@ which run repro-2 rebuilt from empty.
 The limits below were found by runs or by reading the flow, and are open.
 None of them is a sign-off item; each is stated with the run that shows it.
 
-- Control mutant 102 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`)
-  survives. `sweep_busy` only widens the learner lanes' clock-gate
-  enables, so the mutant changes no port. Run mutant-1 tried two tests: a
-  probe of a learner's gated clock caught it, but the sign-off tool's design
-  check rejects a bench that reaches inside the design, and the mutant runs
-  compile a flattened design; a side-by-side comparison of all outputs over
-  the bench cases and six stress seeds found no difference. The design and
-  the bench are unchanged.
-- The eco stage draws every signal wire again after its repair, and the
-  route and eco stages keep 0.5 ns and 0.35 ns of setup margin, as in
-  release 1.1. The rule that run inc-1 suggested for choosing the neighbours
-  of a partial route is used by the fix stage only.
-- Release 1.2's own layout cannot be rebuilt exactly: its eco stage
-  numbered its slew buffers in the order of the timer's handles, which
-  follow memory addresses (runs signoff-12 and repro-1). Release 1.3's base
-  is built from release 1.2's RTL with that cause removed, so its layers
-  differ from release 1.2's and it is a new full-mask base.
-- The fix uses spares of six neighbouring groups (18, 21, 22, 25, 30 and
-  31). Every cell keeps a group with free spares within 296.0 um, but the
-  nearest whole group is up to 519.1 um away, over the 320 um that the
-  spare plan gives for whole groups (run fix-1 and the finish stage's
-  report `7_final.whole_groups.rpt`). The grid was spaced for every group
-  whole, so any fix leaves the cells around its groups farther from a whole
-  one. The stage checks' spare report (`7_final.spares.rpt`) still names
-  its 296.0 um the distance to a whole group, though it counts every group
-  with free spares.
+- Control mutant 104 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`,
+  numbered 102 in release 1.3) survives. `sweep_busy` only widens the
+  learner lanes' clock-gate enables, so the mutant changes no port. Run
+  mutant-1 tried two tests, and a lockstep comparison of the RTL and the
+  mutant on every output for 5 million random channel cycles found no
+  difference. The design and the bench are unchanged.
+- The eco stage still draws every signal wire again after its repair. Run
+  inc-1 routed only the touched nets cleanly once a second attempt took
+  their neighbours from the first attempt's markers, and no rule chooses
+  those neighbours in advance for an eco's several hundred touched nets.
+  Release 1.4 was built once, so no such trial was made.
+- The route and eco stages' setup margins (0.5 ns and 0.35 ns) and the
+  route stage's hold margin (0.08 ns) come from release 1.3's measured
+  losses (run repro-2) with a stated guard; the 20% slew and capacitance
+  margins stay, since an SRAM output read 20.6% over its repaired
+  capacitance once drawn again (run signoff-15, 61.76 fF against 51.2 fF).
+  `repair_timing -recover_power` was not tried.
+- Power was judged at the route stage (run power-2), not at placement or
+  the clock tree: sign-off's power check needs routed nets, and the flow
+  has no workload activity of its own before routing.
+- Sign-off times an SRAM's power from the probability of its enable pins
+  multiplied as if independent, while the wrapper ties A_MEN to A_REN and
+  B_MEN to B_WEN. It therefore reads each accumulator bank below the
+  macro's access energies (3.80 against 5.48 mW on release 1.3, run
+  power-1), and the saving of revision 1.4 falls with the square of the
+  access rate there. The goal is judged on sign-off's figure; the power
+  report gives the access-count estimate beside it.
+- Two candidates of the power plan were measured and not made: combining
+  back-to-back updates of one context (2.3% of the workload's updates) and
+  a clock gate on the equalizers' tap copies (about 1 mW), the latter
+  because each gated branch costs clock skew.
+- The case `group_learn` lines its learning disable up with an update in
+  flight by the timing of the crossing at the bench's period; a change of
+  the crossing or of the program before the write could leave it passing
+  without testing that. The case `group_edges` shows a stale read in one
+  lane and one context, by 4 quarter-LSB of one level.
 - That a set of `STATUS.sparse_level` wins over a clear at the same edge
   is proved by the equivalence checks against the RTL, not tested by the
   bench: the two cannot be lined up from the ports through the crossing.
-- The fix stage's guide copy, DEF reading and spare check repeat code of
-  the eco stage's clock-hold script and of the stage checks. Those scripts
-  are inputs of the base's stages and were left unchanged, so that the
-  base is reused by its content stamps.
 - The clock inputs `clk_chan` and `clk_ctrl` have no antenna diode, because
   their nets are held to Metal4 and Metal5. The abstract states their gate
   areas, and a long chip wire into either needs a diode on the chip's side.
   The abstract's antenna areas are the netlist's alone; the block's own
   wires between pin and gate are not stated.
-- The platform's fill rules leave Metal1 to Metal5 under the kit's density
-  minimum over the block, so the chip's fill will be denser than the one
-  run fill-1 timed. The sign-off extraction does not see fill; run fill-1
-  timed fill as grounded wires, an upper bound, and no floating-fill
-  extraction was made. The block's GDS holds no fill, and no run checks
-  metal density. Run fill-1 measured release 1.2's layout; release 1.3's
-  fixed layout was not filled and timed.
+- @FILL@
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
-  more pessimistic, so the gap costs delay cells at output ports (60 in
-  run signoff-12) and hides no miss.
+  more pessimistic, so the gap costs delay cells at output ports (62 in
+  release 1.4) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
   over 10,000 cells; the whole runs ran them.
-- The raw SRAM leads one of its read registers by 0.324 ns at slow, over
-  the 0.3 ns that DR-5 planned; the clock report lists it as a departure,
-  judged by the read setup and input hold slacks, which are met.
+- @SRAMLEAD@
+- Release 1.2's own layout cannot be rebuilt exactly: its eco stage
+  numbered its slew buffers in the order of the timer's handles (runs
+  signoff-12 and repro-1).
 
 ## Own checks
 
@@ -248,7 +249,7 @@ The targets are listed in the table below.
 |---|---|
 | `make scan` | Synthesis of `rtl/`, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, 0.5 ns setup and 0.08 ns hold margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
-| `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
+| `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns and at the pin of any driver left over its capacitance limit, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
 | `make finish` | The base, from `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
 | `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
 | `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
