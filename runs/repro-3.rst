@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. repro-3.rst : release 1.4's base built twice into empty folders
+.. ===========================================================================
+
+==============================================
+Run repro-3: release 1.4's base built twice
+==============================================
+
+Run repro-3 built the base of revision 1.4 twice, at the same time, each
+from a fresh clone into its own empty build folder, with ``make finish
+THREADS=4 ROUTE_THREADS=8``. The second clone ran with an empty HOME and a
+bare environment. Both builds started at commit ea0759d and took 86 minutes
+of stage time each.
+
+The finish reports of that commit read setup +0.153 ns and hold +0.038 ns,
+but the final database kept one SRAM output over its capacitance limit
+(``u_delay_line.u_eq_sram.u_macro`` A_DOUT[29], 70.01 fF against 64 fF at
+slow in sign-off's electrical check of the bare layout of run fill-16's
+first try). Commit 2b8e1fe adds a buffer at such a pin to the eco stage.
+Both clones were pulled to it and ``make finish`` ran again in each; the
+stages up to the route stage were reused by their content stamps, and the
+eco and finish stages ran again (27 minutes).
+
+Result
+======
+
+``make base-compare`` compared the two final layouts of commit ea0759d and
+then those of commit 2b8e1fe:
+
+.. code-block:: text
+
+   ea0759d
+   6_final.def: PASS   sha256 f804a9ad1e7e0a128142552a3e6e990402a9307a016469bf74916ff13af41f83
+   6_final.gds: PASS   sha256 958ffd8922ceba1702a5a29b72230a988b7f362a893a7af0e4d546019a0833d3
+   2b8e1fe
+   6_final.def: PASS
+     A .../r16a-build/prml_adapt/6_final.def: sha256 e5367a220d20406aa2782ad867b789084ef2bc2fee461d1fab4479f6efa5c270
+     B .../r16b-build/prml_adapt/6_final.def: sha256 e5367a220d20406aa2782ad867b789084ef2bc2fee461d1fab4479f6efa5c270
+   6_final.gds: PASS
+     A .../r16a-build/prml_adapt/6_final.gds: sha256 be3286b58e89a4f9649c724f1c8c69d36b3e25478f7c82c93808cff954729249
+     B .../r16b-build/prml_adapt/6_final.gds: sha256 be3286b58e89a4f9649c724f1c8c69d36b3e25478f7c82c93808cff954729249
+   compare_builds: PASS
+
+The two builds' databases were equal up to the clock tree as well
+(``5_cts.odb`` and ``1_synth.v`` of the same digest).
+
+Stages
+======
+
+The finish report of commit 2b8e1fe gives setup +0.139 ns and hold
++0.169 ns at slow, and hold +0.039 ns at fast, with the flow's own
+extraction. The stages read as below (slow corner, functional mode).
+
+.. code-block:: text
+
+   cts:                                slow setup WNS  -0.376  hold WNS   0.047
+   global route:                       slow setup WNS  -3.953  hold WNS  -0.002
+   global route, repaired:             slow setup WNS  -0.072  hold WNS   0.147
+   global route, setup repaired again: slow setup WNS   0.216  hold WNS  -0.066
+   routed, extracted (eco input):      slow setup WNS  -0.394  hold WNS   0.037
+   repaired, extracted wires:          slow setup WNS   0.367  hold WNS   0.171
+   finish:                             slow setup WNS   0.139  hold WNS   0.169
+                                       fast setup WNS   2.343  hold WNS   0.039
+
+The equalizer's single product stage was the worst path at global route
+(``u_equalizer_1.product[34]``, -1.240 ns before repair), and the banks'
+read addresses the worst of the second repair. Repair closed both. The spare
+report reads 33 whole groups of 33 and a largest distance of 296.0 um.
