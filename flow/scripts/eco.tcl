@@ -225,6 +225,40 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $skew_cells buffers for clock skew"
 
+# A register on a net that otherwise drives clock buffers takes the slew of
+# that net's long wire: u_sweep.lane_word_1[24] read 252 ps at the typical
+# corner on a sweep_clk net of 1 mm (own clock report of run repro-3's
+# layout), against the 120 ps that the tree is built to. Such a pin over
+# clock_slew_target in this session gets a buffer of its own. The session's
+# slow parasitics read that slew 1.23 times the typical corner's.
+set clock_slew_target 0.14
+set high_slew [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1} || [is_spare $inst]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_target} continue
+  set net [$iterm getNet]
+  set drives_buffers 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal] && [string match sg13g2_buf_* [[[$other getInst] getMaster] getName]]} {
+      set drives_buffers 1
+    }
+  }
+  if {$drives_buffers} { dict lappend high_slew [$net getName] [list [get_full_name $pin] $pin] }
+}
+set clock_slew_cells 0
+foreach name [lsort [dict keys $high_slew]] {
+  set net [$block findNet $name]
+  incr clock_slew_cells
+  set pins [lmap entry [lsort -index 0 [dict get $high_slew $name]] { lindex $entry 1 }]
+  insert_buffer -buffer_cell $skew_buffer -load_pins $pins \
+    -buffer_name eco_clock_slew_$clock_slew_cells -net_name eco_clock_slew_net_$clock_slew_cells
+  if {[clock_rule_needed $net]} { $net setNonDefaultRule $clock_rule }
+}
+puts "eco: $clock_slew_cells buffers for register clock pins over $clock_slew_target ns on nets that drive clock buffers"
+
 # Every wire is drawn again after repair, which moved the worst setup path
 # (u_sweep.active_bank to an SRAM address pin, mostly wire) by -0.198 to
 # +0.008 ns from its repaired slack (runs eco-2, eco-3 and signoff-4), and by
