@@ -532,6 +532,12 @@ results:
 results-faults:
 	$(PYTHON) tests/cases/results/cases.py check
 
+# The revision 1.3 bench cases seen to fail on release 1.2's RTL (base/rtl)
+# and to pass on the current RTL
+.PHONY: bench-base
+bench-base:
+	bash scripts/bench_base.sh $(BUILD)/bench_base
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
