@@ -40,6 +40,18 @@ then those of commit 2b8e1fe:
      A .../r16a-build/prml_adapt/6_final.gds: sha256 be3286b58e89a4f9649c724f1c8c69d36b3e25478f7c82c93808cff954729249
      B .../r16b-build/prml_adapt/6_final.gds: sha256 be3286b58e89a4f9649c724f1c8c69d36b3e25478f7c82c93808cff954729249
    compare_builds: PASS
+   a8bbc8a
+   6_final.def: PASS   sha256 aa8c0c3d13f5d766dddbf455353782cc4cdb0cc182953fe4d83d1f8d198d5b7c
+   6_final.gds: PASS   sha256 76daeadc74ee8b99c490d130bdc456b0a64159b9f52697fa341a535a590702e5
+   compare_builds: PASS
+
+Commit a8bbc8a then gave a register clock pin on a trunk net over 0.14 ns
+of slew a buffer of its own in the eco stage (three such pins), after the
+own clock report of the layout of 2b8e1fe read 252 ps at typical. Both
+clones were pulled to it and ran the eco and finish stages again, and the
+layouts compared equal a third time. The finish report of a8bbc8a reads
+setup +0.197 ns at slow and hold -0.031 ns at fast (sign-off: +0.010 ns,
+run power-3).
 
 The two builds' databases were equal up to the clock tree as well
 (``5_cts.odb`` and ``1_synth.v`` of the same digest).

@@ -103,3 +103,17 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-15| a0d4f7b     | sign-off  | +0.219   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-15               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| power-1   | c2a8785+    | power     | -        | -         | -        | -     | -         | -          | Run power-1                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-3 CT| ea0759d     | clock tree| -0.376   | -0.852    | +0.047   | -     | not routed| 2,866,280  | Run repro-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-3 GR| ea0759d     | global rt.| +0.216   | 0         | -0.066   | 0     | not routed| 2,866,280  | Run repro-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| power-2   | ea0759d     | route     | -        | -         | -        | -     | 0 markers | 2,866,280  | Run power-2                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-3   | 2b8e1fe     | base x2   | +0.139   | 0         | +0.169   | 0     | 0 markers | 2,866,280  | Run repro-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-16   | 2b8e1fe     | fill, STA | +0.139   | 0         | met      | -     | not run   | 2,866,280  | Run fill-16                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| power-3   | a8bbc8a     | sign-off  | +0.197   | 0         | +0.010   | -     | not run   | 2,866,280  | Run power-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,64 +9,63 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of release 1.3, the base with revision 1.3 drawn in metal (runs signoff-14 and signoff-15, commit a0d4f7b; the same layout as run repro-2 built from empty), drawn by flow/scripts/layout_image.py; earlier releases' pictures are in their tags](doc/images/prml_adapt_routed.png)
+![Routed layout of release 1.3, the base with revision 1.3 drawn in metal (runs signoff-14 and signoff-15, commit a0d4f7b), drawn by flow/scripts/layout_image.py; release 1.4's layout picture comes with its whole sign-off run](doc/images/prml_adapt_routed.png)
 
-Release 1.3 is commit 66fb922, which records runs signoff-14 and
-signoff-15, tagged `v1.3`. Run signoff-15 is `make signoff` in a fresh clone
-of commit a0d4f7b on the build folder of run signoff-14. It ended with
-`SIGNOFF PASS` (29 checks, equiv, rtl, gatesim, frozen, DRC with the kit's
-extra rules and LVS among them), and all 18 of its own steps passed.
-`signoff run --release` on that build at 66fb922 ended with `SIGNOFF PASS`
-(30 checks, the record's 17 figures compared; its DRC without the kit's
-extra rules, as for any release of over 10,000 cells).
+Release 1.3 is commit 66fb922 (runs signoff-14 and signoff-15), tagged
+`v1.3`, with `SIGNOFF PASS` and `signoff run --release` passed. It stays
+buildable from that commit.
 
-The build folder came about as follows. It was seeded with run repro-1's
-first build, a clean clone of 314543a built into an empty folder. Run
-signoff-14, a fresh clone of c638b24 and then of baa81a6, re-ran the
-placement and the base's finish, whose scripts had changed and which gave
-the same databases, reused the other base stages by their content stamps,
-and built the fix, the fixed layout and the views. It ended with `SIGNOFF
-PASS` (29 checks) and 16 of 18 own steps: the interface check timed the base
-in place of the fixed layout, and a fault case of the results generator
-expected release 1.2's pin count. Commit a0d4f7b mends both, and run
-signoff-15 ran every check again. Run repro-2, a fresh clone of c638b24
-built into an empty folder, gave the same base and fixed layouts, DEF and
-GDS, as that build folder.
+Release 1.4 is not made yet. Its layout, a new full-mask base of revision
+1.4 built from `rtl/` at commit a8bbc8a, was built twice into empty folders
+with equal final DEF and GDS (run repro-3). Sign-off's power, slack, clocks
+and electrical checks pass on it (run power-3): 91.714 mW at the workload
+against the goal of 97.0 mW, setup +0.197 ns at slow and hold +0.010 ns at
+fast. The whole `make signoff` run (signoff-16) and the release run were
+not made: the layout needed two eco-stage fixes found by its own checks
+(an SRAM output over its capacitance limit, commit 2b8e1fe, and register
+clock pins on trunk nets over the clock-pin slew limit, commit a8bbc8a),
+and the session ended before a whole run. No tag `v1.4` is set.
 
-Release 1.3 adds the following to release 1.2.
+Release 1.4 differs from release 1.3 as follows.
 
-- A base that rebuilds exactly. The base is built from release 1.2's RTL,
-  kept frozen in `base/rtl` with the commit it came from. The eco stage
-  took its slew nets in the order of memory addresses and the GDS writer
-  stamped the date; with both causes removed, two builds of one commit
-  into empty folders gave the same final DEF, GDS and netlist (run
-  repro-1, `make base-compare`, seen to fail on a copy with one cell
-  moved). Release 1.2's own layout cannot be rebuilt exactly, so this base
-  is a new full-mask base; its abstract compares equal to release 1.1's
-  (`make abstract-compare`).
-- Revision 1.3 of the specification: a context with a total count of 1 to
-  3 takes its nominal level, as an empty one does, and `STATUS` bit 3,
-  `sparse_level` (R/W1C, channel domain), is set when the sweep does so.
-  The specification lists the change in its section 11; the interface
-  document, the integration notes, the model, the RTL and the bench follow
-  it. The bench's cases `sparse` and `sparse_reset` fail on release 1.2's
-  RTL and pass on 1.3's (`make bench-base`), and the design review's
-  section 3 lists the change's risks with the test or run for each.
-- The fix in metal. `make fix` puts 25 spare cells of six groups into
-  service, moves 8 pins of base cells, stitches its three flops into the
-  scan chains, and routes the touched nets and their Metal2 neighbours
-  alone with the clock nets above the leaves held. Sign-off proves the
-  fixed netlist against the resynthesized revision 1.3 RTL (equiv, rtl,
-  gatesim), and its frozen check against the base's final database keeps
-  the base layers, pins, pin order and outline. Its figures are 0 cells
-  added, removed, resized and moved and 162 nets rerouted. The picture
-  `doc/images/prml_adapt_fix.png` marks the spares in service and the
-  rerouted nets.
+- Revision 1.4 of the specification saves SRAM accesses and registers and
+  changes no function at the ports (the specification, section 11). Each
+  bank keeps a map of the context groups that updates touched, and the
+  sweep neither reads nor clears a group that none touched; an update whose
+  word comes from a write in flight issues no read; and the equalizer forms
+  each product in one stage, with an 8-bit register after saturation. The
+  plan is in the integration notes (section 3.3), and the design review's
+  section 4 lists the risks with the case or run that answers each. The
+  locked bench passes unchanged, and four new generated cases run in its
+  `test=forwarding` entry.
+- The layout is built from `rtl/` with no fix stage, and all 33 spare
+  groups are whole (296.0 um at most to a whole group).
+- `make power-report` splits sign-off's power by group.
 
-What stays open is listed under "Known limits" below: mutant 102, the eco
-stage's full redraw and its margins, the distance to a whole spare group
-after the fix, the clock inputs without diodes, and fill denser than the
-platform's rules.
+Power at the workload, corner typ_1p20V_25C, by group (`make power-report`;
+release 1.3 from run power-1, release 1.4's layout from run power-3):
+
+| Group | Release 1.3 (mW) | Release 1.4 layout (mW) | Change (mW) |
+|---|---|---|---|
+| SRAM, delay line | 16.943 | 16.943 | 0.000 |
+| SRAM, accumulator banks | 30.381 | 17.708 | -12.673 |
+| Clock network, buffers and gates | 16.039 | 14.973 | -1.066 |
+| Register clock pins | 19.265 | 17.568 | -1.697 |
+| Registers | 10.848 | 8.683 | -2.165 |
+| Port buffers | 0.145 | 0.147 | +0.002 |
+| Repair cells | 6.405 | 6.930 | +0.525 |
+| Other logic | 7.814 | 8.517 | +0.703 |
+| Sum of groups | 107.841 | 91.470 | -16.371 |
+| Sign-off `power_mw` | 108.068 | 91.714 | -16.354 |
+
+The banks' fall comes from the sweep skipping untouched groups (a bank's
+workload reads fell from 13,056 to about 9,500 and its writes from 13,316 to
+10,184 in RTL simulation, the withheld reads being about 430 of the
+reads). The registers and their clock pins fell with the equalizer's 528
+product flops, less the 131 flops of the group map. Other logic and repair
+grew with the single product stage and the read enables' new terms.
+
+What stays open is listed under "Known limits" below.
 
 Release 1.2 is commit 1898b3f (runs signoff-12 and signoff-13), tagged
 `v1.2`, and stays buildable from that commit; its layout is not rebuilt
@@ -181,7 +180,7 @@ None of them is a sign-off item; each is stated with the run that shows it.
   areas, and a long chip wire into either needs a diode on the chip's side.
   The abstract's antenna areas are the netlist's alone; the block's own
   wires between pin and gate are not stated.
-- @FILL@
+- The platform's fill rules leave Metal1 to Metal5 under the kit's 35% density minimum (run fill-16, on the layout of commit 2b8e1fe, which differs from a8bbc8a's by three clock buffers), so a chip's fill will be denser. Sign-off's extraction does not see fill; with the fill grounded, an upper bound, setup loses 0.168 ns at slow and one endpoint misses by 0.029 ns (`u_sweep.active_bank` to a bank's B_ADDR). The block's GDS holds no fill.
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
@@ -189,7 +188,7 @@ None of them is a sign-off item; each is stated with the run that shows it.
   release 1.4) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
   over 10,000 cells; the whole runs ran them.
-- @SRAMLEAD@
+- The whole sign-off run and the release run of release 1.4 were not made (see above); DRC, LVS, IR drop, equiv and gatesim were not run on its layout. The flow's finish report reads hold -0.031 ns at fast where sign-off reads +0.010 ns (run power-3), so the layout's hold margin at fast is 10 ps.
 - Release 1.2's own layout cannot be rebuilt exactly: its eco stage
   numbered its slew buffers in the order of the timer's handles (runs
   signoff-12 and repro-1).
@@ -236,7 +235,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in fresh clones with an empty HOME and passed, 7 of 7 steps, at commit 640019a (release 1.2's flow and checks) in 976 s, and earlier at 675a284 in 950 s and at 0c829e8 in 995 s.
+passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and passed, 8 of 8 steps, at commit 9c364ab in 1,130 s.
 
 ## Build
 
