@@ -386,6 +386,27 @@ power-report-faults:
 	  done; \
 	done
 
+# Hold cells of the final layout counted by repair, cell and the pin that
+# each delays, from the layout as built (no rebuild); seen to fail on the
+# power grid's database, which has none
+.PHONY: hold-cells hold-cells-faults
+HOLD_REPORT := $(REPORTS)/$(FINAL).hold_cells.rpt
+
+hold-cells:
+	@mkdir -p $(REPORTS); rm -f $(HOLD_REPORT)
+	$(OPENROAD) -python -exit scripts/hold_cells.py $(BUILD)/$(FINAL).odb $(HOLD_REPORT) > $(REPORTS)/$(FINAL).hold_cells.log 2>&1 \
+	  || { tail -5 $(REPORTS)/$(FINAL).hold_cells.log; exit 1; }
+	@sed -n '/^Repair/,$$p' $(HOLD_REPORT)
+
+hold-cells-faults:
+	@mkdir -p $(BUILD)/faults/hold_cells
+	@if $(OPENROAD) -python -exit scripts/hold_cells.py $(BUILD)/3_pdn.odb $(BUILD)/faults/hold_cells/hold_cells.rpt \
+	     > $(BUILD)/faults/hold_cells/run.log 2>&1; then \
+	   echo "hold-cells-faults: the power grid's database passed the census"; exit 1; fi
+	@grep -q 'FAIL .* has no hold cell' $(BUILD)/faults/hold_cells/run.log \
+	  || { echo "hold-cells-faults: failed without 'has no hold cell'"; exit 1; }
+	@echo "hold-cells-faults: fails as planted: $$(grep -m1 FAIL $(BUILD)/faults/hold_cells/run.log)"
+
 # ----------------------------------------------------------------------------
 # Sign-off inputs
 # ----------------------------------------------------------------------------

@@ -117,3 +117,9 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | power-3   | a8bbc8a     | sign-off  | +0.197   | 0         | +0.010   | -     | not run   | 2,866,280  | Run power-3                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-17   | a8bbc8a     | fill, STA | +0.197   | 0         | met      | -     | not run   | 2,866,280  | Run fill-17                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| power-4   | e8414d7+    | eco, power| -0.118   | -0.963    | met      | -     | not run   | 2,866,280  | Run power-4                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-16| e8414d7     | sign-off  | +0.197   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-16               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,22 +9,21 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of release 1.3, the base with revision 1.3 drawn in metal (runs signoff-14 and signoff-15, commit a0d4f7b), drawn by flow/scripts/layout_image.py; release 1.4's layout picture comes with its whole sign-off run](doc/images/prml_adapt_routed.png)
+![Routed layout of revision 1.4 on its new base (run signoff-16, layout of commit a8bbc8a), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
 
 Release 1.3 is commit 66fb922 (runs signoff-14 and signoff-15), tagged
 `v1.3`, with `SIGNOFF PASS` and `signoff run --release` passed. It stays
 buildable from that commit.
 
-Release 1.4 is not made yet. Its layout, a new full-mask base of revision
+Release 1.4 is not tagged yet. Its layout, a new full-mask base of revision
 1.4 built from `rtl/` at commit a8bbc8a, was built twice into empty folders
-with equal final DEF and GDS (run repro-3). Sign-off's power, slack, clocks
-and electrical checks pass on it (run power-3): 91.714 mW at the workload
-against the goal of 97.0 mW, setup +0.197 ns at slow and hold +0.010 ns at
-fast. The whole `make signoff` run (signoff-16) and the release run were
-not made: the layout needed two eco-stage fixes found by its own checks
-(an SRAM output over its capacitance limit, commit 2b8e1fe, and register
-clock pins on trunk nets over the clock-pin slew limit, commit a8bbc8a),
-and the session ended before a whole run. No tag `v1.4` is set.
+with equal final DEF and GDS (run repro-3). Run signoff-16, `make signoff`
+in a clean checkout of commit e8414d7 on that build, ended with
+`SIGNOFF PASS` (28 checks, the goals among them) and every own step
+passing: 91.714 mW at the workload against the goal of 97.0 mW, cell area
+639,574 um2 against 647,040 um2, setup +0.197 ns at slow and hold
++0.010 ns at fast. The release run (`signoff run --release`) and the tag
+follow.
 
 Release 1.4 differs from release 1.3 as follows.
 
@@ -43,9 +42,10 @@ Release 1.4 differs from release 1.3 as follows.
 - `make power-report` splits sign-off's power by group.
 
 Power at the workload, corner typ_1p20V_25C, by group (`make power-report`;
-release 1.3 from run power-1, release 1.4's layout from run power-3):
+release 1.3 from run power-1, release 1.4 from run signoff-16, which gave
+the same groups as run power-3 on the same layout):
 
-| Group | Release 1.3 (mW) | Release 1.4 layout (mW) | Change (mW) |
+| Group | Release 1.3 (mW) | Release 1.4 (mW) | Change (mW) |
 |---|---|---|---|
 | SRAM, delay line | 16.943 | 16.943 | 0.000 |
 | SRAM, accumulator banks | 30.381 | 17.708 | -12.673 |
@@ -64,6 +64,20 @@ workload reads fell from 13,056 to about 9,500 and its writes from 13,316 to
 reads). The registers and their clock pins fell with the equalizer's 528
 product flops, less the 131 flops of the group map. Other logic and repair
 grew with the single product stage and the read enables' new terms.
+
+Hold cells and port delay cells that remain in release 1.4 (`make
+hold-cells` on run signoff-16's layout, `runs/signoff-16-hold-cells.rpt`;
+power from `make power-report` on the same run):
+
+| Repair | Cells | Delays | mW | Why |
+|---|---|---|---|---|
+| `repair_timing -hold` in the route stage (0.08 ns margin) and the eco stage (0.05 ns) | 1,068 | 424 scan inputs (SCD), 81 flop D pins, 9 both, 36 logic and scan inputs, 494 other logic inputs, 12 output port buffers, 12 SRAM inputs | 0.894 | Hold at fast between registers on different branches of the clock tree (skew 0.337 ns at fast, 0.569 ns at slow) with short paths between them; scan chains are stitched by place, so each SCD path is one short wire |
+| Route stage's delay cells at SRAM inputs | 360 | B_DIN 227, A_ADDR 67, B_ADDR 36, enables 30 | 0.426 | The macro's own hold time, up to 1.03 ns at slow, on inputs whose hold read below 0.3 ns at global route and whose setup slack stayed over 1.0 ns |
+| Eco stage's delay cells in front of output port buffers | 62 | output ports | 0.061 | The flow times output hold against a reference register clocked 0.22 ns after the clock's mean arrival at fast, more pessimistic than sign-off (see "Known limits"); each output within 0.2 ns of hold whose setup slack stays over 1.0 ns gets one |
+
+The eco stage's delay cells at SRAM inputs number none. No hold cell was
+taken out to measure what it holds; the reasons above are those of the
+flow's scripts and reports.
 
 What stays open is listed under "Known limits" below.
 
@@ -89,47 +103,46 @@ Commit ec3a52d changed it for revision 1.3 of the specification.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-15 (a clean checkout of a0d4f7b on
-the build of run signoff-14) are generated into the sign-off results
-(`doc/results.rst`). Runs signoff-14 and signoff-15 judged the same layout,
-which run repro-2 rebuilt from empty.
+and the sign-off figures of run signoff-16 (a clean checkout of e8414d7 on
+the build of run repro-3, whose layout was built at a8bbc8a) are generated
+into the sign-off results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, equiv, rtl, gatesim and frozen among them (lock compared in the project's checkout, passes) | signoff-15 (a0d4f7b) |
-| Sign-off, releases 1.2 and 1.1 | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and `--release` 29 checks, each | signoff-13 (1898b3f), signoff-11 (0c829e8) |
-| Base rebuilt exactly | two builds of one commit into empty folders | same final DEF and GDS (and netlist) for the base; same base and fixed layout from a fresh clone of the release's build inputs | repro-1 (314543a), repro-2 (c638b24) |
-| Metal-only fix | spares, metal and vias alone | 25 spares in service; 0 cells added, removed, resized or moved; 162 nets rerouted (sign-off's frozen figures); base layers, pins, pin order and outline kept | signoff-15 |
-| Fixed netlist against revision 1.3 | proved | equiv against the resynthesized RTL and rtl against the RTL pass; gatesim runs the bench on both netlists | signoff-15 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.219 ns | signoff-15 |
-| Hold at every corner, both modes | no violation | met, worst +0.056 ns at fast | signoff-15 |
-| Slew | 1.2 ns (SDC) | met | signoff-15 |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-15 |
-| Buffer at each port | every switching port | met | signoff-15 |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked at every row | bench, signoff-8 (61323e2) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-15 |
-| Cells | at most 62,000 | 29,674 logic cells of the revision's synthesis (5 taps), sign-off's size check | signoff-15 |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-15 |
-| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-15 |
-| Antenna data at the pins | gate and diffusion areas from the final netlist | abstract check with the areas against the fixed layout's DEF passes; 70 input diodes | signoff-15 |
-| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups, 25 in service after the fix; every cell within 296.0 um of a group with free spares, but up to 519.1 um from a whole group (limit 320 um, not met) | signoff-15 |
-| Starting utilization | 52% (release 1.1, which set the outline) | 52.00% at the floorplan (floorplan check) | signoff-15 |
-| Global route overflow | 0 | 0 (base route stage; the fix's route of 179 nets also 0) | repro-1, signoff-14 |
-| Router markers, antenna | 0 | 0 in the base and in the fix's route, antenna checks pass | signoff-15 |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-15 |
-| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-15 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 102 survives (run mutant-1) | signoff-15 |
-| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | signoff-15 |
-| Revision 1.3 cases | fail on release 1.2's RTL | `sparse` and `sparse_reset` fail on `base/rtl` and pass on `rtl` (`make bench-base`) | signoff-15 build, CI |
-| Scan | 8 chains, one domain each | 7 chains of 620 or 621 flops on clk_chan, 122 on clk_ctrl, the fix's three flops stitched in; shift simulation of 7_final.v passes | signoff-15 |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.555 ns, 2.718 ns at slow (own clock report, extracted), with the fix's flops on their leaves | signoff-15 |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 97 ps on clk_ctrl, 86 ps on clk_chan (own report); sign-off's clocks check passes | signoff-15 |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width and spacing | no fault on any of the 261 nets (clock-route check) | signoff-15 |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.219 ns (slow), input hold +0.082 ns (fast); the raw SRAM leads a read register by 0.324 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-15 |
-| Timing with the platform's fill | none set | setup +0.181 ns, hold +0.056 ns, electrical met, fill as grounded wires | fill-1 on signoff-12's layout (release 1.2) |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-15 |
-| Static IR drop | 3% per rail | 0.088% worst rail (1.056 mV) | signoff-15 |
-| Power, functional workload | none set | 108.07 mW at typical | signoff-15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals, equiv, rtl and gatesim among them (lock compared in the project's checkout, passes) | signoff-16 (e8414d7) |
+| Sign-off, releases 1.3, 1.2 and 1.1 | SIGNOFF PASS | SIGNOFF PASS, and `--release` passed, each | signoff-15 (a0d4f7b), signoff-13 (1898b3f), signoff-11 (0c829e8) |
+| Power at the workload, typical | at most 97.0 mW (release 1.4's goal, 10% under release 1.3) | 91.714 mW (release 1.3: 108.068 mW) | signoff-16 |
+| Cell area | at most 647,040 um2 (release 1.3's) | 639,574 um2 | signoff-16 |
+| Base rebuilt exactly | two builds of the release commit into empty folders | same final DEF and GDS; the pair built at ea0759d and carried to 2b8e1fe and a8bbc8a through the eco and finish stages, equal each time | repro-3 |
+| Netlist against revision 1.4 | proved | equiv against the resynthesized RTL and rtl against the RTL pass; gatesim runs the bench on the netlist | signoff-16 |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.197 ns | signoff-16 |
+| Hold at every corner, both modes | no violation | met, worst +0.010 ns at fast | signoff-16 |
+| Slew | 1.2 ns (SDC) | met | signoff-16 |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-16 |
+| Buffer at each port | every switching port | met | signoff-16 |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked by the bench at every stream | signoff-16 (bench) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-16 |
+| Cells | at most 62,000 | 31,742 logic cells of the revision's synthesis (5 taps), sign-off's size check | signoff-16 |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-16 |
+| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-16 |
+| Antenna data at the pins | gate and diffusion areas from the final netlist | abstract check with the areas against the final DEF passes; 70 input diodes | signoff-16 |
+| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups, all whole; every cell within 296.0 um of a whole group | signoff-16 |
+| Starting utilization | 52% (release 1.1, which set the outline) | 51.59% at the floorplan with tie cells and scan flops, judged near 52% by the floorplan check | signoff-16 |
+| Global route overflow | 0 | 0 | repro-3 |
+| Router markers, antenna | 0 | 0, antenna checks pass | repro-3, signoff-16 |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-16 |
+| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-16 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 104 survives (see "Known limits") | signoff-16 |
+| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | signoff-16 |
+| Revision 1.3 cases | fail on release 1.2's RTL | `sparse` and `sparse_reset` fail on `base/rtl` and pass on `rtl` (`make bench-base`) | CI |
+| Scan | 8 chains, one domain each | 7 chains of 564 or 565 flops on clk_chan, 122 on clk_ctrl; shift simulation of 6_final.v passes | signoff-16 |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.569 ns, 2.717 ns at slow (own clock report, extracted); sign-off's clock_skew_ns 0.544 | signoff-16 |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 116 ps on clk_ctrl, 86 ps on clk_chan (own report); sign-off's clocks check passes (115.74 ps) | signoff-16 |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width and spacing | no fault on any of the 237 nets (clock-route check) | signoff-16 |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.430 ns (slow), input hold +0.051 ns (fast); the equalized-sample SRAM leads a read register by 0.305 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-16 |
+| Timing with the platform's fill | none set | setup +0.018 ns, hold -0.006 ns at fast (one end), electrical met, fill as grounded wires (an upper bound) | fill-17 on release 1.4's layout |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-16 |
+| Static IR drop | 3% per rail | 0.093% worst rail (1.110 mV, VSS) | signoff-16 |
 
 ## Known limits
 
@@ -152,7 +165,9 @@ None of them is a sign-off item; each is stated with the run that shows it.
   losses (run repro-2) with a stated guard; the 20% slew and capacitance
   margins stay, since an SRAM output read 20.6% over its repaired
   capacitance once drawn again (run signoff-15, 61.76 fF against 51.2 fF).
-  `repair_timing -recover_power` was not tried.
+  `repair_timing -recover_power` after the eco stage's setup repair
+  saved 0.196 mW and broke setup and recovery at slow (run power-4), so it
+  is left out.
 - Power was judged at the route stage (run power-2), not at placement or
   the clock tree: sign-off's power check needs routed nets, and the flow
   has no workload activity of its own before routing.
@@ -180,7 +195,13 @@ None of them is a sign-off item; each is stated with the run that shows it.
   areas, and a long chip wire into either needs a diode on the chip's side.
   The abstract's antenna areas are the netlist's alone; the block's own
   wires between pin and gate are not stated.
-- The platform's fill rules leave Metal1 to Metal5 under the kit's 35% density minimum (run fill-16, on the layout of commit 2b8e1fe, which differs from a8bbc8a's by three clock buffers), so a chip's fill will be denser. Sign-off's extraction does not see fill; with the fill grounded, an upper bound, setup loses 0.168 ns at slow and one endpoint misses by 0.029 ns (`u_sweep.active_bank` to a bank's B_ADDR). The block's GDS holds no fill.
+- The platform's fill rules leave Metal1 to Metal5 under the kit's 35%
+  density minimum (run fill-17, on release 1.4's layout), so a chip's fill
+  will be denser. Sign-off's extraction does not see fill; with the fill
+  grounded, an upper bound, setup loses 0.179 ns at slow and still passes
+  (+0.018 ns), but hold at fast loses 0.016 ns and one endpoint misses by
+  0.006 ns (`u_sweep.lane_word_0[21]` to `u_learner_0.issue_context[6]`
+  SCD, the layout's worst hold end). The block's GDS holds no fill.
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
@@ -188,7 +209,10 @@ None of them is a sign-off item; each is stated with the run that shows it.
   release 1.4) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
   over 10,000 cells; the whole runs ran them.
-- The whole sign-off run and the release run of release 1.4 were not made (see above); DRC, LVS, IR drop, equiv and gatesim were not run on its layout. The flow's finish report reads hold -0.031 ns at fast where sign-off reads +0.010 ns (run power-3), so the layout's hold margin at fast is 10 ps.
+- The layout's hold margin at fast is 10 ps at sign-off (run
+  signoff-16); the flow's finish report reads -0.031 ns there. The eco
+  stage repairs hold to 0.05 ns before it draws every wire again, and the
+  redraw takes about 0.08 ns of it (runs repro-3 and signoff-16).
 - Release 1.2's own layout cannot be rebuilt exactly: its eco stage
   numbered its slew buffers in the order of the timer's handles (runs
   signoff-12 and repro-1).
@@ -213,6 +237,7 @@ in the table below.
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
 | Bench cases of revision 1.3 (`sparse` and `sparse_reset`, run by `scripts/bench_base.sh`) | release 1.2's RTL (`base/rtl`), on which both fail while they pass on the revision's RTL (`make bench-base`, in CI) |
 | Power report by group (`flow/scripts/power_groups.tcl`) | the activity without the SRAM pins' lines, the SRAM pins without toggles, sign-off's `power_mw` doubled, another SRAM's Liberty and a missing SPEF (`make power-report-faults`, run power-1; needs a finished sign-off run, so not in CI) |
+| Hold cell census (`scripts/hold_cells.py`) | the power grid's database, which has no hold cell (`make hold-cells-faults`), and a missing database, run once on run signoff-16's build; not in CI |
 | Build comparison (`scripts/compare_builds.py`): final DEF and GDS of two build folders, GDS dates left out | copies of a final layout with a component moved by 0.48 um, a boundary byte changed, the GDS and the DEF cut short, the DEF missing and the same file given twice, and copies that differ only in dates, which pass (`make base-compare-faults`, a step of `make signoff`) |
 | Results document (`scripts/results.py`) | eleven damaged copies of a sign-off folder (`make results-faults`, a step of `make signoff` after the results document; needs a finished sign-off run, so not in CI); all eleven caught on run signoff-7's folder with its clock reports written again in the current format |
 
@@ -257,6 +282,7 @@ The targets are listed in the table below.
 | `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
 | `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
 | `make power-report POWER_SIGNOFF=...` | Sign-off's power at the workload split into SRAMs by role (with each macro's reads and writes per cycle), clock network (buffers, gates, register clock pins), registers, port buffers, repair cells and other logic, from a finished sign-off run's parasitics and activity; fails unless the groups sum to sign-off's `power_mw` within 1% |
+| `make hold-cells` | Every hold cell of the final layout (the repairs' delay cells and hold buffers) followed to the pin that it delays, counted by repair, cell and destination (`reports/6_final.hold_cells.rpt`) |
 | `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the build comparison's planted faults, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
@@ -275,7 +301,7 @@ failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Kit-tightening script and the Yosys and OpenROAD stage scripts |
-| `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract check, antenna areas and comparison with release 1.1, interface check, fill timing, clock-net router markers, results generator, CI and sign-off scripts |
+| `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract check, antenna areas and comparison with release 1.1, interface check, fill timing, clock-net router markers, hold cell census, results generator, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes, generated sign-off results |
