@@ -12,6 +12,7 @@
 #   hold*           repair_timing -hold in the route stage
 #   sram_hold*      the route stage's delay cells at SRAM inputs
 #   eco_port_hold*  the eco stage's delay cells ahead of output port buffers
+#   eco_end_hold*   the eco stage's delay cells at ends near hold with setup to spare
 #   eco_hold*       the eco stage's hold repair
 #
 # or any other instance of a delay cell (sg13g2_dlygate*). Each one is
@@ -35,7 +36,7 @@ import sys
 import odb
 
 SCRIPT = "scripts/hold_cells.py"
-REPAIRS = ("eco_port_hold", "sram_hold", "eco_hold", "hold")
+REPAIRS = ("eco_port_hold", "eco_end_hold", "sram_hold", "eco_hold", "hold")
 
 
 def fail(message):

@@ -273,19 +273,52 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold ends that repair_timing leaves at an SRAM input get a delay cell at
-# the pin, as the macro's own hold time sets them
+# the pin, as the macro's own hold time sets them. Ends are taken from the
+# timer at every corner and judged by their cell's master, since the
+# database escapes the brackets of bused registers' names, and are listed
+# before any edit, since a path object does not outlive one.
 set delay_cell sg13g2_dlygate4sd3_1
+proc hold_ends {slack_max} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes [sta::scenes] -slack_max $slack_max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin_object [get_property $path endpoint]
+    if {[get_property $pin_object direction] ne "input"} continue
+    lappend pins [get_full_name $pin_object]
+  }
+  return [lsort -unique $pins]
+}
 set hold_cells 0
-foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin / 2}] \
-                -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+foreach pin [hold_ends [expr {$hold_margin / 2}]] {
+  if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] ne $sram_master} continue
   incr hold_cells
   insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
     -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
 }
 puts "eco: $hold_cells delay cells put at SRAM inputs"
+
+# Every wire drawn again costs hold as well as setup: the fast corner's
+# worst hold went from +0.050 ns repaired to -0.031 ns routed in the flow
+# and +0.010 ns at sign-off (runs repro-3 and power-3, commit a8bbc8a), and
+# grounded fill takes up to 0.016 ns more (run fill-17). A larger margin for
+# repair_timing -hold took setup from +0.367 to +0.114 ns before the redraw
+# (run hold-1) and still left ends under the margin. An
+# end still within end_hold_margin of hold, a register's or an SRAM's,
+# therefore gets one delay cell at its pin, only where its setup slack stays
+# above end_setup_floor, as the output ports do below. The margin is the
+# redraw's loss of 0.081 ns and a guard of 0.04 ns (run hold-2).
+set end_hold_margin 0.12
+set end_setup_floor 1.0
+set end_cells 0
+set end_skipped 0
+foreach pin [hold_ends $end_hold_margin] {
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$setup eq "INF" || $setup < $end_setup_floor} { incr end_skipped; continue }
+  incr end_cells
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+    -buffer_name eco_end_hold_$end_cells -net_name eco_end_hold_net_$end_cells
+}
+puts "eco: $end_cells delay cells put at ends within $end_hold_margin ns of hold, $end_skipped left for setup"
 
 # Output ports are timed for hold against the registers' mean clock
 # arrival, which the clock pass moves once the clock nets are drawn again:

@@ -179,7 +179,7 @@ foreach {group label} $group_names {
 
 set repair_prefixes {
   place wire fanout rebuffer max_length load_slew split
-  hold sram_hold eco_hold eco_port_hold eco_slew eco_clock
+  hold sram_hold eco_hold eco_end_hold eco_port_hold eco_slew eco_clock
 }
 foreach prefix $repair_prefixes {
   set prefix_cells($prefix) 0
