@@ -42,4 +42,4 @@ the timer's own cell.
 The 187 cells cost 0.09 mW and 0.018 ns of setup, and raise the hold
 margin at fast from 10 ps to 49 ps, over the 16 ps that grounded fill took
 in run fill-17. The 23 ends left for setup keep the repair's 0.05 ns before
-the redraw. The step became part of the eco stage (commit after f5401a0).
+the redraw. The step became part of the eco stage at commit 00bf035.

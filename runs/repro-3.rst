@@ -78,3 +78,22 @@ The equalizer's single product stage was the worst path at global route
 (``u_equalizer_1.product[34]``, -1.240 ns before repair), and the banks'
 read addresses the worst of the second repair. Repair closed both. The spare
 report reads 33 whole groups of 33 and a largest distance of 296.0 um.
+
+Commit 00bf035
+==============
+
+Commit 00bf035 adds delay cells at ends near hold to the eco stage (run
+hold-2). Both clones were checked out at it, the second again with an
+empty HOME and a bare environment, and ``make finish THREADS=4
+ROUTE_THREADS=8`` ran the eco and finish stages again in each at the same
+time (29 minutes):
+
+.. code-block:: text
+
+   6_final.def: PASS  sha256 967c2a8d345797115c5a466e923ae0443098cd3adeddde00b671c1ede8e903ed
+   6_final.gds: PASS  sha256 42ee3a388a0c812d1cdeed0ffb1add73244cbddba0990cecd55b07b941216255
+   compare_builds: PASS
+   finish: slow setup WNS 0.179  hold WNS 0.193; fast setup WNS 2.342  hold WNS 0.051
+
+The final DEF also equals that of run hold-2, built from a copy of the
+first build folder.
