@@ -662,26 +662,26 @@ LEF text and fails on a difference over 1e-4 um2.
 9 Figures of the routed block
 =============================
 
-The figures in the table below come from run signoff-16 (commit e8414d7 on
-the build of run repro-3, whose layout was built at commit a8bbc8a), the
-sign-off run of revision 1.4's base; earlier releases' are in the notes of
-their tags. The figures of each sign-off run are generated into the
+The figures in the table below come from run signoff-17 (commit 79a316e on
+the build of run repro-3, whose layout was built at commit 00bf035), the
+sign-off run of release 1.4; earlier releases' are in the notes of their
+tags. The figures of each sign-off run are generated into the
 sign-off results.
 
 +------------------------------------------+---------------------------------+
 | Figure                                   | Value                           |
 +==========================================+=================================+
-| Worst setup slack, slow corner           | +0.197 ns                       |
+| Worst setup slack, slow corner           | +0.179 ns                       |
 +------------------------------------------+---------------------------------+
 | Worst hold slack                         | met at every corner, both       |
-|                                          | modes, +0.010 ns at fast        |
+|                                          | modes, +0.049 ns at fast        |
 +------------------------------------------+---------------------------------+
 | Slew and capacitance                     | met                             |
 +------------------------------------------+---------------------------------+
-| ``clk_chan`` insertion delay and skew    | 2.717 ns and 0.569 ns at the    |
+| ``clk_chan`` insertion delay and skew    | 2.719 ns and 0.570 ns at the    |
 |                                          | slow corner                     |
 +------------------------------------------+---------------------------------+
-| Clock-pin slew, typical corner           | 116 ps                          |
+| Clock-pin slew, typical corner           | 118 ps                          |
 +------------------------------------------+---------------------------------+
 | Routing opens and shorts                 | none, LVS clean                 |
 +------------------------------------------+---------------------------------+
@@ -693,7 +693,7 @@ sign-off results.
 | Clock nets above the leaves closer than  | none                            |
 | 0.42 um to another net                   |                                 |
 +------------------------------------------+---------------------------------+
-| Power, functional workload, typical      | 91.71 mW                        |
+| Power, functional workload, typical      | 91.80 mW                        |
 +------------------------------------------+---------------------------------+
 | Static IR drop, worst rail               | 0.093%                          |
 +------------------------------------------+---------------------------------+
@@ -704,7 +704,7 @@ sign-off results.
 The chip fills Metal1 to Metal5 and TopMetal1 over the block in its merged
 GDS (specification, section 10.6). The block's GDS holds filler cells and
 routing only, and the DRC of the sign-off run does not check metal density.
-Run fill-17 filled a copy of revision 1.4's final layout (run signoff-16's)
+Run fill-18 filled a copy of release 1.4's final layout (run signoff-17's)
 by the platform's fill rules and timed it with the sign-off tool. Its
 figures are listed in the table below.
 
@@ -712,15 +712,15 @@ figures are listed in the table below.
 | Figure                                   | Value                           |
 +==========================================+=================================+
 | Metal density after fill, Metal1 to      | 26.6%, 24.7%, 28.3%, 32.3%,     |
-| Metal5 and TopMetal1, over the die       | 34.4% and 41.4%                 |
+| Metal5 and TopMetal1, over the die       | 33.9% and 41.4%                 |
 +------------------------------------------+---------------------------------+
-| Least 800 um window after fill, Metal2   | 14.3%                           |
+| Least 800 um window after fill, Metal2   | 14.4%                           |
 +------------------------------------------+---------------------------------+
-| Setup slack, slow corner, fill as        | +0.018 ns (+0.197 ns bare)      |
+| Setup slack, slow corner, fill as        | +0.026 ns (+0.179 ns bare)      |
 | grounded wires                           |                                 |
 +------------------------------------------+---------------------------------+
-| Hold slack, fast corner, fill as         | -0.006 ns at one end (+0.010 ns |
-| grounded wires                           | bare), both modes               |
+| Hold slack, fast corner, fill as         | +0.054 ns (+0.049 ns bare)      |
+| grounded wires                           |                                 |
 +------------------------------------------+---------------------------------+
 | Slew, capacitance and fanout, fill as    | met                             |
 | grounded wires                           |                                 |
@@ -733,10 +733,9 @@ to Metal5 under the kit's global minimum of 35% and Metal2 to Metal4 under
 its 25% window minimum, so the chip's own fill will be denser over the
 block than the one measured. The chip must keep at least the platform's
 spacing from fill to the block's shapes and must time the block again with
-its fill extracted. The block's hold margin at fast, 10 ps at
-``u_learner_0.issue_context[6]`` (a scan input), is smaller than the 16 ps
-that grounded fill takes from it, so the chip's timing with fill decides
-that end.
+its fill extracted. The layout before release 1.4's end-hold cells had
+10 ps of hold at fast, which grounded fill took to -6 ps (run fill-17);
+release 1.4's 49 ps hold with grounded fill.
 
 10 Late fixes in metal
 ======================

@@ -123,3 +123,13 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-16| e8414d7     | sign-off  | +0.197   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-16               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| hold-1    | e8414d7+    | eco       | +0.114   | 0         | met      | -     | not routed| 2,866,280  | Run hold-1                   |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| hold-2    | e8414d7+    | sign-off  | +0.179   | 0         | met      | -     | not run   | 2,866,280  | Run hold-2                   |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-3 H | 00bf035     | base x2   | +0.179   | 0         | +0.193   | -     | 0 markers | 2,866,280  | Run repro-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-18   | 00bf035     | fill, STA | +0.179   | 0         | met      | -     | not run   | 2,866,280  | Run fill-18                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-17| 79a316e     | sign-off  | +0.179   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-17               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

@@ -9,21 +9,28 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of revision 1.4 on its new base (run signoff-16, layout of commit a8bbc8a), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
+![Routed layout of release 1.4, revision 1.4 on its new base (run signoff-17, layout of commit 00bf035), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
 
 Release 1.3 is commit 66fb922 (runs signoff-14 and signoff-15), tagged
 `v1.3`, with `SIGNOFF PASS` and `signoff run --release` passed. It stays
 buildable from that commit.
 
-Release 1.4 is not tagged yet. Its layout, a new full-mask base of revision
-1.4 built from `rtl/` at commit a8bbc8a, was built twice into empty folders
-with equal final DEF and GDS (run repro-3). Run signoff-16, `make signoff`
-in a clean checkout of commit e8414d7 on that build, ended with
-`SIGNOFF PASS` (28 checks, the goals among them) and every own step
-passing: 91.714 mW at the workload against the goal of 97.0 mW, cell area
-639,574 um2 against 647,040 um2, setup +0.197 ns at slow and hold
-+0.010 ns at fast. The release run (`signoff run --release`) and the tag
-follow.
+Release 1.4 is the commit that records run signoff-17; `signoff run
+--release` runs on that commit before it is tagged `v1.4`. Its layout, a new
+full-mask base of revision 1.4 built from `rtl/` with the flow of commit
+00bf035, was built twice into empty folders with equal final DEF and GDS
+(run repro-3). Run signoff-17, `make signoff` in a clean checkout of commit
+79a316e on that build, ended with `SIGNOFF PASS` (28 checks, the goals
+among them) and every own step passing: 91.804 mW at the workload against
+the goal of 97.0 mW, cell area 642,617 um2 against 647,040 um2, setup
++0.179 ns at slow and hold +0.049 ns at fast.
+
+Run signoff-16 had passed the same way on the layout before commit 00bf035
+(91.714 mW, hold +0.010 ns at fast), and its release run passed too. That
+layout was not released: grounded fill took its hold at fast to -0.006 ns
+(run fill-17), and the eco stage's delay cells at ends near hold (run
+hold-2) raised the margin to 49 ps for 0.09 mW; with them every item
+passes with grounded fill (run fill-18).
 
 Release 1.4 differs from release 1.3 as follows.
 
@@ -42,38 +49,40 @@ Release 1.4 differs from release 1.3 as follows.
 - `make power-report` splits sign-off's power by group.
 
 Power at the workload, corner typ_1p20V_25C, by group (`make power-report`;
-release 1.3 from run power-1, release 1.4 from run signoff-16, which gave
-the same groups as run power-3 on the same layout):
+release 1.3 from run power-1, release 1.4 from run signoff-17):
 
 | Group | Release 1.3 (mW) | Release 1.4 (mW) | Change (mW) |
 |---|---|---|---|
 | SRAM, delay line | 16.943 | 16.943 | 0.000 |
 | SRAM, accumulator banks | 30.381 | 17.708 | -12.673 |
-| Clock network, buffers and gates | 16.039 | 14.973 | -1.066 |
+| Clock network, buffers and gates | 16.039 | 14.978 | -1.061 |
 | Register clock pins | 19.265 | 17.568 | -1.697 |
-| Registers | 10.848 | 8.683 | -2.165 |
+| Registers | 10.848 | 8.674 | -2.174 |
 | Port buffers | 0.145 | 0.147 | +0.002 |
-| Repair cells | 6.405 | 6.930 | +0.525 |
-| Other logic | 7.814 | 8.517 | +0.703 |
-| Sum of groups | 107.841 | 91.470 | -16.371 |
-| Sign-off `power_mw` | 108.068 | 91.714 | -16.354 |
+| Repair cells | 6.405 | 7.023 | +0.618 |
+| Other logic | 7.814 | 8.519 | +0.705 |
+| Sum of groups | 107.841 | 91.561 | -16.280 |
+| Sign-off `power_mw` | 108.068 | 91.804 | -16.264 |
 
 The banks' fall comes from the sweep skipping untouched groups (a bank's
 workload reads fell from 13,056 to about 9,500 and its writes from 13,316 to
 10,184 in RTL simulation, the withheld reads being about 430 of the
 reads). The registers and their clock pins fell with the equalizer's 528
 product flops, less the 131 flops of the group map. Other logic and repair
-grew with the single product stage and the read enables' new terms.
+grew with the single product stage and the read enables' new terms, and
+repair by 0.103 mW more with the eco stage's 187 delay cells at ends near
+hold.
 
 Hold cells and port delay cells that remain in release 1.4 (`make
-hold-cells` on run signoff-16's layout, `runs/signoff-16-hold-cells.rpt`;
+hold-cells` on run signoff-17's layout, `runs/signoff-17-hold-cells.rpt`;
 power from `make power-report` on the same run):
 
 | Repair | Cells | Delays | mW | Why |
 |---|---|---|---|---|
 | `repair_timing -hold` in the route stage (0.08 ns margin) and the eco stage (0.05 ns) | 1,068 | 424 scan inputs (SCD), 81 flop D pins, 9 both, 36 logic and scan inputs, 494 other logic inputs, 12 output port buffers, 12 SRAM inputs | 0.894 | Hold at fast between registers on different branches of the clock tree (skew 0.337 ns at fast, 0.569 ns at slow) with short paths between them; scan chains are stitched by place, so each SCD path is one short wire |
 | Route stage's delay cells at SRAM inputs | 360 | B_DIN 227, A_ADDR 67, B_ADDR 36, enables 30 | 0.426 | The macro's own hold time, up to 1.03 ns at slow, on inputs whose hold read below 0.3 ns at global route and whose setup slack stayed over 1.0 ns |
-| Eco stage's delay cells in front of output port buffers | 62 | output ports | 0.061 | The flow times output hold against a reference register clocked 0.22 ns after the clock's mean arrival at fast, more pessimistic than sign-off (see "Known limits"); each output within 0.2 ns of hold whose setup slack stays over 1.0 ns gets one |
+| Eco stage's delay cells at ends near hold | 187 | 82 scan inputs, 73 flop D pins, 32 SRAM inputs | 0.103 | The redraw of every wire after the eco stage's repair took about 0.08 ns of hold at fast (run repro-3); an end within 0.12 ns of hold at any corner whose setup slack is over 1.0 ns gets one (run hold-2) |
+| Eco stage's delay cells in front of output port buffers | 62 | output ports | 0.060 | The flow times output hold against a reference register clocked 0.22 ns after the clock's mean arrival at fast, more pessimistic than sign-off (see "Known limits"); each output within 0.2 ns of hold whose setup slack stays over 1.0 ns gets one |
 
 The eco stage's delay cells at SRAM inputs number none. No hold cell was
 taken out to measure what it holds; the reasons above are those of the
@@ -103,46 +112,46 @@ Commit ec3a52d changed it for revision 1.3 of the specification.
 ## Targets and results
 
 Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-16 (a clean checkout of e8414d7 on
-the build of run repro-3, whose layout was built at a8bbc8a) are generated
+and the sign-off figures of run signoff-17 (a clean checkout of 79a316e on
+the build of run repro-3, whose layout was built at 00bf035) are generated
 into the sign-off results (`doc/results.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals, equiv, rtl and gatesim among them (lock compared in the project's checkout, passes) | signoff-16 (e8414d7) |
-| Sign-off, releases 1.3, 1.2 and 1.1 | SIGNOFF PASS | SIGNOFF PASS, and `--release` passed, each | signoff-15 (a0d4f7b), signoff-13 (1898b3f), signoff-11 (0c829e8) |
-| Power at the workload, typical | at most 97.0 mW (release 1.4's goal, 10% under release 1.3) | 91.714 mW (release 1.3: 108.068 mW) | signoff-16 |
-| Cell area | at most 647,040 um2 (release 1.3's) | 639,574 um2 | signoff-16 |
-| Base rebuilt exactly | two builds of the release commit into empty folders | same final DEF and GDS; the pair built at ea0759d and carried to 2b8e1fe and a8bbc8a through the eco and finish stages, equal each time | repro-3 |
-| Netlist against revision 1.4 | proved | equiv against the resynthesized RTL and rtl against the RTL pass; gatesim runs the bench on the netlist | signoff-16 |
-| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.197 ns | signoff-16 |
-| Hold at every corner, both modes | no violation | met, worst +0.010 ns at fast | signoff-16 |
-| Slew | 1.2 ns (SDC) | met | signoff-16 |
-| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-16 |
-| Buffer at each port | every switching port | met | signoff-16 |
-| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked by the bench at every stream | signoff-16 (bench) |
-| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-16 |
-| Cells | at most 62,000 | 31,742 logic cells of the revision's synthesis (5 taps), sign-off's size check | signoff-16 |
-| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-16 |
-| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-16 |
-| Antenna data at the pins | gate and diffusion areas from the final netlist | abstract check with the areas against the final DEF passes; 70 input diodes | signoff-16 |
-| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups, all whole; every cell within 296.0 um of a whole group | signoff-16 |
-| Starting utilization | 52% (release 1.1, which set the outline) | 51.59% at the floorplan with tie cells and scan flops, judged near 52% by the floorplan check | signoff-16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, goals, equiv, rtl and gatesim among them (lock compared in the project's checkout, passes) | signoff-17 (79a316e) |
+| Sign-off, earlier layouts and releases | SIGNOFF PASS | SIGNOFF PASS, and `--release` passed, each: release 1.4's layout before its end-hold cells, releases 1.3, 1.2 and 1.1 | signoff-16 (e8414d7), signoff-15 (a0d4f7b), signoff-13 (1898b3f), signoff-11 (0c829e8) |
+| Power at the workload, typical | at most 97.0 mW (release 1.4's goal, 10% under release 1.3) | 91.804 mW (release 1.3: 108.068 mW) | signoff-17 |
+| Cell area | at most 647,040 um2 (release 1.3's) | 642,617 um2 | signoff-17 |
+| Base rebuilt exactly | two builds of the release commit into empty folders | same final DEF and GDS; the pair built at ea0759d and carried to 2b8e1fe, a8bbc8a and 00bf035 through the eco and finish stages, equal each time | repro-3 |
+| Netlist against revision 1.4 | proved | equiv against the resynthesized RTL and rtl against the RTL pass; gatesim runs the bench on the netlist | signoff-17 |
+| Channel clock, slow corner with OCV and aging | 140 MHz (7.1428 ns) | setup +0.179 ns | signoff-17 |
+| Hold at every corner, both modes | no violation | met, worst +0.049 ns at fast (`fe_sample[8]` to `in_row[8]`) | signoff-17 |
+| Slew | 1.2 ns (SDC) | met | signoff-17 |
+| Capacitance | 300 fF (SDC), the SRAM outputs' own limits | met | signoff-17 |
+| Buffer at each port | every switching port | met | signoff-17 |
+| Equalizer latency, sample to equalized output | at most 7 cycles | 6 cycles, checked by the bench at every stream | signoff-17 (bench) |
+| Sustained throughput | 560 Msample/s | 560 (`bench_msample_per_s`) | bench `test=workload`, signoff-17 |
+| Cells | at most 62,000 | 31,742 logic cells of the revision's synthesis (5 taps), sign-off's size check | signoff-17 |
+| Die area | at most 2,958,400 um2 | 2,958,303 um2 (3,274.56 x 903.42 um), core 3,254.4 x 880.7 um, release 1.1's outline taken as given | signoff-17 |
+| Abstract against release 1.1's | same outline, pins and supply pins | the same: 152 signal and 2 supply pins (`make abstract-compare`) | signoff-17 |
+| Antenna data at the pins | gate and diffusion areas from the final netlist | abstract check with the areas against the final DEF passes; 70 input diodes | signoff-17 |
+| Spare cells | 1 to 2% of the logic cells, a whole group near every cell | 528 cells in 33 groups, all whole; every cell within 296.0 um of a whole group | signoff-17 |
+| Starting utilization | 52% (release 1.1, which set the outline) | 51.59% at the floorplan with tie cells and scan flops, judged near 52% by the floorplan check | signoff-17 |
 | Global route overflow | 0 | 0 | repro-3 |
-| Router markers, antenna | 0 | 0, antenna checks pass | repro-3, signoff-16 |
-| Routing and LVS | no open or short | routing and LVS pass | signoff-16 |
-| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-16 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 104 survives (see "Known limits") | signoff-16 |
-| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | signoff-16 |
+| Router markers, antenna | 0 | 0, antenna checks pass | repro-3, signoff-17 |
+| Routing and LVS | no open or short | routing and LVS pass | signoff-17 |
+| DRC | clean | clean (0 violations, the kit's extra rules included) | signoff-17 |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 95%; control mutant 104 survives (see "Known limits") | signoff-17 |
+| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | signoff-17 |
 | Revision 1.3 cases | fail on release 1.2's RTL | `sparse` and `sparse_reset` fail on `base/rtl` and pass on `rtl` (`make bench-base`) | CI |
-| Scan | 8 chains, one domain each | 7 chains of 564 or 565 flops on clk_chan, 122 on clk_ctrl; shift simulation of 6_final.v passes | signoff-16 |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.569 ns, 2.717 ns at slow (own clock report, extracted); sign-off's clock_skew_ns 0.544 | signoff-16 |
-| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 116 ps on clk_ctrl, 86 ps on clk_chan (own report); sign-off's clocks check passes (115.74 ps) | signoff-16 |
-| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width and spacing | no fault on any of the 237 nets (clock-route check) | signoff-16 |
-| SRAM read paths and input hold (DR-5) | met at every corner | read +0.430 ns (slow), input hold +0.051 ns (fast); the equalized-sample SRAM leads a read register by 0.305 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-16 |
-| Timing with the platform's fill | none set | setup +0.018 ns, hold -0.006 ns at fast (one end), electrical met, fill as grounded wires (an upper bound) | fill-17 on release 1.4's layout |
-| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-16 |
-| Static IR drop | 3% per rail | 0.093% worst rail (1.110 mV, VSS) | signoff-16 |
+| Scan | 8 chains, one domain each | 7 chains of 564 or 565 flops on clk_chan, 122 on clk_ctrl; shift simulation of 6_final.v passes | signoff-17 |
+| Clock skew, insertion delay | 0.6 ns, 3.0 ns | 0.570 ns, 2.719 ns at slow (own clock report, extracted); sign-off's clock_skew_ns 0.545 | signoff-17 |
+| Clock-pin slew at the typical corner | 120 ps (review), 150 ps (sign-off) | 118 ps on clk_ctrl, 87 ps on clk_chan (own report); sign-off's clocks check passes (118.27 ps) | signoff-17 |
+| Clock nets above the leaves on Metal4 and Metal5 | pin-access stubs of at most 1.0 um, twice the minimum width and spacing | no fault on any of the 237 nets (clock-route check) | signoff-17 |
+| SRAM read paths and input hold (DR-5) | met at every corner | read +0.431 ns (slow), input hold +0.059 ns (fast); the equalized-sample SRAM leads a read register by 0.308 ns at slow, over the plan's 0.3 ns (own report, listed as a departure) | signoff-17 |
+| Timing with the platform's fill | none set | setup +0.026 ns, hold +0.054 ns, electrical met, fill as grounded wires (an upper bound) | fill-18 on release 1.4's layout |
+| Hand-off views against the block's timing | 10 ps | 0.1 ps at every corner, 426 arcs each | signoff-17 |
+| Static IR drop | 3% per rail | 0.093% worst rail (1.110 mV, VSS) | signoff-17 |
 
 ## Known limits
 
@@ -196,12 +205,11 @@ None of them is a sign-off item; each is stated with the run that shows it.
   The abstract's antenna areas are the netlist's alone; the block's own
   wires between pin and gate are not stated.
 - The platform's fill rules leave Metal1 to Metal5 under the kit's 35%
-  density minimum (run fill-17, on release 1.4's layout), so a chip's fill
+  density minimum (run fill-18, on release 1.4's layout), so a chip's fill
   will be denser. Sign-off's extraction does not see fill; with the fill
-  grounded, an upper bound, setup loses 0.179 ns at slow and still passes
-  (+0.018 ns), but hold at fast loses 0.016 ns and one endpoint misses by
-  0.006 ns (`u_sweep.lane_word_0[21]` to `u_learner_0.issue_context[6]`
-  SCD, the layout's worst hold end). The block's GDS holds no fill.
+  grounded, an upper bound, setup loses 0.153 ns at slow and still passes
+  (+0.026 ns), and hold at fast holds (+0.054 ns). A denser chip fill was
+  not timed. The block's GDS holds no fill.
 - The flow reads the constraints before its corners and parasitics, and
   then times output ports against a reference register clocked 0.22 ns
   after the clock's mean arrival at fast (run signoff-8). The flow is the
@@ -209,10 +217,11 @@ None of them is a sign-off item; each is stated with the run that shows it.
   release 1.4) and hides no miss.
 - The release run's DRC leaves out the kit's extra rules for a release of
   over 10,000 cells; the whole runs ran them.
-- The layout's hold margin at fast is 10 ps at sign-off (run
-  signoff-16); the flow's finish report reads -0.031 ns there. The eco
-  stage repairs hold to 0.05 ns before it draws every wire again, and the
-  redraw takes about 0.08 ns of it (runs repro-3 and signoff-16).
+- The hold margin at fast is 49 ps at sign-off (run signoff-17). The 23
+  ends that were within 0.12 ns of hold before the eco stage's redraw but
+  had under 1.0 ns of setup slack got no delay cell and rely on the
+  repair's 0.05 ns margin less what the redraw takes (about 0.08 ns in the
+  flow's reading, run repro-3); sign-off reads them all above +0.049 ns.
 - Release 1.2's own layout cannot be rebuilt exactly: its eco stage
   numbered its slew buffers in the order of the timer's handles (runs
   signoff-12 and repro-1).
@@ -260,7 +269,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and passed, 8 of 8 steps, at commit 9c364ab in 1,130 s.
+passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 8 of 8 steps, at commit 79a316e in 859 s.
 
 ## Build
 
