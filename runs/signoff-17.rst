@@ -107,3 +107,22 @@ ends near hold (0.103 mW) and 62 in front of output port buffers
 The figures (``runs/signoff.csv``), results document, report excerpts,
 layout picture and picture of the spare groups of this run are committed
 with it.
+
+Release run
+===========
+
+``signoff run signoff/prml_adapt.toml --release -j 8`` then ran in the same
+clone, pulled forward to commit 9ebcad6, which records this run, on the
+same build, and ended with ``SIGNOFF PASS``. Its DRC leaves out the kit's
+extra rules, which it does for a release of over 10,000 cells:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 473 s
+   PASS  lvs          10 of 10 items passed, 638 s
+   PASS  drc          3 of 3 items passed, 719 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS prml_adapt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Commit 9ebcad6 is tagged ``v1.4``.

@@ -15,8 +15,8 @@ Release 1.3 is commit 66fb922 (runs signoff-14 and signoff-15), tagged
 `v1.3`, with `SIGNOFF PASS` and `signoff run --release` passed. It stays
 buildable from that commit.
 
-Release 1.4 is the commit that records run signoff-17; `signoff run
---release` runs on that commit before it is tagged `v1.4`. Its layout, a new
+Release 1.4 is commit 9ebcad6 (run signoff-17), tagged `v1.4`, with
+`SIGNOFF PASS` and `signoff run --release` passed (29 checks). Its layout, a new
 full-mask base of revision 1.4 built from `rtl/` with the flow of commit
 00bf035, was built twice into empty folders with equal final DEF and GDS
 (run repro-3). Run signoff-17, `make signoff` in a clean checkout of commit
