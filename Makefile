@@ -42,10 +42,11 @@ export SYNTH_DIR    := $(BUILD)
 export KIT_TECH_LEF := $(KIT)/sg13g2_tech.lef
 export KIT_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export KIT_SLOW_LIB := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib
-export SDC_FUNC     := constraints/$(DESIGN)_func.sdc
+# The flow closes the layout at the 150 MHz grade
+export SDC_FUNC     := constraints/$(DESIGN)_150_func.sdc
 export SIGNOFF_ROLE := slow
 
-SDC_FILES    := $(SDC_FUNC) constraints/$(DESIGN)_common.sdc /opt/signoff/sdc.tcl
+SDC_FILES    := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 STAGE_VIEWS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SLOW_LIB) $(SRAM_VIEWS) $(SDC_FILES)
 
 # ----------------------------------------------------------------------------

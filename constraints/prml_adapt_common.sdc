@@ -2,6 +2,12 @@
 # prml_adapt_common.sdc : ports, derates and crossings of every mode
 # =============================================================================
 
+# The grade's file sets chan_period_ns, the channel clock's period, which
+# bounds every crossing and reset path below in both modes
+if {![info exists chan_period_ns]} {
+  error "chan_period_ns is not set: source a grade's constraints first"
+}
+
 # Clocks stay ideal until the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -88,7 +94,7 @@ set_output_delay {*}$ctrl_edge -min 0.0 [get_ports {scan_out[7]}]
 # two-flop synchronizers, or in test mode go straight to the flops. Their
 # delay is bounded to one channel period and their removal is not timed.
 set reset_ports [get_ports {rst_chan_n rst_ctrl_n}]
-set_max_delay -ignore_clock_latency 7.1428 -from $reset_ports
+set_max_delay -ignore_clock_latency $chan_period_ns -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # -----------------------------------------------------------------------------
@@ -101,21 +107,21 @@ set crossing u_register_crossing
 # two-flop synchronizers. Their delay is bounded to one channel period so
 # that the request never overtakes its held data.
 set chan_sync_inputs [get_pins [list $crossing.u_controller_up_sync.stage1/D $crossing.u_request_sync.stage1/D]]
-set_max_delay -ignore_clock_latency 7.1428 -from [get_clocks clk_ctrl] -to $chan_sync_inputs
+set_max_delay -ignore_clock_latency $chan_period_ns -from [get_clocks clk_ctrl] -to $chan_sync_inputs
 set_false_path -hold -from [get_clocks clk_ctrl] -to $chan_sync_inputs
 
 # Request operation, register and data are held while request and
 # acknowledge are both low, so the channel samples them stable once the
 # synchronized request arrives. One channel period bounds their skew.
 set held_request [get_pins $crossing.request_*/CLK]
-set_max_delay -ignore_clock_latency 7.1428 -from $held_request -to [get_clocks clk_chan]
+set_max_delay -ignore_clock_latency $chan_period_ns -from $held_request -to [get_clocks clk_chan]
 set_false_path -hold -from $held_request -to [get_clocks clk_chan]
 
 # The STATUS clear bits are held in the decoder from the data word until the
 # acknowledge, and the channel uses them only with its write strobe, which
 # follows the synchronized request. They are bounded like the request data.
 set held_status [get_pins u_config_decoder.status_clear*/CLK]
-set_max_delay -ignore_clock_latency 7.1428 -from $held_status -to [get_clocks clk_chan]
+set_max_delay -ignore_clock_latency $chan_period_ns -from $held_status -to [get_clocks clk_chan]
 set_false_path -hold -from $held_status -to [get_clocks clk_chan]
 
 # -----------------------------------------------------------------------------
@@ -125,14 +131,14 @@ set_false_path -hold -from $held_status -to [get_clocks clk_chan]
 # The channel's up level and the acknowledge reach the controller through
 # two-flop synchronizers, bounded like the opposite direction.
 set ctrl_sync_inputs [get_pins [list $crossing.u_channel_up_sync.stage1/D $crossing.u_acknowledge_sync.stage1/D]]
-set_max_delay -ignore_clock_latency 7.1428 -from [get_clocks clk_chan] -to $ctrl_sync_inputs
+set_max_delay -ignore_clock_latency $chan_period_ns -from [get_clocks clk_chan] -to $ctrl_sync_inputs
 set_false_path -hold -from [get_clocks clk_chan] -to $ctrl_sync_inputs
 
 # The read snapshot freezes once the request is seen and stays until the
 # acknowledge falls, so the controller reads it stable after the
 # synchronized acknowledge. One channel period bounds its skew.
 set held_read [get_pins $crossing.read_snapshot*/CLK]
-set_max_delay -ignore_clock_latency 7.1428 -from $held_read -to [get_clocks clk_ctrl]
+set_max_delay -ignore_clock_latency $chan_period_ns -from $held_read -to [get_clocks clk_ctrl]
 set_false_path -hold -from $held_read -to [get_clocks clk_ctrl]
 
 # -----------------------------------------------------------------------------

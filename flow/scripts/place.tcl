@@ -19,6 +19,38 @@ set density 0.60
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Read registers at the SRAM pins
+# ----------------------------------------------------------------------------
+
+# The placer left the registers that take A_DOUT up to 300 um from the pins
+# along the SRAM's 700 um edge (55 fF on the equalized SRAM's A_DOUT[24]),
+# and that wire is the largest part of the read path that binds at 150 MHz.
+# Each read register goes in front of its own A_DOUT pin, beyond the row
+# kept free along the pin edge. Bank 0 and the raw SRAM face north (MX).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set read_offset [expr {round(6.0 * $dbu)}]
+set pinned 0
+foreach name $sram_names {
+  set sram   [$block findInst $name]
+  set facing [expr {[$sram getOrient] eq "MX" ? 1 : -1}]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$facing > 0 ? [$box yMax] + $read_offset : [$box yMin] - $read_offset}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] findITerm CLK] eq "NULL"} continue
+      set register [$load getInst]
+      set width [[$register getMaster] getWidth]
+      $register setLocation [expr {$x - $width / 2}] $y
+      incr pinned
+    }
+  }
+}
+puts "place: $pinned read registers moved in front of their SRAM pins"
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
