@@ -119,7 +119,7 @@ module prml_adapt #(
 
   logic                     ctx_update_valid;
   logic [31:0]              ctx_context;
-  logic [31:0]              ctx_target;
+  logic [35:0]              ctx_error;
   logic [31:0]              ctx_sample;
 
   // --------------------------------------------------------------------------
@@ -248,7 +248,7 @@ module prml_adapt #(
     .target_gain       (cfg_target_gain),
     .ctx_update_valid  (ctx_update_valid),
     .ctx_context       (ctx_context),
-    .ctx_target        (ctx_target),
+    .ctx_error         (ctx_error),
     .ctx_sample        (ctx_sample)
   );
 
@@ -264,8 +264,7 @@ module prml_adapt #(
     .dl_raw_prev1     (dl_raw_prev1),
     .dl_raw_prev2     (dl_raw_prev2),
     .ctx_update_valid (ctx_update_valid),
-    .ctx_target       (ctx_target),
-    .ctx_sample       (ctx_sample),
+    .ctx_error        (ctx_error),
     .preset_strobe    (cfg_preset_strobe),
     .preset_lane      (cfg_tap_lane),
     .preset_tap       (cfg_tap_select),

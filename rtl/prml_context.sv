@@ -13,7 +13,7 @@ module prml_context (
   input  logic [7:0]  target_gain,
   output logic        ctx_update_valid,
   output logic [31:0] ctx_context,
-  output logic [31:0] ctx_target,
+  output logic [35:0] ctx_error,
   output logic [31:0] ctx_sample
 );
 
@@ -28,6 +28,7 @@ module prml_context (
   logic [3:0][3:0]   weight;
   logic [31:0]       context_next;
   logic [31:0]       target_next;
+  logic [3:0][8:0]   error_next;
 
   // decisions[b] is d[4m-4+b] for row m
   assign decisions = {dl_decision, dl_decision_prev};
@@ -94,16 +95,25 @@ module prml_context (
     end
   end
 
+  // The trainer's error is formed here, a stage ahead of the trainer, so
+  // that its subtract stays off the path from the sample register across
+  // the block into the trainer's step shifter
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      error_next[i] = $signed(dl_eq[8*i +: 8]) - $signed(target_next[8*i +: 8]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_update_valid <= 1'b0;
       ctx_context      <= '0;
-      ctx_target       <= '0;
+      ctx_error        <= '0;
       ctx_sample       <= '0;
     end else begin
       ctx_update_valid <= dl_row_valid;
       ctx_context      <= context_next;
-      ctx_target       <= target_next;
+      ctx_error        <= error_next;
       ctx_sample       <= dl_eq;
     end
   end

@@ -45,17 +45,21 @@ module prml_delay_line (
   // Row addresses
   // --------------------------------------------------------------------------
 
-  // row_count holds m after edge m. The read addresses the row whose
-  // decision word is captured at the coming edge.
+  // row_count holds m after edge m, and eq_address m - 5. The read addresses
+  // the row whose decision word is captured at the coming edge.
+  // eq_address counts on its own from 251, rather than subtracting 5 from
+  // row_count, to take one adder off the paths into the row status and the
+  // read address, which bind at 150 MHz.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_count <= '0;
+      row_count  <= '0;
+      eq_address <= 8'd251;
     end else begin
-      row_count <= row_count + 8'd1;
+      row_count  <= row_count + 8'd1;
+      eq_address <= eq_address + 8'd1;
     end
   end
 
-  assign eq_address   = row_count - 8'd5;
   assign read_address = eq_address - decision_delay;
 
   // --------------------------------------------------------------------------

@@ -14,8 +14,7 @@ module prml_tap_trainer #(
   input  logic [31:0]            dl_raw_prev1,
   input  logic [31:0]            dl_raw_prev2,
   input  logic                   ctx_update_valid,
-  input  logic [31:0]            ctx_target,
-  input  logic [31:0]            ctx_sample,
+  input  logic [35:0]            ctx_error,
   input  logic                   preset_strobe,
   input  logic [1:0]             preset_lane,
   input  logic [3:0]             preset_tap,
@@ -61,11 +60,12 @@ module prml_tap_trainer #(
     end
   end
 
-  // The error is shifted and signed for each tap ahead of its register, to
-  // keep the shifter and the sign select out of the accumulator loop
+  // The error, formed by the context unit, is shifted and signed for each
+  // tap ahead of its register, to keep the shifter and the sign select out
+  // of the accumulator loop
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      error[i]     = $signed(ctx_sample[8*i +: 8]) - $signed(ctx_target[8*i +: 8]);
+      error[i]     = ctx_error[9*i +: 9];
       step_next[i] = $signed(error[i]) >>> mu_shift;
       for (int k = 0; k < TAPS; k++) begin
         operand_next[i*TAPS+k] = {step_next[i][8], step_next[i]} ^ {10{~sign_aligned[8+i-k]}};

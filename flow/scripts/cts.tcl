@@ -321,8 +321,11 @@ proc by_distance {x y first second} {
 # and hold at the write port. The highest net whose predicted lead stays
 # within lead_target is taken. Leads are predicted at the slow corner from
 # the leaf buffer's own delay, and came out up to 0.05 ns larger, so the
-# target keeps 0.1 ns from the limit.
-set lead_target 0.2
+# target keeps 0.1 ns from the limit. At 150 MHz the read needs the larger
+# lead: with its read registers at the pins and no lead, the raw SRAM's
+# A_CLK arrived 0.19 ns after their clock pins, derates and reconvergence
+# counted, and its read kept +0.07 ns at the tree stage (run t1).
+set lead_target 0.3
 set read_clocks {}
 foreach name $sram_names {
   set inst [$block findInst $name]
@@ -508,9 +511,9 @@ foreach gate $gates {
 remove_idle_buffers
 estimate_parasitics -placement
 
-# No SRAM is clocked more than 0.3 ns ahead of any of its read registers.
+# No SRAM is clocked more than 0.4 ns ahead of any of its read registers.
 # The slow corner has the largest lead.
-set lead_limit 0.3
+set lead_limit 0.4
 set faults {}
 foreach name $sram_names {
   set inst  [$block findInst $name]
