@@ -63,7 +63,7 @@
       "+test=write_reset",
       "+test=forwarding,group_edges,group_overrun,group_learn,group_reset",
       "+test=delay",
-      "+test=learn_enable",
+      "+test=learn_enable,learn_off_swap",
       "+test=overrun,sparse",
       "+test=epoch_length,bank_swap",
       "+test=gaps",

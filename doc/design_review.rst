@@ -232,18 +232,25 @@ select, because the single select crossed the strip to all eight banks and
 failed setup with the chip's fill at the kit's density (run fill-19). The
 change moves no function at the ports, so a fault shows only as a wrong
 level or a missed timing. The risks are listed in the table below with the
-case or run that answers each.
+case or run that answers each. The case ``learn_off_swap`` runs in the
+bench entry that begins with ``test=learn_enable``. A failed assertion
+stops its bench run, which then fails.
 
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | ID    | Severity | Risk                                     | Answer                                   | Covered by                    |
 +=======+==========+==========================================+==========================================+===============================+
-| R5-1  | high     | The copy lags the swap by one edge, so a | The sweep issues its first read at the   | ``bank_swap``, with swaps at  |
-|       |          | sweep read, clear or lane-word capture   | third edge after the swap and clears     | the last update of an epoch   |
-|       |          | just after the swap at the last update   | only words that it has read, and the     | and a swap delayed by an      |
-|       |          | of an epoch goes to the bank that takes  | copy loads at the first edge. The first  | overrun; it fails with the    |
-|       |          | updates.                                 | SRAM read comes at the eighth edge,      | copy eight edges late. A lag  |
-|       |          |                                          | since no decision stream touches group   | of two to seven edges fails   |
-|       |          |                                          | 0.                                       | no case.                      |
+| R5-1  | high     | The copy lags the swap by one edge, so a | The sweep issues its first read at the   | ``sweep_bank_one_edge`` fails |
+|       |          | sweep read, clear or lane-word capture   | third edge after the swap and clears     | 9 of the 12 bench runs with   |
+|       |          | just after the swap at the last update   | only words that it has read, and the     | the copy two or three edges   |
+|       |          | of an epoch goes to the bank that takes  | copy loads at the first edge. No         | late, and the sign-off fault  |
+|       |          | updates.                                 | decision stream touches group 0, so the  | lags it by two.               |
+|       |          |                                          | first SRAM read comes at the eighth      | ``sweep_bank_in_use`` alone   |
+|       |          |                                          | edge. Two assertions in each learner     | fails them at a lag of eight  |
+|       |          |                                          | hold the copy to the active bank,        | edges, not seven, as the      |
+|       |          |                                          | sweep_bank_in_use at every sweep read,   | level checks do. Without the  |
+|       |          |                                          | clear and lane-word capture, and         | assertions a lag of two edges |
+|       |          |                                          | sweep_bank_one_edge at every edge but    | fails no run.                 |
+|       |          |                                          | the first after a swap.                  |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | R5-2  | high     | A channel reset close to a swap leaves   | The copy has the active bank's reset,    | ``bank_swap``, with resets 2  |
 |       |          | the copy on the old bank.                | and the lane clock runs through the      | and 9 edges after a swap.     |
@@ -252,14 +259,22 @@ case or run that answers each.
 |       |          |                                          |                                          | it loads at the clear's first |
 |       |          |                                          |                                          | edge, so no case can fail it. |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
-| R5-3  | medium   | The lane clock is stopped at a swap made | sweep_busy opens the lane clock from the | Reasoning only. No case was   |
-|       |          | with learning off, after an overrun, so  | first edge after the swap to the end of  | checked for a swap made with  |
-|       |          | the copy keeps the old bank.             | the sweep, and the copy loads then.      | learning off.                 |
+| R5-3  | medium   | The lane clock is stopped at a swap made | sweep_busy opens the lane clock from the | ``learn_off_swap``, which     |
+|       |          | with learning off, after an overrun, so  | first edge after the swap to the end of  | fails at its second table     |
+|       |          | the copy keeps the old bank.             | the sweep, and the copy loads then.      | when the copy loads only      |
+|       |          |                                          |                                          | while learning is on. No      |
+|       |          |                                          |                                          | other run fails then, and     |
+|       |          |                                          |                                          | ``sweep_bank_one_edge`` fires |
+|       |          |                                          |                                          | in that run too.              |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
-| R5-4  | medium   | Synthesis merges the four copies into    | Each copy runs on its own learner's      | The synthesis netlist of the  |
-|       |          | one flop, which fans out as before.      | gated clock; on the free clock Yosys     | new base holds the four       |
-|       |          |                                          | merged them.                             | copies; setup at slow in run  |
-|       |          |                                          |                                          | signoff-18                    |
+| R5-4  | medium   | Synthesis merges the four copies into    | The copy's register carries the keep     | The target                    |
+|       |          | one flop, which fans out as before.      | attribute. With the four copies moved to | ``check-bank-copies`` counts  |
+|       |          |                                          | one shared clock, Yosys kept four with   | the four flops in the         |
+|       |          |                                          | the attribute and merged them into one   | synthesized netlist, and      |
+|       |          |                                          | without it. In each learner Yosys still  | ``check-bank-copies-faults``  |
+|       |          |                                          | merges issue_bank, which has the same    | shows it failing on a copy    |
+|       |          |                                          | input, clock and reset, into the copy,   | with one flop. Setup at slow  |
+|       |          |                                          | as it did in release 1.5.                | in run signoff-18.            |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | R5-5  | medium   | The chip fills denser or closer than the | The specification (section 10.6) hands   | Run fill-20 on the new base;  |
 |       |          | block was timed with.                    | the chip the rules that the block was    | the setup goal in run         |

@@ -1712,10 +1712,55 @@ def run_bank_swap(taps):
     return run
 
 
+def run_learn_off_swap(taps):
+    """Swap that an overrun delays, made with learning off and the lane
+    clocks stopped, then one epoch with learning on again."""
+    run = Run("learn_off_swap", taps, 121)
+    run.configure(control=2, mu_shift=4, gain=192, delay=16, length=512)
+    run.write(STATUS, 1)
+    run.level_ready(0)
+
+    # epoch 2 ends while the sweep of epoch 1 is held, and some late
+    # updates follow it into the same bank
+    segment = random_epoch(run)
+    swap_edge = len(segment) - 1 + 6 + 16 + 4
+    segment.burst(updates_to_rows(512) + 40)
+    run.stream(segment, ready=lambda e: 0 if e >= swap_edge - 8 else 1)
+    assert len(run.channel.tables) == 1 and run.channel.overrun and run.channel.epoch_ended
+
+    # The learners drain before the sweep is released, so only sweep_busy
+    # opens their clocks after the delayed swap
+    run.write(CONTROL, 0, comment="learning off with the swap pending")
+    run.idle(40)
+    assert not run.channel.learn
+    run.level_ready(1)
+    run.wait_tables()
+    tables = run.channel.tables
+    assert len(tables) == 2 and run.channel.active == 0
+
+    # A sweep of the bank that the swap made active reads the words that
+    # the first sweep cleared, which give the nominal levels
+    learned = [k for k in range(256) if tables[1][k] != nominal_level(k, 192)]
+    assert len(learned) >= 32, len(learned)
+    run.read(STATUS, 1)
+    run.read(UPDATE_COUNT, 4)
+
+    run.write(CONTROL, 2, comment="learning on again")
+    run.stream(random_epoch(run))
+    run.wait_tables()
+    assert len(tables) == 3 and run.channel.active == 1
+    assert sum(tables[2][k] != nominal_level(k, 192) for k in range(256)) >= 32
+    run.read(STATUS, 1)
+    run.read(EPOCH_COUNT, 1)
+    run.end()
+    return run
+
+
 RUNS = (run_workload, run_reset_chan, run_reset_ctrl, run_reset_phases, run_write_reset,
         run_forwarding, run_delay, run_learn_enable, run_overrun, run_epoch_length,
         run_gaps, run_registers, run_sparse, run_sparse_reset, run_group_edges,
-        run_group_overrun, run_group_learn, run_group_reset, run_bank_swap)
+        run_group_overrun, run_group_learn, run_group_reset, run_bank_swap,
+        run_learn_off_swap)
 
 
 def main():
@@ -1750,7 +1795,7 @@ def main():
                 other = run_overrun(taps, latency=20).files()
                 assert other["lvl"] == files["lvl"] and other["prog"] == files["prog"], \
                     "overrun tables depend on the sweep latency"
-            print("%-13s taps %d  %6d edges  %2d tables" % (run.name, taps, len(run.stimulus),
+            print("%-14s taps %d  %6d edges  %2d tables" % (run.name, taps, len(run.stimulus),
                                                             len(run.channel.tables)))
 
 

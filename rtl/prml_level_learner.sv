@@ -248,8 +248,11 @@ module prml_level_learner (
   // than the third edge after a swap and clears only words that it has
   // read, and its lane word is taken later still, so the copy has caught up
   // whenever it is used. It runs on the lane clock, which sweep_busy keeps
-  // running from the first edge after a swap, and which keeps the four
-  // copies apart in synthesis; on the free clock they would be merged.
+  // running from the first edge after a swap.
+  //
+  // Yosys merges flops with equal inputs, so the keep attribute holds the
+  // four copies apart whatever clock they share.
+  (* keep *)
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_bank <= 1'b0;
@@ -308,5 +311,23 @@ module prml_level_learner (
   // --------------------------------------------------------------------------
 
   assign sweep_word = sweep_bank ? read_word_0 : read_word_1;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The checks are off only while the channel reset is asserted, so from
+  // random initial values they can fail before the bench's first reset.
+
+  // Copy in use, with the lane word taken two edges after its read
+  sweep_bank_in_use: assert property (@(posedge clk) disable iff (!rst_n)
+    (sweep_read | sweep_clear | $past(sweep_read, 2)) |-> sweep_bank == active_bank)
+    else $error("sweep_bank differs from active_bank at a sweep read, clear or lane word");
+
+  // The copy must match from the second edge after a swap. This also fails a
+  // copy that lags further but is still in time for the sweep's first read.
+  sweep_bank_one_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    $stable(active_bank) |-> sweep_bank == active_bank)
+    else $error("sweep_bank lags active_bank by more than one edge");
 
 endmodule
