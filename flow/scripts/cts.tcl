@@ -568,6 +568,36 @@ unset_case_analysis $test_controls
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_controls
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# repair_timing strings rebuffer cells into chains on some paths and then
+# fails on them: 42 sg13g2_buf_1 in a row from u_sweep.lane_word_2 to
+# pair_sum_23_less left this stage at -1.06 ns in run t3, and removing the
+# 205 chained rebuffers alone took it to -0.43 ns. Every rebuffer whose one
+# load is another rebuffer goes, with that load, and setup is repaired
+# again without new buffers.
+proc rebuffer_chains {} {
+  set rebuffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]] && [is_clock_buffer $inst]} { dict set rebuffers $inst 1 }
+  }
+  set chained {}
+  foreach inst [dict keys $rebuffers] {
+    set loads [loads [output_net $inst]]
+    if {[llength $loads] == 1 && [dict exists $rebuffers [[lindex $loads 0] getInst]]} {
+      dict set chained [$inst getName] 1
+      dict set chained [[[lindex $loads 0] getInst] getName] 1
+    }
+  }
+  return [dict keys $chained]
+}
+
+set chained [rebuffer_chains]
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  puts "cts: [llength $chained] rebuffers in chains removed"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -global -left 1 -right 1
