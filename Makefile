@@ -46,6 +46,13 @@ export KIT_SLOW_LIB := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib
 export SDC_FUNC     := constraints/$(DESIGN)_150_func.sdc
 export SIGNOFF_ROLE := slow
 
+# Grade that the clock report, the interface check and the fill timing
+# judge: 150 (configuration prml_adapt_150) or 140 (prml_adapt)
+GRADE      ?= 150
+GRADE_TAG  := $(if $(filter 150,$(GRADE)),_150,$(if $(filter 140,$(GRADE)),,$(error GRADE is 140 or 150, not $(GRADE))))
+GRADE_NAME := $(DESIGN)$(GRADE_TAG)
+GRADE_SDC  := constraints/$(GRADE_NAME)_func.sdc
+
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 STAGE_VIEWS  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SLOW_LIB) $(SRAM_VIEWS) $(SDC_FILES)
 
@@ -281,34 +288,47 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sp
 # Clock checks
 # ----------------------------------------------------------------------------
 
-# Skew, insertion, clock-pin slew and SRAM clocking, one session a corner.
-# CLOCK_STAGE=5_cts reads the tree stage with estimated wires.
-CLOCK_STAGE ?= $(FINAL)
+# Skew, insertion, clock-pin slew and SRAM clocking, one session a corner,
+# read with the grade's functional SDC. The 140 MHz grade writes
+# clock_CORNER.rpt, which the results document reads, and the 150 MHz grade
+# clock_150_CORNER.rpt. CLOCK_STAGE=5_cts reads the tree stage with
+# estimated wires.
+CLOCK_STAGE   ?= $(FINAL)
+CLOCK_REPORTS := $(REPORTS)/clock$(GRADE_TAG)
 
 clock-report: $(BUILD)/$(CLOCK_STAGE).odb $(TYP_VIEWS) $(FAST_VIEWS)
+	@mkdir -p $(LOGS)
+	@echo "clock-report: grade $(GRADE), $(GRADE_SDC)"
 	@failed=0; \
 	for corner in slow typ fast; do \
-	  CORNER=$$corner STAGE=$(CLOCK_STAGE) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
-	    > $(LOGS)/clock_$$corner.log 2>&1 || failed=1; \
-	  sed -n '/^Clock report/,/^PASS\|^FAIL/p' $(LOGS)/clock_$$corner.log; \
-	  grep -q '^PASS' $(REPORTS)/clock_$$corner.rpt 2>/dev/null || failed=1; \
+	  rm -f $(CLOCK_REPORTS)_$$corner.rpt; \
+	  CORNER=$$corner STAGE=$(CLOCK_STAGE) SDC_FUNC=$(GRADE_SDC) CLOCK_REPORT=$(CLOCK_REPORTS)_$$corner.rpt \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl \
+	    > $(LOGS)/clock$(GRADE_TAG)_$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^Clock report/,/^PASS\|^FAIL/p' $(LOGS)/clock$(GRADE_TAG)_$$corner.log; \
+	  grep -q '^PASS' $(CLOCK_REPORTS)_$$corner.rpt 2>/dev/null || failed=1; \
 	done; \
-	test $$failed -eq 0 || { echo "clock-report: limits missed, see $(REPORTS)/clock_*.rpt"; exit 1; }
+	test $$failed -eq 0 || { echo "clock-report: limits missed, see $(CLOCK_REPORTS)_*.rpt"; exit 1; }
 
 # The clock report's DR-5 items seen to fail on the layout read against
-# faulty constraints: a channel period of 6.5 ns (read setup, slow corner)
-# and 0.5 ns of hold uncertainty on clk_chan (input hold, fast corner)
-CLOCK_FAULTS := $(BUILD)/faults/clock_report
+# faulty copies of the grade's constraints: a channel period of 6.0 ns in
+# the grade's file (read setup, slow corner) and 0.5 ns of hold uncertainty
+# on clk_chan added to the functional file (input hold, fast corner). The
+# period is cut well below both grades, because 6.5 ns left release 1.5's
+# eq SRAM read at only -0.089 ns, a margin that a layout closed at 150 MHz
+# would erase.
+CLOCK_FAULTS       := $(BUILD)/faults/clock_report/$(GRADE_NAME)
+CLOCK_FAULT_PERIOD := 6.0
 
 clock-report-faults: $(BUILD)/$(CLOCK_STAGE).odb
 	@rm -rf $(CLOCK_FAULTS); mkdir -p $(CLOCK_FAULTS)/setup $(CLOCK_FAULTS)/hold
-	@cp constraints/$(DESIGN)_*.sdc $(CLOCK_FAULTS)/setup; cp constraints/$(DESIGN)_*.sdc $(CLOCK_FAULTS)/hold
-	@sed -i 's/-name clk_chan -period 7.1428 /-name clk_chan -period 6.5 /' $(CLOCK_FAULTS)/setup/$(DESIGN)_func.sdc
-	@grep -q 'clk_chan -period 6.5 ' $(CLOCK_FAULTS)/setup/$(DESIGN)_func.sdc
-	@echo 'set_clock_uncertainty -hold 0.5 [get_clocks clk_chan]' >> $(CLOCK_FAULTS)/hold/$(DESIGN)_func.sdc
+	@cp constraints/*.sdc $(CLOCK_FAULTS)/setup; cp constraints/*.sdc $(CLOCK_FAULTS)/hold
+	@sed -i 's/^set chan_period_ns .*/set chan_period_ns $(CLOCK_FAULT_PERIOD)/' $(CLOCK_FAULTS)/setup/$(GRADE_NAME)_grade.sdc
+	@grep -qx 'set chan_period_ns $(CLOCK_FAULT_PERIOD)' $(CLOCK_FAULTS)/setup/$(GRADE_NAME)_grade.sdc
+	@echo 'set_clock_uncertainty -hold 0.5 [get_clocks clk_chan]' >> $(CLOCK_FAULTS)/hold/$(GRADE_NAME)_func.sdc
 	@for case in setup:slow:'read setup slack -' hold:fast:'input hold slack -'; do \
 	  IFS=: read name corner expected <<< "$$case"; \
-	  if CORNER=$$corner STAGE=$(CLOCK_STAGE) SDC_FUNC=$(CLOCK_FAULTS)/$$name/$(DESIGN)_func.sdc \
+	  if CORNER=$$corner STAGE=$(CLOCK_STAGE) SDC_FUNC=$(CLOCK_FAULTS)/$$name/$(GRADE_NAME)_func.sdc \
 	     CLOCK_REPORT=$(CLOCK_FAULTS)/$$name/clock_$$corner.rpt \
 	     $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl > $(CLOCK_FAULTS)/$$name/run.log 2>&1; then \
 	    echo "clock-report-faults: $$name case passed the clock report"; exit 1; fi; \
@@ -430,18 +450,21 @@ power-sources: $(BUILD)/3_pdn.odb $(SCRIPTS)/power_sources.tcl
 
 .PHONY: views interface-check
 
-# GDS, abstract, netlist, standalone SDC of both modes, and Liberty and SPEF
-# for each corner. VIEWS_SOURCE=4_scan VIEWS_EARLY=1 gives early views from
-# placement, with ideal clocks, no SPEF and no GDS.
+# GDS, abstract, netlist, standalone SDC of both modes at both grades, and
+# Liberty and SPEF for each corner. The Liberty views are one set for both
+# grades, written with the flow's functional SDC (the 150 MHz grade).
+# VIEWS_SOURCE=4_scan VIEWS_EARLY=1 gives early views from placement, with
+# ideal clocks, no SPEF and no GDS.
 VIEWS_SOURCE  ?= $(FINAL)
 VIEWS_EARLY   ?=
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_RCX     := $(PLATFORM)/IHP_rcx_patterns.rules
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
+VIEWS_GRADES  := $(DESIGN) $(DESIGN)_150
 VIEWS_SRAM    := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_MASTER)_$(corner).lib)
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS_SDC     := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(grade)_$(mode).sdc))
 VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
                    $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN)_$(corner).spef))
 VIEWS_GDS     := $(if $(VIEWS_EARLY),,$(VIEWS_DIR)/$(DESIGN).gds)
@@ -498,24 +521,27 @@ $(CORNER_VIEWS): $(STAMPS)/views.sum
 	$(call openroad_stage,views_$*,views_corner.tcl)
 	@tail -2 $(LOGS)/views_$*.log
 
-# One session a mode, after the corners, whose SPEF places the reference pins
-$(VIEWS_SDC): export VIEWS_MODE = $*
-$(VIEWS_SDC): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/views.sum $(VIEWS_TIMING)
+# One session a grade and mode, after the corners, whose SPEF places the
+# reference pins
+$(VIEWS_SDC): export VIEWS_CONSTRAINTS = $*
+$(VIEWS_SDC): $(VIEWS_DIR)/%.sdc: $(STAMPS)/views.sum $(VIEWS_TIMING)
 	$(call openroad_stage,views_$*,views.tcl)
 
 # Each Liberty view timed at its ports against the final netlist and SPEF of
-# its corner. INTERFACE_VIEWS takes views from elsewhere, for example a faulty copy.
+# its corner with the grade's functional SDC, and the grade's standalone SDC
+# read alone. INTERFACE_VIEWS takes views from elsewhere, for example a faulty copy.
 STA             ?= sta
 INTERFACE_VIEWS ?= $(VIEWS_DIR)
-INTERFACE_WORK  ?= $(REPORTS)/interface
+INTERFACE_WORK  ?= $(REPORTS)/interface$(GRADE_TAG)
+INTERFACE_SDC   := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(GRADE_NAME)_$(mode).sdc)
 
-interface-check: $(foreach corner,$(VIEWS_CORNERS),$(INTERFACE_VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS_SDC)
+interface-check: $(foreach corner,$(VIEWS_CORNERS),$(INTERFACE_VIEWS)/$(DESIGN)_$(corner).lib) $(INTERFACE_SDC)
 	@mkdir -p $(INTERFACE_WORK)
 	@failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  rm -f $(INTERFACE_WORK)/block_$$corner.arcs $(INTERFACE_WORK)/interface_$$corner.rpt; \
 	  for side in block view; do \
-	    CORNER=$$corner INTERFACE_SIDE=$$side INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) \
+	    CORNER=$$corner INTERFACE_SIDE=$$side INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) SDC_FUNC=$(GRADE_SDC) \
 	      $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/interface_check.tcl \
 	      > $(INTERFACE_WORK)/$${side}_$$corner.log 2>&1 || { failed=1; break; }; \
 	  done; \
@@ -523,7 +549,7 @@ interface-check: $(foreach corner,$(VIEWS_CORNERS),$(INTERFACE_VIEWS)/$(DESIGN)_
 	    || { failed=1; echo "$$corner: no result, $(INTERFACE_WORK)/$${side}_$$corner.log ends:"; tail -3 $(INTERFACE_WORK)/$${side}_$$corner.log; }; \
 	done; \
 	for mode in $(VIEWS_MODES); do \
-	  INTERFACE_SIDE=sdc INTERFACE_MODE=$$mode INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) \
+	  INTERFACE_SIDE=sdc INTERFACE_SDC=$(GRADE_NAME)_$$mode INTERFACE_WORK=$(INTERFACE_WORK) VIEWS_DIR=$(INTERFACE_VIEWS) \
 	    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/interface_check.tcl \
 	    > $(INTERFACE_WORK)/sdc_$$mode.log 2>&1 || failed=1; \
 	  if grep -E '^(Warning|Error)' $(INTERFACE_WORK)/sdc_$$mode.log; then failed=1; else tail -1 $(INTERFACE_WORK)/sdc_$$mode.log; fi; \
@@ -543,6 +569,24 @@ ci-flow: place check-floorplan scan check-chains scan-sim xcheck
 ci-faults: $(BUILD)/4_scan.odb
 	$(PYTHON) tests/cases/layout/plant_faults.py
 
+# One sweep_bank flop in each learner, and the count seen to fail on a copy
+# of the netlist in which learner 0's flop serves all four
+.PHONY: check-bank-copies check-bank-copies-faults
+BANK_COPIES_NETLIST ?= $(BUILD)/1_synth.v
+BANK_COPIES_FAULTS  := $(BUILD)/faults/bank_copies
+
+check-bank-copies: $(BANK_COPIES_NETLIST)
+	$(PYTHON) scripts/check_bank_copies.py $<
+
+check-bank-copies-faults: $(BUILD)/1_synth.v
+	@rm -rf $(BANK_COPIES_FAULTS); mkdir -p $(BANK_COPIES_FAULTS)
+	$(PYTHON) tests/cases/netlist/merge_bank_copies.py $< $(BANK_COPIES_FAULTS)/1_synth.v
+	@if $(PYTHON) scripts/check_bank_copies.py $(BANK_COPIES_FAULTS)/1_synth.v > $(BANK_COPIES_FAULTS)/check.log 2>&1; then \
+	   cat $(BANK_COPIES_FAULTS)/check.log; echo "check-bank-copies-faults: the merged netlist passed the count"; exit 1; fi
+	@grep -q '^FAIL 1 of 4 sweep_bank copies' $(BANK_COPIES_FAULTS)/check.log \
+	  || { cat $(BANK_COPIES_FAULTS)/check.log; echo "check-bank-copies-faults: failed without 'FAIL 1 of 4'"; exit 1; }
+	@echo "check-bank-copies-faults: fails as planted: $$(grep -m1 '^FAIL' $(BANK_COPIES_FAULTS)/check.log)"
+
 # Results document of one sign-off run, for example RUN=signoff-3 COMMIT=abc1234
 .PHONY: results results-faults
 results:
@@ -559,6 +603,26 @@ results-faults:
 .PHONY: bench-base
 bench-base:
 	bash scripts/bench_base.sh $(BUILD)/bench_base
+
+# The RTL restructured for the 150 MHz grade, proven equal cycle by cycle to
+# release 1.5's (commit a04ce26), and the proof seen to fail on a copy whose
+# equalized-row counter starts one row off
+.PHONY: retime-equiv retime-equiv-faults
+RETIME_BASE := a04ce26
+
+retime-equiv:
+	bash scripts/retime_equiv.sh $(BUILD)/retime $(RETIME_BASE)
+
+retime-equiv-faults:
+	@rm -rf $(BUILD)/retime_faults; mkdir -p $(BUILD)/retime_faults
+	@cp -r rtl $(BUILD)/retime_faults/rtl
+	@sed -i "s/eq_address <= 8'd251;/eq_address <= 8'd250;/" $(BUILD)/retime_faults/rtl/prml_delay_line.sv
+	@grep -q "eq_address <= 8'd250;" $(BUILD)/retime_faults/rtl/prml_delay_line.sv
+	@if bash scripts/retime_equiv.sh $(BUILD)/retime_faults/work $(RETIME_BASE) $(BUILD)/retime_faults/rtl \
+	     > $(BUILD)/retime_faults/run.log 2>&1; then \
+	  echo "retime-equiv-faults: the planted counter offset passed"; exit 1; fi
+	@grep -q '^FAIL prml_adapt' $(BUILD)/retime_faults/run.log
+	@echo "retime-equiv-faults: the planted counter offset fails: $$(grep -m1 '^FAIL' $(BUILD)/retime_faults/run.log)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

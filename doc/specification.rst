@@ -10,9 +10,10 @@ prml_adapt: PRML adaptation engine
 =============
 
 ``prml_adapt`` is the adaptive back half of the read channel of an archival
-optical-disc drive controller, built on IHP SG13G2 for a long-life grade at
-140 MHz. Every cycle of ``clk_chan`` it receives one row of four 8-bit
-samples from the front end (560 Msample/s), filters each lane with a FIR
+optical-disc drive controller, built on IHP SG13G2 for a long-life grade.
+One layout serves two speed grades, with ``clk_chan`` at 140 MHz or 150 MHz
+(section 6.1). Every cycle of ``clk_chan`` it receives one row of four 8-bit
+samples from the front end (560 or 600 Msample/s), filters each lane with a FIR
 equalizer of ``TAPS`` taps (5, section 10.1) and returns four equalized
 samples to the Viterbi detector.
 
@@ -77,7 +78,7 @@ samples in a row and occupies bits 7:0 of every 32-bit sample bus.
 +-------------------------+------+-----------+-------------+---------------------------------------------+
 | ``ctl_out_ready``       | in   | clk_ctrl  | east        | Controller accepts the word                 |
 +-------------------------+------+-----------+-------------+---------------------------------------------+
-| ``clk_chan``            | in   |           | north       | Channel clock, 140 MHz                      |
+| ``clk_chan``            | in   |           | north       | Channel clock, 140 or 150 MHz               |
 +-------------------------+------+-----------+-------------+---------------------------------------------+
 | ``rst_chan_n``          | in   | async     | north       | Channel domain reset, active low            |
 +-------------------------+------+-----------+-------------+---------------------------------------------+
@@ -460,8 +461,9 @@ clears it, and a write of 0 leaves it. Where a set and a clear of
 wins. The channel reset clears both. ``STATUS.channel_ready`` is high once the
 post-reset clear and the configuration reload are both done.
 
-The throughput of the sustained workload is
-UPDATE_COUNT / EPOCH_CYCLES * 140 Msample/s, which is 560 at full rate.
+The throughput of the sustained workload is UPDATE_COUNT / EPOCH_CYCLES
+times the ``clk_chan`` frequency, in Msample/s. At full rate it is 560 at
+140 MHz and 600 at 150 MHz.
 
 5.2 Packets
 -----------
@@ -504,18 +506,32 @@ stages, the decision and the output register.
 6.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other. Their targets are listed in the
-table below.
+The two clocks are asynchronous to each other. The block comes in two speed
+grades of one layout, which differ only in the period of ``clk_chan`` in
+functional mode. The targets are listed in the table below.
 
 +-----------+-----------+----------+------------------+---------------------------+
 | Mode      | Clock     | Period   | Setup uncertainty| Hold uncertainty          |
 +===========+===========+==========+==================+===========================+
 | func      | clk_chan  | 7.1428 ns| 0.2143 ns        | 0.05 ns                   |
+|           | (140 MHz) |          |                  |                           |
++-----------+-----------+----------+------------------+---------------------------+
+| func      | clk_chan  | 6.6667 ns| 0.200 ns         | 0.05 ns                   |
+|           | (150 MHz) |          |                  |                           |
 +-----------+-----------+----------+------------------+---------------------------+
 | func      | clk_ctrl  | 20.0 ns  | 0.6 ns           | 0.05 ns                   |
 +-----------+-----------+----------+------------------+---------------------------+
 | shift     | both      | 40.0 ns  | 1.2 ns           | 0.05 ns                   |
 +-----------+-----------+----------+------------------+---------------------------+
+
+Every crossing and reset path is bounded to one ``clk_chan`` period of the
+grade, 7.1428 ns or 6.6667 ns, in both modes. Everything else is the same
+in both grades: the port budgets in nanoseconds (section 2.2), the derates,
+the clock-tree and transition limits, and ``clk_ctrl``. Every behaviour at
+the ports is defined in cycles and is the same in both grades, among them
+the latency of 6 cycles from sample to equalized output (section 4.2), the
+decision alignment, the level-table stream and the packet link. Times in
+nanoseconds that follow from cycle counts scale with the period.
 
 6.2 Resets
 ----------

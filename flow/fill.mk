@@ -10,15 +10,19 @@
 
 # The final layout filled by the rules of flow/fill.toml below TopMetal2, and each
 # of the bare, filled and grounded-fill layouts extracted and timed by
-# sign-off. FILL_SOURCE takes another layout folder, for example a release's.
+# sign-off under the grade's configuration. With the fill grounded, the slack
+# and electrical checks must pass and every setup end keep FILL_SETUP_MIN.
+# FILL_SOURCE takes another layout folder, for example a release's.
 FILL_SOURCE    ?= $(BUILD)
-FILL_WORK      ?= $(BUILD)/fill
-FILL_SIGNOFF   ?= build/signoff/$(DESIGN)-fill
+FILL_CONFIG    ?= signoff/$(GRADE_NAME).toml
+FILL_WORK      ?= $(BUILD)/fill/$(GRADE_NAME)
+FILL_SIGNOFF   ?= build/signoff/$(GRADE_NAME)-fill
 FILL_RULES     ?= flow/fill.toml
+FILL_SETUP_MIN ?= 0.050
 
 fill-timing:
 	FILL_SOURCE=$(FILL_SOURCE) FILL_WORK=$(FILL_WORK) FILL_SIGNOFF=$(FILL_SIGNOFF) FILL_RULES=$(FILL_RULES) \
-	  PYTHON=$(PYTHON) bash scripts/fill_timing.sh
+	  FILL_CONFIG=$(FILL_CONFIG) FILL_SETUP_MIN=$(FILL_SETUP_MIN) PYTHON=$(PYTHON) bash scripts/fill_timing.sh
 
 # The kit's density deck on the filled copy, through sign-off's drc check
 # with a scratch configuration, since the release's own leaves density to
@@ -28,7 +32,7 @@ FILL_DENSITY_CONFIG = $(FILL_WORK)/density.toml
 
 fill-density:
 	@test -f $(FILL_WORK)/filled/6_final.gds || { echo "fill-density: run make fill-timing first"; exit 1; }
-	@printf '%s\n' 'include = ["signoff/$(DESIGN).toml"]' 'name = "$(DESIGN)-density"' '[decks]' \
+	@printf '%s\n' 'include = ["$(FILL_CONFIG)"]' 'name = "$(GRADE_NAME)-density"' '[decks]' \
 	  'density = true' 'extra_rules = false' > $(FILL_DENSITY_CONFIG)
 	signoff run $(FILL_DENSITY_CONFIG) --only drc -j $(THREADS) -D layout=$(FILL_WORK)/filled \
 	  --out $(FILL_SIGNOFF)-density > $(FILL_WORK)/logs/signoff_density.log 2>&1 || true

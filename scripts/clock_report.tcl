@@ -21,7 +21,7 @@ file mkdir [file dirname $report]
 set skew_limit      0.6
 set insertion_limit 3.0
 set slew_limit      0.120
-set lead_limit      0.3
+set lead_limit      0.4
 
 # ----------------------------------------------------------------------------
 # One corner, as sign-off times it
@@ -129,12 +129,14 @@ if {$corner eq "typ" && $gate_slew > $slew_limit} {
 # SRAM clock pins against their read registers (DR-5)
 # ----------------------------------------------------------------------------
 
-# The design review's DR-5 planned each SRAM's clock up to 0.3 ns ahead of
-# its read registers, for the requirement behind it: setup of every A_DOUT
-# path and hold at every SRAM input, at every corner. The report judges that
-# requirement, each SRAM's worst slack of both at this corner, and prints
-# the lead beside it; a lead over the plan's 0.3 ns is listed under the
-# table as a departure from the plan, not as a fault.
+# The design review's DR-5 planned each SRAM's clock ahead of its read
+# registers, for the requirement behind it: setup of every A_DOUT path and
+# hold at every SRAM input, at every corner. DR-14 adds setup at every SRAM
+# input, which a lead takes from, and the 150 MHz grade plans leads up to
+# 0.4 ns (the specification, section 9.2). The report judges the
+# requirement, each SRAM's worst slack of all three at this corner, and
+# prints the lead beside it; a lead over the plan is listed under the table
+# as a departure from the plan, not as a fault.
 # Leads first, on the parasitics of the skew table above
 set rows {}
 foreach inst [$block getInsts] {
@@ -170,8 +172,9 @@ if {$corner ne "typ" && [file exists $scaled]} {
 }
 
 puts $file "\nLead of each SRAM's clock over its read registers (the registers on A_DOUT), in ns,"
-puts $file "and each SRAM's worst read setup (through A_DOUT) and input hold slack, in ns, on $slack_parasitics.\n"
-puts $file [format "%-34s %9s %9s %9s %9s %9s %9s" SRAM A_CLK B_CLK "Lead min" "Lead max" "Read" "Hold in"]
+puts $file "and each SRAM's worst read setup (through A_DOUT), input setup and input hold slack, in ns,"
+puts $file "on $slack_parasitics.\n"
+puts $file [format "%-34s %9s %9s %9s %9s %9s %9s %9s" SRAM A_CLK B_CLK "Lead min" "Lead max" "Read" "Setup in" "Hold in"]
 set departures {}
 foreach row $rows {
   lassign $row name a_clock b_clock low high
@@ -183,7 +186,8 @@ foreach row $rows {
     string cat $name / [[$iterm getMTerm] getName]
   }]
   set slacks {}
-  foreach {side through} [list max [list -through [get_pins $name/A_DOUT*]] min [list -to [get_pins $inputs]]] {
+  foreach {side through} [list max [list -through [get_pins $name/A_DOUT*]] max [list -to [get_pins $inputs]] \
+                             min [list -to [get_pins $inputs]]] {
     set paths [find_timing_paths -path_delay $side {*}$through]
     if {[llength $paths] == 0} {
       close $file
@@ -196,10 +200,14 @@ foreach row $rows {
     }
     lappend slacks $slack
   }
-  lassign $slacks read_slack hold_slack
-  puts $file [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $a_clock $b_clock $low $high $read_slack $hold_slack]
+  lassign $slacks read_slack input_slack hold_slack
+  puts $file [format "%-34s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name $a_clock $b_clock $low $high \
+    $read_slack $input_slack $hold_slack]
   if {$read_slack < 0} {
     lappend faults [format "%s read setup slack %.3f ns (DR-5)" $name $read_slack]
+  }
+  if {$input_slack < 0} {
+    lappend faults [format "%s input setup slack %.3f ns (DR-14)" $name $input_slack]
   }
   if {$hold_slack < 0} {
     lappend faults [format "%s input hold slack %.3f ns (DR-5)" $name $hold_slack]
@@ -217,7 +225,7 @@ if {[llength $departures] > 0} {
 }
 
 puts $file "\nLimits: skew $skew_limit ns, insertion $insertion_limit ns,\
-clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner, SRAM read setup and input hold slack 0 ns,\
+clock-pin slew [expr {round($slew_limit * 1e3)}] ps at the typical corner, SRAM read setup, input setup and input hold slack 0 ns,\
 SRAM lead planned at most $lead_limit ns."
 if {[llength $faults] > 0} {
   puts $file "\nFAIL\n[join $faults \n]"

@@ -7,6 +7,7 @@
 # fill_timing.py density BARE.gds FILLS.txt RULES.json FILLED.gds DENSITY.json
 # fill_timing.py spef BARE.spef OTHER.spef OUT.json
 # fill_timing.py report WORK SIGNOFF_PREFIX OUT.rpt
+# fill_timing.py grounded SIGNOFF_FOLDER LEAST_NS
 # fill_timing.py deck REPORT.json
 
 import json
@@ -35,6 +36,7 @@ FIGURES = ("setup_slack_ns", "hold_slack_ns")
 SLACK = re.compile(r"^(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns")
 WORST = re.compile(r"; worst \S+ (-?\d+(?:\.\d+)?(?:e-?\d+)?) ")
 SPEF_NAME = "parasitics/slow_1p08V_125C.spef"
+SETUP_CORNER = "timing/func/slow_1p08V_125C/sta.tsv"
 
 METHOD = """\
 1. density_fill -rules fill_rules.json on a copy of 6_final.odb, the rules file written as density_fill's
@@ -429,9 +431,86 @@ def report(work, prefix, out):
     print("\n".join(lines))
 
 
+# ----------------------------------------------------------------------------
+# Setup margin with the fill grounded
+# ----------------------------------------------------------------------------
+
+def setup_ends(path):
+    """Late-side slack of every end in one sta.tsv of sign-off"""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    ends = []
+    worst = None
+    closed = False
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "slack":
+            if len(fields) != 7:
+                fail(f"{path}:{number}: slack line has {len(fields)} fields, not 7")
+            if fields[1] == "max":
+                try:
+                    ends.append((float(fields[4]), fields[5], fields[6], fields[2]))
+                except ValueError:
+                    fail(f"{path}:{number}: cannot read the slack '{fields[4]}'")
+        elif fields[0] == "worst" and fields[1:2] == ["max"]:
+            try:
+                worst = float(fields[2])
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: cannot read the worst-slack line")
+        elif fields[0] == "end":
+            closed = True
+    if not closed:
+        fail(f"{path}: ends before its closing 'end' line")
+    if not ends or worst is None:
+        fail(f"{path}: no setup end or no worst max slack")
+    if abs(min(ends)[0] - worst) > 1e-6:
+        fail(f"{path}: worst max slack {worst} is not that of the ends ({min(ends)[0]})")
+    # An end listed more than once keeps its worst slack
+    least = {}
+    for row in sorted(ends, reverse=True):
+        least[row[1]] = row
+    return list(least.values())
+
+
+def grounded(folder, least):
+    """The grounded copy passes its slack and electrical checks, and every
+    end on the late side of every mode and corner keeps LEAST ns"""
+    try:
+        least = float(least)
+    except ValueError:
+        fail(f"least slack '{least}' is not a number")
+    folder = Path(folder)
+    run = signoff_items(folder)
+    files = sorted(folder.glob("timing/*/*/sta.tsv"))
+    if folder / SETUP_CORNER not in files:
+        fail(f"{folder}: no {SETUP_CORNER}")
+    ends = []
+    for path in files:
+        place = f"{path.parent.parent.name} {path.parent.name}"
+        ends += [(slack, end, start, role, place) for slack, end, start, role in setup_ends(path)]
+    ends.sort()
+    short = [row for row in ends if row[0] < least]
+    faults = [f"{name} check {status}" for name, status in run["checks"].items() if status != "pass"]
+    faults += [f"{end} {slack:+.4f} ns ({role} from {start}, {place})" for slack, end, start, role, place in short[:10]]
+    if len(short) > 10:
+        faults.append(f"and {len(short) - 10} more ends under {least:+.3f} ns")
+
+    slack, end, start, role, place = ends[0]
+    print(f"grounded: slack {run['checks']['slack']}, electrical {run['checks']['electrical']}")
+    roles = ", ".join(sorted({row[3] for row in ends}))
+    print(f"grounded: {len(ends)} late ends ({roles}) in {len(files)} mode and corner tables, worst {slack:+.4f} ns at {end} "
+          f"({role} from {start}, {place}), least allowed {least:+.3f} ns, {len(short)} under it")
+    if faults:
+        print("FAIL grounded fill\n" + "\n".join(faults))
+        sys.exit(1)
+    print("PASS grounded fill")
+
+
 def main():
     if len(sys.argv) < 2:
-        fail("usage: fill_timing.py rules|density|spef|report|deck ...")
+        fail("usage: fill_timing.py rules|density|spef|report|grounded|deck ...")
     command, arguments = sys.argv[1], sys.argv[2:]
     if command == "rules" and len(arguments) >= 3:
         rules(arguments[0], arguments[1], arguments[2:])
@@ -441,6 +520,8 @@ def main():
         spef(*arguments)
     elif command == "report" and len(arguments) == 3:
         report(*arguments)
+    elif command == "grounded" and len(arguments) == 2:
+        grounded(*arguments)
     elif command == "deck" and len(arguments) == 1:
         deck(*arguments)
     else:

@@ -7,6 +7,8 @@ set -eo pipefail
 source=${FILL_SOURCE:?}
 work=${FILL_WORK:?}
 prefix=${FILL_SIGNOFF:?}
+config=${FILL_CONFIG:?}
+least=${FILL_SETUP_MIN:?}
 threads=${THREADS:-4}
 python=${PYTHON:-python3}
 export FILL_SOURCE FILL_WORK FILL_RULES THREADS=$threads
@@ -26,6 +28,7 @@ for file in 6_final.odb 6_final.gds 1_synth.v; do
   test -f "$source/$file" || fail "$source/$file missing"
 done
 test -f "${FILL_RULES:?}" || fail "$FILL_RULES missing"
+test -f "$config" || fail "$config missing"
 
 rm -rf "$work"
 mkdir -p "$work/logs"
@@ -58,7 +61,7 @@ ln -s ../filled/6_final.gds "$work/grounded/6_final.gds"
 # passes on to the report; any other status or no report.json stops.
 for layout in bare filled grounded; do
   status=0
-  signoff run signoff/$DESIGN.toml --only slack,electrical -j "$threads" -D layout="$work/$layout" \
+  signoff run "$config" --only slack,electrical -j "$threads" -D layout="$work/$layout" \
     --out "$prefix-$layout" > "$work/logs/signoff_$layout.log" 2>&1 || status=$?
   tail -1 "$work/logs/signoff_$layout.log"
   if [ $status -gt 1 ] || [ ! -f "$prefix-$layout/report.json" ]; then
@@ -81,3 +84,9 @@ done
 # ----------------------------------------------------------------------------
 
 $python scripts/fill_timing.py report "$work" "$prefix" "$work/fill_timing.rpt"
+
+# ----------------------------------------------------------------------------
+# Grounded fill against its margin
+# ----------------------------------------------------------------------------
+
+$python scripts/fill_timing.py grounded "$prefix-grounded" "$least" | tee "$work/grounded.rpt"

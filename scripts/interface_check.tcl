@@ -19,12 +19,12 @@ file mkdir $work
 # of the block's environment. Any warning fails the check, which greps this
 # session's log.
 if {$side eq "sdc"} {
-  set mode $::env(INTERFACE_MODE)
-  set file [open $views/${design}_$mode.sdc]
+  set name $::env(INTERFACE_SDC)
+  set file [open $views/$name.sdc]
   set text [read $file]
   close $file
   if {[regexp -line {^[ \t]*source\M.*|at_mean_arrival|::env\(\w+\)|clock_tree_built} $text word]} {
-    error "${design}_$mode.sdc is not standalone: $word"
+    error "$name.sdc is not standalone: $word"
   }
 
   unset -nocomplain ::env(SIGNOFF_ROLE)
@@ -32,11 +32,11 @@ if {$side eq "sdc"} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
   read_verilog $views/$design.v
   link_design $design
-  read_sdc $views/${design}_$mode.sdc
+  read_sdc $views/$name.sdc
   set delays [regexp -all -line {^set_(input|output)_delay } $text]
   set referenced [regexp -all -line {^set_(input|output)_delay .*-reference_pin } $text]
-  if {!$delays} { error "${design}_$mode.sdc sets no port delays" }
-  puts "sdc $mode: ${design}_$mode.sdc read, $delays port delays, $referenced of them on a reference pin"
+  if {!$delays} { error "$name.sdc sets no port delays" }
+  puts "sdc: $name.sdc read, $delays port delays, $referenced of them on a reference pin"
   exit 0
 }
 

@@ -240,7 +240,7 @@ def read_clock_report(path, corner):
             section = "departures"
         elif line.startswith("Limits:"):
             found = re.match(r"Limits: skew (\S+) ns, insertion (\S+) ns, clock-pin slew (\S+) ps at the typical corner, "
-                             r"SRAM read setup and input hold slack (\S+) ns, SRAM lead planned at most (\S+) ns\.$", line)
+                             r"SRAM read setup, input setup and input hold slack (\S+) ns, SRAM lead planned at most (\S+) ns\.$", line)
             if not found:
                 raise Missing(f"{path}:{line_number}: cannot read the limits")
             limits = {"skew": number(found[1], path, line_number), "insertion": number(found[2], path, line_number),
@@ -263,7 +263,7 @@ def read_clock_report(path, corner):
                                 "skew": number(words[4], path, line_number),
                                 "slew": number(words[5], path, line_number), "latest_pin": words[6]}
         elif section == "srams":
-            if len(words) != 7:
+            if len(words) != 8:
                 raise Missing(f"{path}:{line_number}: cannot read the SRAM row '{line.strip()}'")
             srams[words[0]] = [number(word, path, line_number) for word in words[1:]]
         elif section == "departures":
@@ -707,17 +707,20 @@ def write_document(data, run, commit, folder, reports):
     add(f"The limits are a skew of {limits['skew']:g} ns and an insertion delay of {limits['insertion']:g} ns at "
         f"every corner, and a clock-pin slew of {limits['slew'] * 1000:.0f} ps at the typical corner. {verdict}")
     add("")
-    add(f"The design review (DR-5) planned each SRAM's clock up to {limits['lead']:g} ns ahead of its read "
-        f"registers, for the setup of every ``A_DOUT`` path and the hold at every SRAM input. The clock report "
-        f"judges those two slacks, at least {limits['sram_slack']:g} ns for each SRAM at each corner. The range of "
-        f"the lead and the worst slacks over the {len(first['srams'])} SRAMs in {tag} are listed in the table below.")
+    add(f"The design review (DR-5, DR-14) planned each SRAM's clock up to {limits['lead']:g} ns ahead of its read "
+        f"registers, for the setup of every ``A_DOUT`` path and the setup and hold at every SRAM input. The clock "
+        f"report judges those three slacks, at least {limits['sram_slack']:g} ns for each SRAM at each corner. The "
+        f"range of the lead and the worst slacks over the {len(first['srams'])} SRAMs in {tag} are listed in the "
+        f"table below.")
     add("")
     rows = []
     for corner, _ in CORNERS:
         srams = data["clock"][corner]["srams"].values()
         rows.append([corner, f"{min(item[2] for item in srams):+.3f}", f"{max(item[3] for item in srams):+.3f}",
-                     f"{min(item[4] for item in srams):+.3f}", f"{min(item[5] for item in srams):+.3f}"])
-    add(table(["Corner", "Least lead (ns)", "Greatest lead (ns)", "Read setup (ns)", "Input hold (ns)"], rows))
+                     f"{min(item[4] for item in srams):+.3f}", f"{min(item[5] for item in srams):+.3f}",
+                     f"{min(item[6] for item in srams):+.3f}"])
+    add(table(["Corner", "Least lead (ns)", "Greatest lead (ns)", "Read setup (ns)", "Input setup (ns)",
+               "Input hold (ns)"], rows))
     add("")
     departed = sorted({name for corner, _ in CORNERS for name in data["clock"][corner]["departures"]})
     if departed:

@@ -1,18 +1,10 @@
 # =============================================================================
-# prml_adapt.toml : sign-off configuration of the implementation
+# prml_adapt.toml : sign-off configuration of the 140 MHz grade
 # =============================================================================
 
-include = ["signoff/prml_adapt.limits.toml", "signoff/prml_adapt.power.toml"]
+include = ["signoff/prml_adapt.limits.toml", "signoff/prml_adapt.power.toml",
+           "signoff/prml_adapt.shared.toml"]
 design  = "design.json"
-
-# The layout folder; a scratch layout is judged with -D layout=FOLDER
-[vars]
-layout = "build/prml_adapt"
-
-[files]
-synth = "$layout/1_synth.v"
-odb   = "$layout/6_final.odb"
-gds   = "$layout/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Goals
@@ -48,103 +40,3 @@ sdc  = ["constraints/prml_adapt_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/prml_adapt_shift.sdc"]
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# -----------------------------------------------------------------------------
-# Ports outside the functional budgets
-# -----------------------------------------------------------------------------
-
-# Clock and reset pins are driven like the functional inputs
-[[timing.port]]
-name   = ["clk_*", "rst_*"]
-driver = "sg13g2_buf_4"
-
-# Scan ports, timed against the chain's own clock in both modes
-[[timing.port]]
-name      = "scan_*"
-input_ns  = [0.0, 2.9]
-output_ns = [0.0, 2.9]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# Shift mode keeps the functional budgets in nanoseconds
-[[timing.port]]
-name     = "fe_*"
-modes    = ["shift"]
-input_ns = [0.0, 2.9]
-driver   = "sg13g2_buf_4"
-load_ff  = 10
-
-[[timing.port]]
-name      = "det_*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.2]
-output_ns = [0.0, 2.9]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-[[timing.port]]
-name      = "ctl_*"
-modes     = ["shift"]
-input_ns  = [0.0, 11.0]
-output_ns = [0.0, 11.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_crossing.controller_up", "u_register_crossing.request",
-          "u_register_crossing.channel_up", "u_register_crossing.acknowledge"]
-reason = "up levels and the request and acknowledge of the handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_crossing.request_operation", "u_register_crossing.request_register",
-          "u_register_crossing.request_data", "u_register_crossing.read_snapshot"]
-reason = "request and read data are held while request and acknowledge are both low, and used only after the synchronized request or acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_decoder.status_clear"]
-reason = "STATUS write bits 3 and 1 are held from the data word until the write's acknowledge, and the channel uses them only gated by its write strobe, which follows the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_chan_n", "rst_ctrl_n"]
-modes  = ["func"]
-reason = "outside reset pins, each released through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_chan_n", "rst_ctrl_n"]
-modes  = ["shift"]
-reason = "in test mode the reset pins bypass their synchronizers and drive the flops directly under scan control"
-
-# -----------------------------------------------------------------------------
-# Inserted logic
-# -----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_enable = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are inserted by the placement flow"
-
-# -----------------------------------------------------------------------------
-# Coverage
-# -----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "prml_config_decoder"
-text   = ["default: state_next = IDLE;"]
-reason = "state only takes the five state_t codes from reset, so no input reaches codes 5 to 7"

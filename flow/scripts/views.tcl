@@ -6,11 +6,11 @@ set build  $::env(BUILD)
 set design $::env(DESIGN)
 set views  $::env(VIEWS_DIR)
 set source $::env(VIEWS_SOURCE)
-set mode   [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+set constraints [expr {[info exists ::env(VIEWS_CONSTRAINTS)] ? $::env(VIEWS_CONSTRAINTS) : ""}]
 
 file mkdir $views
 
-if {$mode eq ""} {
+if {$constraints eq ""} {
   read_db $build/$source.odb
   set block [ord::get_db_block]
 
@@ -114,13 +114,14 @@ if {$mode eq ""} {
 } else {
 
   # --------------------------------------------------------------------------
-  # Standalone constraints of one mode
+  # Standalone constraints of one grade and mode
   # --------------------------------------------------------------------------
 
-  # The mode's SDC is read with the three corners and the views' parasitics,
-  # so that each port delay's reference pin is the register nearest the
-  # mean clock arrival at every corner. write_sdc then gives plain commands
-  # that need neither the sign-off helpers nor the environment.
+  # The grade's SDC of the mode is read with the three corners and the
+  # views' parasitics, so that each port delay's reference pin is the
+  # register nearest the mean clock arrival at every corner. write_sdc then
+  # gives plain commands that need neither the sign-off helpers nor the
+  # environment.
   define_corners slow typ fast
   foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C
                                             typ  typ_1p20V_25C   typ_1p20V_25C
@@ -141,13 +142,14 @@ if {$mode eq ""} {
 
   set ::env(SIGNOFF_ROLE) typical
   set ::clock_tree_built $routed
-  read_sdc [file dirname $::env(SDC_FUNC)]/${design}_$mode.sdc
+  set folder [file dirname $::env(SDC_FUNC)]
+  read_sdc $folder/$constraints.sdc
 
   # Derates belong to the corner, not the mode, so the chip's session sets them
   set_timing_derate -early 1.0
   set_timing_derate -late  1.0
 
-  set sdc $views/${design}_$mode.sdc
+  set sdc $views/$constraints.sdc
   write_sdc -no_timestamp $sdc.written
   set file [open $sdc.written]
   set text [read $file]
@@ -160,10 +162,11 @@ if {$mode eq ""} {
 
   set file [open $sdc w]
   puts $file [string repeat # 78]
-  puts $file "# ${design}_$mode.sdc : standalone $mode mode constraints"
+  set mode [lindex [split $constraints _] end]
+  puts $file "# $constraints.sdc : standalone $mode mode constraints"
   puts $file [string repeat # 78]
   puts $file ""
-  puts $file "# Written by write_sdc from [file tail [file dirname $::env(SDC_FUNC)]]/${design}_$mode.sdc and $source.odb"
+  puts $file "# Written by write_sdc from [file tail $folder]/$constraints.sdc and $source.odb"
   puts $file "# (flow/scripts/views.tcl). Port delays count from the named register's"
   puts $file "# clock pin. Derates are left to the session, because they belong to the"
   puts $file "# corner and not to the mode."
@@ -171,5 +174,5 @@ if {$mode eq ""} {
   puts -nonewline $file $text
   close $file
 
-  puts "views: ${design}_$mode.sdc from ${design}_$mode.sdc and $source.odb"
+  puts "views: $constraints.sdc from [file tail $folder]/$constraints.sdc and $source.odb"
 }

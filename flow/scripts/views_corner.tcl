@@ -32,12 +32,17 @@ read_db $build/$source.odb
 # write_timing_model counts the input driver into every arc, the clock
 # ports' too, and the chip drives the ports with cells of its own. set_drive
 # leaves a driving cell in place, so the functional SDC is read from a copy
-# whose common part has no set_driving_cell.
+# of the constraints folder whose common part has no set_driving_cell. The
+# one set of views takes the flow's grade (SDC_FUNC, the 150 MHz grade).
 set sdc_copy $build/views_sdc/$corner
+file delete -force $sdc_copy
 file mkdir $sdc_copy
-file copy -force $::env(SDC_FUNC) $sdc_copy
+set folder [file dirname $::env(SDC_FUNC)]
+foreach sdc [glob $folder/*.sdc] {
+  file copy $sdc $sdc_copy
+}
 
-set common [file dirname $::env(SDC_FUNC)]/${design}_common.sdc
+set common $folder/${design}_common.sdc
 set file [open $common]
 set lines [split [read $file] \n]
 close $file

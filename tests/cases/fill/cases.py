@@ -7,7 +7,7 @@
 #
 # WORK and SIGNOFF_PREFIX are those of a finished make fill-timing. The
 # report must be written from a clean copy of their results and refused
-# for each bad copy.
+# for each bad copy, and so must the grounded copy's margin check.
 
 import json
 import shutil
@@ -30,6 +30,10 @@ def copy(work, prefix, folder):
     for layout in LAYOUTS:
         (folder / f"signoff-{layout}").mkdir()
         shutil.copy(f"{prefix}-{layout}/report.json", folder / f"signoff-{layout}" / "report.json")
+    for table in Path(f"{prefix}-grounded").glob("timing/*/*/sta.tsv"):
+        target = folder / "signoff-grounded" / table.relative_to(f"{prefix}-grounded")
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(table, target)
 
 
 def edit_json(path, change):
@@ -67,6 +71,86 @@ CASES = [
 def report(folder):
     return subprocess.run([sys.executable, str(SCRIPT), "report", str(folder / "work"), str(folder / "signoff"),
                            str(folder / "fill_timing.rpt")], capture_output=True, text=True)
+
+
+# ----------------------------------------------------------------------------
+# Grounded copy against its setup margin
+# ----------------------------------------------------------------------------
+
+SETUP_TABLE = "timing/func/slow_1p08V_125C/sta.tsv"
+
+
+def worst_setup(folder):
+    values = [float(line.split("\t")[4]) for table in folder.glob("timing/*/*/sta.tsv")
+              for line in table.read_text().splitlines() if line.startswith("slack\tmax\t")]
+    return min(values)
+
+
+def cut_table(folder):
+    table = folder / SETUP_TABLE
+    table.write_text("".join(table.read_text().splitlines(keepends=True)[:-1]))
+
+
+def drop_table(folder):
+    (folder / SETUP_TABLE).unlink()
+
+
+def plant_shift_end(folder, least):
+    # One shift-mode end at the slow corner 1 ps under the margin, so the
+    # mode and its worst line must both be read
+    table = folder / "timing/shift/slow_1p08V_125C/sta.tsv"
+    lines = table.read_text().splitlines(keepends=True)
+    index = next(number for number, line in enumerate(lines) if line.startswith("slack\tmax\t"))
+    fields = lines[index].rstrip("\n").split("\t")
+    fields[4] = f"{least - 0.001:.6f}"
+    lines[index] = "\t".join(fields) + "\n"
+    lines = [f"worst\tmax\t{least - 0.001:.6f}\n" if line.startswith("worst\tmax\t") else line for line in lines]
+    table.write_text("".join(lines))
+
+
+def fail_slack(folder):
+    edit_json(folder / "report.json", lambda content: content["checks"]["slack"].update(status="fail"))
+
+
+def grounded(folder, least):
+    return subprocess.run([sys.executable, str(SCRIPT), "grounded", str(folder), f"{least:.4f}"],
+                          capture_output=True, text=True)
+
+
+def grounded_cases(work, prefix, out):
+    """Clean copy judged 1 ps under its own worst setup end, each bad copy
+    against the same margin; returns the cases run and those that missed"""
+    clean = out / "grounded_clean"
+    copy(work, prefix, clean)
+    least = worst_setup(clean / "signoff-grounded") - 0.001
+    failed = 0
+    result = grounded(clean / "signoff-grounded", least)
+    if result.returncode != 0:
+        print(f"grounded clean copy at {least:+.4f} ns: refused: {(result.stdout + result.stderr).strip()[-300:]}")
+        failed += 1
+    else:
+        print(f"grounded clean copy at {least:+.4f} ns: passes")
+
+    cases = [
+        ("margin 1 ps over the worst setup end", None, 0.002),
+        ("grounded sta.tsv cut before its end line", cut_table, 0.0),
+        ("grounded sta.tsv missing", drop_table, 0.0),
+        ("shift-mode end planted under the margin", lambda folder: plant_shift_end(folder, least), 0.0),
+        ("grounded slack check failed", fail_slack, 0.0),
+    ]
+    for index, (name, change, raise_by) in enumerate(cases):
+        folder = out / f"grounded_{index}"
+        copy(work, prefix, folder)
+        if change:
+            change(folder / "signoff-grounded")
+        result = grounded(folder / "signoff-grounded", least + raise_by)
+        message = (result.stdout + result.stderr).strip().splitlines()
+        if result.returncode == 0:
+            print(f"{name}: passed, expected a failure")
+            failed += 1
+        else:
+            print(f"{name}: fails as planted: {message[-1] if message else 'no message'}")
+    return len(cases) + 1, failed
 
 
 def main():
@@ -131,7 +215,10 @@ def main():
     else:
         print(f"density run without drc check: fails as planted: {(result.stdout + result.stderr).strip()}")
 
-    print(f"{len(CASES) + 5 - failed} passed, {failed} failed")
+    cases, missed = grounded_cases(work, prefix, out)
+    failed += missed
+
+    print(f"{len(CASES) + 5 + cases - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

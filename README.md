@@ -296,25 +296,59 @@ only `SIGNOFF PASS` from a whole run signs the block off. It also needs Yosys
 KLayout, Python 3.11 or later and the IHP SG13G2 kit in `$PDK_ROOT` with the
 OpenROAD flow platform in `$FLOW_HOME`.
 
+## Sign-off configurations
+
+One layout is signed off at two grades of the channel clock, each by its
+own configuration in `signoff/`. Both include the layout, macro, port,
+crossing, inserted-logic and coverage settings of
+`signoff/prml_adapt.shared.toml` and the power workload and IR feed points
+of `signoff/prml_adapt.power.toml`. They differ as the table below lists.
+
+| | `prml_adapt` (140 MHz) | `prml_adapt_150` (150 MHz) |
+|---|---|---|
+| Locked limits | `signoff/prml_adapt.limits.toml` | `signoff/prml_adapt_150.limits.toml` |
+| `clk_chan` period and setup uncertainty | 7.1428 ns, 0.2143 ns | 6.6667 ns, 0.200 ns |
+| Crossing and reset bounds | 7.1428 ns | 6.6667 ns |
+| Design file, whose `clk_chan` period the bench runs at | `design.json` | `designs/prml_adapt_150.json` |
+| Constraints, functional and shift mode | `constraints/prml_adapt_func.sdc`, `prml_adapt_shift.sdc` | `constraints/prml_adapt_150_func.sdc`, `prml_adapt_150_shift.sdc` |
+| Throughput goal | `bench_msample_per_s` at least 560 | `msample_per_s_150`, which is `bench_msample_per_s` x 150/140, at least 600 |
+| Power goal at the workload | 97.0 mW | 103.9 mW |
+| Cell area goal | 647,040 um2 | none |
+| Setup-margin goal | 0.252 ns | not set yet, taken from a fill run of the layout at 150 MHz |
+| Sign-off folder | `build/signoff/prml_adapt` | `build/signoff/prml_adapt_150` |
+
+Each grade's constraints source its grade file (`prml_adapt_grade.sdc` or
+`prml_adapt_150_grade.sdc`), which sets the channel period and its setup
+uncertainty once, and then the mode's file (`prml_adapt_func_mode.sdc` or
+`prml_adapt_shift_mode.sdc`) with `prml_adapt_common.sdc`. Every crossing
+and reset bound is one channel period of the grade. The flow closes the
+layout with the 150 MHz grade's functional constraints.
+
 ## Test command
 
     bash .ci/run
 
 It runs `make ci`: a check that the committed vectors equal the generator's
-output, `signoff run --only lock,design,bench,mutants,coverage`, the revision 1.3
+output, a check that `designs/prml_adapt_150.json` equals `design.json` but
+for the channel clock and the flow's SDC,
+`signoff run --only lock,design,bench,mutants,coverage` under
+`prml_adapt` and `signoff run --only lock,design,bench` under
+`prml_adapt_150`, whose bench runs at 150 MHz, the revision 1.3
 cases of the bench on release 1.2's RTL, where they must fail (`make bench-base`), the flow through
 placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
-`signoff run --early` on the stitched database. It closes with a line of
-passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 8 of 8 steps, at commit a04ce26 in 897 s.
+`signoff run --early` on the stitched database under both configurations.
+It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 8 of 8 steps, at commit a04ce26 in 897 s.
 
 ## Build
 
 Each stage saves its database in `build/prml_adapt/` and is redone only when
 the content of its inputs changes. `THREADS` (default 4) is the thread count
 of each OpenROAD run; detailed routing runs at `ROUTE_THREADS` (default 8).
-The targets are listed in the table below.
+`GRADE` (150, the default, or 140) selects the grade that the clock report,
+the interface check and the fill timing judge. The targets are listed in
+the table below.
 
 | Target | Result |
 |---|---|
@@ -323,20 +357,23 @@ The targets are listed in the table below.
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns and at the pin of any driver left over its capacitance limit, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold (0.05 ns), a delay cell at each end still within 0.12 ns of hold whose setup slack is over 1.0 ns, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
 | `make finish` | The base, from `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
 | `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
-| `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC per mode, and Liberty and SPEF for each corner |
+| `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC of each mode at both grades (`prml_adapt_func.sdc`, `prml_adapt_shift.sdc`, `prml_adapt_150_func.sdc`, `prml_adapt_150_shift.sdc`), and Liberty and SPEF for each corner, the Liberty timed with the 150 MHz grade's functional constraints |
 | `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
-| `make fill-timing FILL_SOURCE=...` | A layout folder filled by the rules of `flow/fill.toml` below TopMetal2, its metal density per layer and window, and `signoff run --only slack,electrical` on the bare, filled and grounded-fill copies |
+| `make fill-timing FILL_SOURCE=...` | A layout folder filled by the rules of `flow/fill.toml` below TopMetal2, its metal density per layer and window, and `signoff run --only slack,electrical` under the grade's configuration on the bare, filled and grounded-fill copies; fails unless the grounded copy passes every slack and electrical item and keeps every setup end at `FILL_SETUP_MIN` (0.050 ns) or more |
 | `make fill-density` | The kit's density deck on the filled copy of the last `make fill-timing`, through sign-off's drc check with a scratch configuration that sets `decks.density`; prints the deck's items |
 | `make clock-spacing SPACING_SOURCE=...` | The router's own check of a final layout, each marker classified and judged by the kit's rules on the GDS |
-| `make interface-check` | Each Liberty view timed against the block's own STA at its corner, 10 ps limit |
+| `make interface-check` | Each Liberty view timed against the block's own STA at its corner with the grade's functional constraints, 10 ps limit, and the grade's standalone SDC read in a plain session |
+| `make clock-report` | Skew, insertion, clock-pin slew and each SRAM's read setup and input hold at every corner with the grade's functional constraints (`reports/clock_CORNER.rpt` at 140 MHz, `reports/clock_150_CORNER.rpt` at 150 MHz) |
+| `make clock-report-faults` | The clock report on copies of the grade's constraints with the channel period cut to 6.0 ns and with 0.5 ns of hold uncertainty, each of which must fail |
 | `make power-report POWER_SIGNOFF=...` | Sign-off's power at the workload split into SRAMs by role (with each macro's reads and writes per cycle), clock network (buffers, gates, register clock pins), registers, port buffers, repair cells and other logic, from a finished sign-off run's parasitics and activity; fails unless the groups sum to sign-off's `power_mw` within 1% |
 | `make hold-cells` | Every hold cell of the final layout (the repairs' delay cells and hold buffers) followed to the pin that it delays, counted by repair, cell and destination (`reports/6_final.hold_cells.rpt`) |
-| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the build comparison's planted faults, the interface check, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults, the clock-route check, the whole `signoff run` with `--record`, the results document (`RUN=name`) and its planted faults |
+| `make signoff` | Build to GDS, views and their checks, the abstract against release 1.1's and its planted faults, the build comparison's planted faults, the interface check at both grades, the floorplan and chain checks, the scan shift and four-state simulations of `6_final.v`, the clock report and its planted DR-5 faults at both grades, the clock-route check, the fill timing at 150 MHz, the whole `signoff run` of each configuration with `--record`, the results document of the 140 MHz run (`RUN=name`) and its planted faults |
 | `make results RUN=... COMMIT=...` | `doc/results.rst` and `runs/RUN-excerpts.txt` from the last sign-off folder |
 | `make ci` | The CI steps of the test command |
 
 `make signoff` prints one line a step and ends with a count of passed and
-failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
+failed steps. Only `SIGNOFF PASS` from its `signoff-140` and `signoff-150`
+steps signs the block off at both grades.
 
 ## Repository
 
@@ -347,11 +384,12 @@ failed steps. Only `SIGNOFF PASS` from its `signoff` step signs the block off.
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Python reference model and the vector generator |
 | `tests/cases/` | Vectors and bad inputs written by the project's generators |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by grade (140 and 150 MHz) and mode (`func`, `shift`) |
+| `designs/` | Design file of the 150 MHz grade |
 | `flow/` | Kit-tightening script, the Yosys and OpenROAD stage scripts, and the fill rules that the block is timed with |
 | `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract check, antenna areas and comparison with release 1.1, interface check, fill timing, clock-net router markers, hold cell census, results generator, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configurations of both grades and their shared settings, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes, generated sign-off results |
 | `runs/` | Table of runs and their records |
 | `handoff/` | Release 1.1's abstract, the reference for pin compatibility |
