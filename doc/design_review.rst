@@ -281,3 +281,68 @@ stops its bench run, which then fails.
 |       |          |                                          | timed with, and the sign-off setup goal  | signoff-18                    |
 |       |          |                                          | keeps the grounded fill's loss in hand.  |                               |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+
+6 Review of the 150 MHz grade
+=============================
+
+The 150 MHz grade is a second sign-off configuration of one layout, which
+the flow now closes at 6.6667 ns. The review of the grade's plan found the
+faults DR-14 to DR-18, and the changes made for it carry the risks R6-1 to
+R6-6. Both are listed in the table below with the case or run that answers
+each. No change moves a port's cycle: the RTL of this release is proven
+equal, cycle by cycle from reset, to release 1.5's (``make retime-equiv``:
+Yosys ``equiv_simple`` and ``equiv_induct`` over the flattened top, SRAM
+macros and clock-gate cells as matched black boxes, 13,223 points proven).
+
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| ID    | Severity | Risk                                     | Answer                                   | Covered by                    |
++=======+==========+==========================================+==========================================+===============================+
+| DR-14 | high     | The SRAM read reads about zero at        | Read registers at the SRAM's pin edge,   | Run speed-1: raw SRAM read    |
+|       |          | 150 MHz on release 1.5's layout, with    | a lead of up to 0.4 ns for each SRAM,    | -0.016 ns. Run speed-3: worst |
+|       |          | output load, OCV, aging and fill acting  | the budget taken from the layout (the    | read +0.110 ns, the grade's   |
+|       |          | on it.                                   | specification, section 9.2), and input   | clock report passing at every |
+|       |          |                                          | setup timed beside read setup and input  | corner. Run signoff-19.       |
+|       |          |                                          | hold.                                    |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-15 | high     | A lead widens the skew over every        | Skew is judged over every ``clk_chan``   | Run speed-3: 0.576 ns at      |
+|       |          | ``clk_chan`` sink, SRAM clock pins       | sink with the SRAM pins, at 0.6 ns.      | slow. Run signoff-19 at both  |
+|       |          | included.                                |                                          | grades.                       |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-16 | high     | The fill's setup margin at 150 MHz is    | Grounded fill at 150 MHz is a step of    | Run fill-21: goal 0.417 ns;   |
+|       |          | not one number.                          | ``make signoff`` that every setup end    | three ends keep less than     |
+|       |          |                                          | must pass by 0.050 ns, and the goal is   | +0.050 ns. Open, in the       |
+|       |          |                                          | the largest loss under 0.5 ns of bare    | pending list.                 |
+|       |          |                                          | slack plus 0.050 ns.                     |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-17 | medium   | The shared SDC holds six bounds at one   | Each grade's file sets the channel       | Sign-off's sdc check under    |
+|       |          | 140 MHz period in both modes.            | period once, and every bound takes it.   | ``prml_adapt_150``:           |
+|       |          |                                          |                                          | ``max_delays_ns`` 6.6667 (run |
+|       |          |                                          |                                          | speed-1).                     |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-18 | low      | A power goal of 104.0 mW rounds up.      | 103.9 mW, and the chip's budget at       | The power check and goal of   |
+|       |          |                                          | 150 MHz from the access counts (the      | run signoff-19.               |
+|       |          |                                          | integration notes, section 3.4).         |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-1  | high     | The equalized-row address, now a counter | It resets to 251, which is 0 - 5, and    | ``make retime-equiv``, and    |
+|       |          | of its own, drifts from ``row_count - 5``| counts on every edge with ``row_count``. | its planted fault (a reset    |
+|       |          | and misaligns rows with their status.    |                                          | value of 250) fails the proof.|
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-2  | high     | The trainer's error, formed a stage      | The context unit registers the error of  | ``make retime-equiv``.        |
+|       |          | earlier in the context unit, is taken    | the same sample and target that it       |                               |
+|       |          | with the wrong row.                      | registers for the learners.              |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-3  | medium   | Read registers at the SRAM's pins move   | Those paths have a full cycle after the  | Run speed-3: learner paths    |
+|       |          | the read words away from the learners'   | read register.                           | over 0.5 ns; the lane words   |
+|       |          | logic and the sweep.                     |                                          | bind at +0.052 ns.            |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-4  | medium   | A lead takes setup from the paths into   | Input setup is timed beside read setup   | Run speed-3: input setup at   |
+|       |          | the SRAM's inputs.                       | in the clock report.                     | least +0.486 ns at slow.      |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-5  | medium   | Removing rebuffer chains after repair    | Setup is repaired again without new      | Run speed-4; electrical and   |
+|       |          | leaves slew or hold misses.              | buffers, and hold repair follows.        | hold checks of run signoff-19.|
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R6-6  | medium   | Closing at 150 MHz costs the 140 MHz     | Structure and placement first, no        | Run speed-3: 91.7 mW and      |
+|       |          | grade its power and area goals.          | sizing margin beyond the flow's.         | 643,310 um2 against 97.0 mW   |
+|       |          |                                          |                                          | and 647,040 um2. Run          |
+|       |          |                                          |                                          | signoff-19.                   |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+

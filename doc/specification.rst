@@ -686,25 +686,73 @@ The RTL has one module per file. The modules are listed in the table below.
 9.2 Timing budget
 -----------------
 
-The binding paths at the slow corner (slow_1p08V_125C, late cell derate 1.11
-from 5% OCV and 6% aging) are estimated in the table below, against a period
-of 7.143 ns less 0.214 ns of setup uncertainty (6.929 ns).
+The budget is worked for the 150 MHz grade, which binds: a period of
+6.6667 ns less 0.200 ns of setup uncertainty leaves 6.467 ns at the slow
+corner (slow_1p08V_125C, late cell derate 1.11 from 5% OCV and 6% aging,
+early derate 0.95). The SRAM read is taken from the layout's own timing, the
+worst read of run speed-3 (the equalized-sample SRAM, ``A_DOUT[19]``), and
+the other paths are estimates. The paths are listed in the table below.
 
-+----------------------------------------------+------------------------------+
-| Path                                         | Estimate                     |
-+==============================================+==============================+
-| SRAM clock to ``A_DOUT`` into its register   | 5.32 x 1.11 + 0.30 = 6.21 ns |
-+----------------------------------------------+------------------------------+
-| Learner stage 3: forwarding mux, 20-bit add  | about 3 ns                   |
-+----------------------------------------------+------------------------------+
-| Equalizer product stage (8 x 10 bits, split) | about 3 ns a stage           |
-+----------------------------------------------+------------------------------+
-| Divider stage (15-bit subtract and select)   | about 2 ns                   |
-+----------------------------------------------+------------------------------+
++----------------------------------------------+---------------------------------+
+| Path                                         | Budget at slow                  |
++==============================================+=================================+
+| SRAM clock to ``A_DOUT``, derated            | 5.877 ns (measured)             |
++----------------------------------------------+---------------------------------+
+| ``A_DOUT`` wire to the read register at the  | 0.001 ns, 4.7 fF (measured)     |
+| pin edge                                     |                                 |
++----------------------------------------------+---------------------------------+
+| Read register setup                          | 0.324 ns (measured)             |
++----------------------------------------------+---------------------------------+
+| SRAM read in all                             | 6.202 ns of 6.467 ns            |
++----------------------------------------------+---------------------------------+
+| Learner stage 3: forwarding mux, 20-bit add  | about 3 ns                      |
++----------------------------------------------+---------------------------------+
+| Equalizer product stage (8 x 10 bits)        | about 3.5 ns                    |
++----------------------------------------------+---------------------------------+
+| Divider stage (15-bit subtract and select)   | about 2 ns                      |
++----------------------------------------------+---------------------------------+
 
-The SRAM read leaves 0.72 ns for clock skew between the SRAM and its read
-register, so each SRAM's clock pins are joined to the leaf branch of their
-own read registers, up to 0.3 ns ahead of them.
+The SRAM read leaves 0.265 ns for the SRAM's clock arriving later than its
+read register's, with the late derate on the SRAM's branch and the early
+derate on the register's, less the reconvergence credit of their common
+branch. The read registers are placed at the SRAM's pin edge, each in front
+of its ``A_DOUT`` pin. Each SRAM's clock pins are driven by a buffer of
+their own from the branch of their read registers, or join the leaf net of
+one of them, so that the SRAM is clocked up to 0.4 ns ahead of them.
+
+The lead of each SRAM in the layout of run speed-5, over each of its read
+registers, is given in the table below with the SRAM's worst read setup and
+input setup at slow and input hold at fast, at 150 MHz. Only
+the two delay-line SRAMs are driven from above their read registers' leaf.
+The learners' SRAMs join their read registers' leaf nets, so their lead is
+about zero, and their read keeps +0.17 ns or more without one.
+
++------------------------+--------------------+-----------+------------+------------+
+| SRAM                   | Lead at slow (ns)  | Read (ns) | Setup in   | Hold in at |
+|                        |                    |           | (ns)       | fast (ns)  |
++========================+====================+===========+============+============+
+| Equalized delay line   | -0.073 to +0.227   | +0.105    | +1.720     | +0.181     |
++------------------------+--------------------+-----------+------------+------------+
+| Raw delay line         | +0.146 to +0.176   | +0.352    | +1.485     | +0.280     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 0, bank 0         | -0.027 to +0.008   | +0.193    | +0.411     | +0.209     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 0, bank 1         | -0.031 to +0.010   | +0.194    | +0.781     | +0.206     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 1, bank 0         | -0.011 to +0.013   | +0.212    | +0.838     | +0.230     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 1, bank 1         | -0.029 to +0.011   | +0.196    | +0.868     | +0.226     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 2, bank 0         | -0.047 to +0.003   | +0.170    | +0.912     | +0.227     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 2, bank 1         | -0.049 to +0.004   | +0.175    | +0.864     | +0.224     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 3, bank 0         | -0.014 to +0.012   | +0.208    | +0.905     | +0.233     |
++------------------------+--------------------+-----------+------------+------------+
+| Lane 3, bank 1         | -0.021 to +0.001   | +0.204    | +0.933     | +0.140     |
++------------------------+--------------------+-----------+------------+------------+
+
+At 140 MHz the same layout has 0.476 ns more on every path.
 
 9.3 Scan
 --------
@@ -935,7 +983,8 @@ notes.
 Revision 1.3 of this specification changes one function and adds one status
 bit. Revision 1.4 saves SRAM accesses and registers and changes no function
 at the ports. Revision 1.5 changes only the fill conditions handed to the
-chip. The changes are listed in the table below.
+chip. Revision 1.6 adds the 150 MHz grade and changes no function at
+the ports. The changes are listed in the table below.
 
 +----------+---------------------+------------------------------------------------------------+
 | Revision | Section             | Change                                                     |
@@ -960,6 +1009,15 @@ chip. The changes are listed in the table below.
 +----------+---------------------+------------------------------------------------------------+
 | 1.5      | 10.6 Metal fill     | The chip fills by the block's own rules, which meet the    |
 |          |                     | kit's metal density, in place of the platform's spacing.   |
++----------+---------------------+------------------------------------------------------------+
+| 1.6      | 1 Description, 6.1  | A second speed grade of the same layout, ``clk_chan`` at   |
+|          | Clocks              | 150 MHz (600 Msample/s). Crossing and reset bounds are one |
+|          |                     | period of the grade. Every port keeps its cycles.          |
++----------+---------------------+------------------------------------------------------------+
+| 1.6      | 5.1 Registers       | The workload's throughput is given for either clock.       |
++----------+---------------------+------------------------------------------------------------+
+| 1.6      | 9.2 Timing budget   | Worked at 150 MHz from the layout's SRAM read, with read   |
+|          |                     | registers at the SRAM pins and each SRAM's lead stated.    |
 +----------+---------------------+------------------------------------------------------------+
 
 Release 1.3 of the block implements revision 1.3. Its layout keeps release

@@ -16,9 +16,14 @@ design  = "designs/prml_adapt_150.json"
 figure = "power_mw"
 max    = 103.9
 
-# The setup-margin goal for the chip's fill is not set yet. It will be the
-# largest loss with the fill grounded among the ends under 0.5 ns of bare
-# slack, plus 0.050 ns, taken from a fill run of this layout at 150 MHz.
+# Setup margin for the chip's fill. Run fill-21 filled the layout of run
+# speed-3 by flow/fill.toml and timed the fill as grounded wires at
+# 150 MHz. Among the ends with less than 0.5 ns of bare setup slack, the
+# largest loss was 0.367 ns (u_learner_0.u_bank_0 B_DIN[0], from
+# u_sweep.clear_touched). The goal adds the guard of 0.050 ns.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.417
 
 # -----------------------------------------------------------------------------
 # Modes
