@@ -560,7 +560,10 @@ takes release 1.2 without change. The files are listed in the table below.
 | ``prml_adapt_CORNER.spef``   | Extracted parasitics                         |
 +------------------------------+----------------------------------------------+
 | ``prml_adapt_func.sdc``,     | Standalone constraints of the functional and |
-| ``prml_adapt_shift.sdc``     | scan shift modes                             |
+| ``prml_adapt_shift.sdc``     | scan shift modes, 140 MHz grade              |
++------------------------------+----------------------------------------------+
+| ``prml_adapt_150_func.sdc``, | Standalone constraints of the functional and |
+| ``prml_adapt_150_shift.sdc`` | scan shift modes, 150 MHz grade              |
 +------------------------------+----------------------------------------------+
 
 CORNER stands for one of the corners listed in the table below.
@@ -583,8 +586,12 @@ SPEF or GDS.
 ``make interface-check`` times every input's setup and hold and every
 output's clock-to-output with each Liberty model, in a shell netlist, and
 with the block's own final netlist and SPEF at that corner alone, and fails
-on a difference over 10 ps or on a missing arc. It also reads both SDC files
-in a plain STA session with the views' netlist and the kit's libraries.
+on a difference over 10 ps or on a missing arc, with the block's own side
+timed under the grade's constraints (``GRADE=140`` or ``GRADE=150``). It
+also reads the grade's two SDC files in a plain STA session with the views'
+netlist and the kit's libraries. The Liberty views are written once, with
+the 150 MHz grade's functional constraints; a model's arcs do not depend on
+the clock period, and the interface check passes them at both grades.
 
 8.2 Limits of each view
 -----------------------

@@ -275,11 +275,15 @@ in the table below.
 | Floorplan and utilization, release 1.1's outline, scan chains (`scripts/check_floorplan.py`) | faults planted in a scratch copy of the floorplan and placement facts, in CI (`flow-faults`), a die 0.48 um wider among them |
 | Scan shift and four-state simulations (`scripts/scan_shift_sim.py`, `scripts/xcheck_sim.py`) | faults planted in the netlists, in CI (`netlist-faults`) |
 | Clock-route check (`scripts/clock_route_check.py`) | generated DEFs with off-layer, narrow, unrouted and gated faults, pin-access stubs over the bound or outside the cell, and Metal4 and Metal5 neighbours closer than twice the minimum spacing (a signal wire at 0.21 um, a corner at 0.41 um, a signal via pad and a supply strap at 0.30 um, a short), with clean copies at 0.42 um and at a 0.424 um corner, in CI (`clock-route-faults`) |
-| Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical; its DR-5 items on run signoff-7's layout read against faulty constraints (`make clock-report-faults`, a step of `make signoff`): a 6.5 ns channel period (eq SRAM read setup -0.407 ns at slow) and 0.5 ns of hold uncertainty (input hold -0.251 ns at fast) |
+| Clock report (`scripts/clock_report.tcl`) | the 100 um-street scratch layout of run route-1: clock-pin slew 204 ps at typical; its SRAM items read against faulty copies of each grade's constraints (`make clock-report-faults GRADE=140` and `GRADE=150`, steps of `make signoff`): a channel period of 6.0 ns in the grade's file (read setup -0.589 ns at 140 MHz and -0.574 ns at 150 MHz on release 1.5's layout) and 0.5 ns of hold uncertainty (input hold -0.216 ns at fast) |
 | GDS stream check (`flow/scripts/stream_gds.py`) | the DEF read with relative LEF paths: 5 via cells missing (run route-2) |
 | Abstract check (`scripts/check_lef.py`), with the pins' antenna areas against the final DEF | a pin moved to Metal3, `clk_ctrl`'s Metal5 pin moved to Metal3, a narrower die, a TopMetal1 obstruction, integration notes without `clk_ctrl`'s row in the pin table, a gate area off by 0.0005 um2, a dropped gate and a dropped diffusion statement, and a diffusion area where there is none (`make views-faults`, a step of `make signoff`) |
 | Pin compatibility with release 1.1 (`scripts/compare_lef.py`) | copies of release 1.1's abstract with a pin moved, the outline changed, a pin dropped, a supply strap moved and the file cut short (`make abstract-compare-faults`, a step of `make signoff`) |
 | Fill timing report and fill rules (`scripts/fill_timing.py`) | five bad copies of its inputs, three bad rules files (a layer missing, TopMetal2 filled, sizes smallest first) and a density run without a drc check (`make fill-timing-faults`, run on run fill-19's results) |
+| Grounded-fill margin (`scripts/fill_timing.py grounded`): every late end of every mode and corner at least `FILL_SETUP_MIN` (0.050 ns) with the fill grounded | a margin 1 ps over the worst end, a table cut before its end line, a missing table, a shift-mode end planted under the margin and a failed slack check, on copies of run speed-1's 140 MHz tables (`make fill-timing-faults`); release 1.5's layout at 150 MHz, 46 ends under the margin |
+| Whole-top equivalence with release 1.5's RTL (`scripts/retime_equiv.sh`) | a copy of the RTL whose equalized-row counter starts at 250 (`make retime-equiv-faults`, in CI and `make signoff`) |
+| Bank-select copies in the synthesized netlist (`scripts/check_bank_copies.py`) | a copy of the netlist in which one copy serves all four learners (`make check-bank-copies-faults`, in CI and `make signoff`), and a scratch synthesis with the four copies on one clock and no keep attribute |
+| The 150 MHz design file against `design.json` (`scripts/ci.sh`, step `designs`) | a copy that had drifted in its bench runs |
 | Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
 | Interface check (`scripts/interface_check.tcl`) | a fast view written with three corners loaded (2,139 ps off), a truncated view, a deleted hold arc and the project's SDC in place of the standalone one, each run once on the views of run signoff-2; not repeated by a make target |
 | Bench cases of revision 1.3 (`sparse` and `sparse_reset`, run by `scripts/bench_base.sh`) | release 1.2's RTL (`base/rtl`), on which both fail while they pass on the revision's RTL (`make bench-base`, in CI) |
