@@ -141,3 +141,21 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-18| ee706fe     | sign-off  | +0.283   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-18               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-1   | 4b1d3ba     | STA 150   | -0.179   | -1.705    | met      | -     | not run   | 2,866,280  | Run speed-1                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-2   | 49d4711     | tree 150  | -0.810   | -2.788    | +0.062   | -     | not routed| 2,866,280  | Run speed-2                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-3   | a366d45+    | final 150 | +0.052   | 0         | met      | 0     | 0 markers | 2,866,280  | Run speed-3                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-21   | 4000ef6     | fill 150  | +0.052   | 0         | met      | -     | not run   | 2,866,280  | Run fill-21                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-4   | a366d45+    | tree 150  | -0.245   | -2.881    | +0.062   | -     | not routed| 2,866,280  | Run speed-4                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-5   | 017a785     | final 150 | +0.105   | 0         | met      | 0     | 0 markers | 2,866,280  | Run speed-5                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-22   | 4000ef6     | fill 150  | +0.105   | 0         | met      | -     | not run   | 2,866,280  | Run fill-22                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| speed-6   | a366d45+    | final 150 | +0.111   | 0         | met      | 0     | 0 markers | 2,866,280  | Run speed-6                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-23   | 7d87feb     | fill 140  | +0.567   | 0         | met      | -     | not run   | 2,866,280  | Run fill-23                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
