@@ -159,3 +159,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | fill-23   | 7d87feb     | fill 140  | +0.567   | 0         | met      | -     | not run   | 2,866,280  | Run fill-23                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-19| a7a216b     | sign-off  | +0.567   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-19               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

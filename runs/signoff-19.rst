@@ -61,7 +61,7 @@ folder: sign-off's figure with the SRAMs priced at their reads and writes
 report passes at every corner under both grades' constraints: skew 0.519 ns
 and latest pin 2.711 ns at slow, clock-pin slew 82 ps at typical, and each
 SRAM's read setup, input setup and input hold as in the specification,
-section 9.2. The clock-route check passes on 271 clock nets. DRC with the
+section 9.2. The clock-route check passes on the 264 clock nets above the leaf buffers. DRC with the
 kit's extra rules, LVS, antenna, routing, IR drop, equivalence, gate-level
 simulation, coverage and mutants pass under both grades; the control
 mutant that survives is release 1.5's mutant 104, now numbered 105.

@@ -1,7 +1,8 @@
 # prml_adapt
 
 `prml_adapt` is the PRML adaptation engine of an archival optical-disc drive
-controller, implemented on IHP SG13G2 for a long-life grade at 140 MHz. Each
+controller, implemented on IHP SG13G2 for a long-life grade at 140 MHz, with a
+150 MHz grade of the same layout in progress (revision 1.6, below). Each
 cycle it equalizes four 8-bit read-channel samples with a FIR per lane, trains
 the taps by sign-data LMS against a PR(1,2,2,2,1) target built from the
 Viterbi detector's decisions, learns a 256-entry table of signal levels by
@@ -10,6 +11,102 @@ context, and streams that table to the detector at the end of every epoch. A
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
 ![Routed layout of release 1.5, revision 1.5 on its new base (run signoff-18, layout of commit c30afcd), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
+
+## The 150 MHz grade (revision 1.6)
+
+Revision 1.6 of the specification adds a speed grade of the same layout,
+with `clk_chan` at 150 MHz (600 Msample/s), signed off by its own
+configuration, `signoff/prml_adapt_150.toml`. The flow now closes the
+layout at 150 MHz, and the configuration `prml_adapt` judges the same
+layout at 140 MHz.
+
+The grade is not signed off, and release 1.6 has not been made. Release
+1.5 stays the block's release for 140 MHz. Run signoff-19, `make signoff`
+in a clean checkout of commit a7a216b on run speed-5's build (the layout
+closed at 150 MHz by commit 017a785, the flow's stage inputs unchanged
+since), ended as follows:
+
+- `prml_adapt` (140 MHz): `SIGNOFF PASS`, 29 checks, all five goals met (setup +0.567 ns against 0.252 ns, 91.419 mW against 97.0 mW, 638,250 um2 against 647,040 um2)
+- `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 28 checks passed, the setup goal open (+0.105 ns against 0.417 ns); throughput 600 Msample/s and 97.741 mW against 103.9 mW met
+- own steps: 24 of 26 passed; `fill-timing-150` and the 150 MHz verdict fail, as the pending list states
+
+The grade's setup goal, 0.417 ns, is the largest loss with the fill
+grounded among the ends under 0.5 ns of bare slack, 0.367 ns (run fill-21),
+plus 0.050 ns. The layout has +0.105 ns at 150 MHz. With the block's fill
+grounded, two ends keep less than +0.050 ns and the setup item fails
+(worst -0.077 ns, run fill-22). Both items stand in `signoff/pending`. The
+ends that lose most to the fill are on wires that cross the block between
+the sweep in the middle and the learners' channels. Run speed-6, the eco
+stage repaired against the grounded fill's parasitics on a trial copy,
+brought the grounded worst to +0.025 ns with every item passing, one end
+still under +0.050 ns, and left the SRAM reads (+0.111 ns bare) below that
+layout's own goal of 0.247 ns. The next step is a lead for the learners'
+SRAMs and that fill-aware repair as a stage of the flow; neither has been
+built.
+
+![Routed layout closed at 150 MHz (runs speed-5 and signoff-19, layout of commit 017a785), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed_150.png)
+
+The two grades on the layout of run signoff-19 (slack at slow for setup and
+at fast for hold; power at the workload and the typical corner; the
+access-count power is `make power-report` on each grade's sign-off folder):
+
+| | 140 MHz (`prml_adapt`) | 150 MHz (`prml_adapt_150`) |
+|---|---|---|
+| `clk_chan`, throughput | 7.1428 ns, 560 Msample/s | 6.6667 ns, 600 Msample/s |
+| Setup, bare | +0.567 ns | +0.105 ns |
+| Setup, fill grounded | +0.385 ns (run fill-23) | -0.077 ns, two ends under +0.050 ns (run fill-22) |
+| Hold | +0.128 ns | +0.128 ns |
+| Power, sign-off | 91.419 mW (goal 97.0) | 97.741 mW (goal 103.9) |
+| Power, SRAM access counts | 106.2 mW, 88.5 mA at 1.2 V | 113.6 mW, 94.6 mA at 1.2 V |
+| Static IR drop, worst rail | 0.910 mV (0.08%) | 0.975 mV (0.08%) |
+| Verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` |
+
+Worst setup paths at 150 MHz, before and after (sign-off's extraction,
+slow corner):
+
+| Layout | Start | End | Slack (ns) |
+|---|---|---|---|
+| Release 1.5 (run speed-1) | `u_delay_line.row_count[2]` | `u_delay_line.status_address[7]` | -0.179 |
+| Release 1.5 (run speed-1) | `u_tap_trainer.subtract[18]` | `u_tap_trainer.accumulator[2]` | -0.099 |
+| Release 1.5 (run speed-1) | `in_row[5]` | `u_equalizer_0.product[16]` | -0.063 |
+| Release 1.5 (run speed-1) | raw SRAM `A_DOUT[23]` | `u_delay_line.raw_read[23]` | -0.016 |
+| Run signoff-19 | equalized SRAM `A_DOUT[19]` | `u_delay_line.eq_read[19]` | +0.105 |
+| Run signoff-19 | `u_sweep.lane_word_0[0]` | `u_sweep.pair_count_01[10]` | +0.123 |
+| Run signoff-19 | `in_row_prev1[17]` | `u_equalizer_0.product[52]` | +0.165 |
+
+Release 1.5's layout missed 150 MHz on 28 ends in four classes (run
+speed-1). The equalized-row address now counts on its own and the context
+unit forms the trainer's error a stage ahead, both proven equal to release
+1.5's RTL cycle by cycle (`make retime-equiv`); the read registers sit at
+their SRAM's pins; the tree stage aims each SRAM's clock up to 0.3 ns ahead
+of its read registers and removes the rebuffer chains that setup repair
+left (runs speed-2 to speed-5). The design review's section 6 lists DR-14
+to DR-18 and the risks of these changes with the run that answers each.
+
+Targets of both grades in run signoff-19:
+
+| Target | 140 MHz | 150 MHz |
+|---|---|---|
+| Sign-off | `SIGNOFF PASS`, 29 checks | `SIGNOFF OPEN`, 28 checks passed, goals open |
+| Setup at slow, both modes | +0.567 ns | +0.105 ns |
+| Setup margin for the chip's fill (goal) | at least 0.252 ns: met | at least 0.417 ns: open |
+| Hold at every corner, both modes | +0.128 ns at fast | +0.128 ns at fast |
+| Crossing and reset bounds | 7.1428 ns | 6.6667 ns |
+| Power at the workload (goal) | 91.419 mW, at most 97.0 | 97.741 mW, at most 103.9 |
+| Cell area (goal, 140 MHz) | 638,250 um2, at most 647,040 | the same layout |
+| Throughput (goal) | 560 Msample/s | 600 Msample/s, at least 600 |
+| Clock skew and insertion, slow | 0.519 ns and 2.711 ns, limits 0.6 and 3.0 | the same |
+| Clock-pin slew, typical | 82 ps, limit 120 ps | the same |
+| SRAM read setup, input setup and hold | every SRAM, every corner (clock report) | every SRAM, every corner, worst read +0.105 ns |
+| Clock nets above the leaves | 264, no fault (clock-route check) | the same |
+| Grounded fill, every end at least +0.050 ns | +0.385 ns (run fill-23) | -0.077 ns: open (`fill-timing-150`) |
+| DRC with the extra rules, LVS, antenna, routing | pass | pass |
+| IR drop, 3% per rail | 0.08% | 0.08% |
+| Scan shift and four-state simulations, chains, floorplan | pass | the same netlist |
+| Mutants, coverage, equivalence, gate-level simulation | pass; control mutant 105 (release 1.5's 104) survives | pass |
+| Hand-off views against the layout's timing | 10 ps, passes | 10 ps, passes |
+| Abstract against release 1.1's | equal | the same abstract |
+| Equal rebuilds of the new base | not run | not run |
 
 Release 1.5 is commit a04ce26 (run signoff-18), tagged `v1.5`, with
 `SIGNOFF PASS` and `signoff run --release` passed (29 checks). Its layout, a new
@@ -125,7 +222,7 @@ commit b5b46f2 (runs signoff-4 and signoff-5), tagged `v1.0`; its layout has
 802 faults under the project's clock-route rule. Earlier runs are in
 `runs/`.
 
-The pending list is empty; the sign-off tool accepts one list of open items,
+The pending list holds the 150 MHz grade's two open items; the sign-off tool accepts one list of open items,
 so there is no separate `tb/pending`, and the bench has no open item.
 
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
@@ -136,10 +233,10 @@ with run fill-19 as its reason.
 
 ## Targets and results
 
-Each result names the run that produced it. Runs are recorded in `runs/`,
-and the sign-off figures of run signoff-18 (a clean checkout of ee706fe on
-the build of run repro-4, whose layout was built at c30afcd) are generated
-into the sign-off results (`doc/results.rst`).
+The table below is release 1.5's. Each result names the run that produced
+it. Runs are recorded in `runs/`. The sign-off results (`doc/results.rst`)
+are now generated from run signoff-19's 140 MHz run on the layout closed
+at 150 MHz; release 1.5's are those of its tag.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -240,11 +337,28 @@ None of them is a sign-off item; each is stated with the run that shows it.
   the block draws none; both layers are the chip's. The block's GDS holds
   no fill.
 - The learners' copy of the bank select may lag the swap by up to seven
-  edges without a visible effect, since the first SRAM read of a sweep
-  comes eight edges after the swap, so no bench case fails for a lag of two
-  to seven edges; `bank_swap` and others fail at eight. No case makes a
-  swap with learning off, where the copy relies on `sweep_busy` opening the
-  lane clock (the design review, R5-3).
+  edges without a visible effect at the ports, since the first SRAM read of
+  a sweep comes eight edges after the swap. Only the learner's assertion
+  `sweep_bank_one_edge` fails a lag of two to seven edges (the sign-off
+  fault lags it by two); the assertion of the brief's form,
+  `sweep_bank_in_use`, and the level checks fail at eight. The assertions
+  are off only while the channel reset is asserted, so a simulation that
+  starts from random values fires them before the first reset; the locked
+  bench, coverage and gate-level runs start from known values. Icarus does
+  not parse them, and no flow compiles the RTL with Icarus.
+- In each learner Yosys merges `issue_bank`, which has the same input,
+  clock and reset, into the kept bank-select copy, as it did in release
+  1.5; the netlist check counts the copies by name.
+- The 150 MHz grade is not signed off (the pending list). The bare layout
+  meets 150 MHz, but the fill margin is missed: ends on the wires between
+  the sweep and the learners lose up to 0.367 ns with the fill grounded.
+  Run speed-6 repaired the eco stage against the grounded fill on a trial
+  copy of the stage, which is not in the committed flow, and left the SRAM
+  reads as the binding ends (+0.111 ns). The learners' SRAMs have no clock
+  lead, since their read registers' leaf nets have no room one level up.
+- The new base, run speed-5, was built once; two builds into empty folders
+  were not compared for it. Release 1.5 was rebuilt from its commit and
+  read +0.2826 ns at 140 MHz, its released figure (run speed-1).
 - The chip's power budget, 105.3 mW, prices the SRAMs' access counts at
   the macro's typical energies; its IR drop of about 0.08% is the sign-off
   drop scaled by the current, not a run of its own.
