@@ -819,6 +819,60 @@ times the block again with its own fill extracted before tape-out. Release
 on the sweep's bank select to all eight banks (run fill-19), which release
 1.5 gives each learner locally.
 
+9.2 Speed grades
+----------------
+
+The layout of run speed-5, closed at 150 MHz, was signed off at both grades
+by run signoff-19: the 140 MHz grade passes, and the 150 MHz grade is open
+on its fill margin. Release 1.5 stays the block delivered for 140 MHz. The
+figures of both grades on that layout are given in the table below, with
+setup at the slow corner, hold at the fast corner, and power at the
+workload and the typical corner. The standalone SDC files of each grade are
+among the hand-off views (section 8.1).
+
++-----------------------------------+---------------------------+---------------------------+
+| Figure                            | 140 MHz                   | 150 MHz                   |
++===================================+===========================+===========================+
+| ``clk_chan`` period               | 7.1428 ns                 | 6.6667 ns                 |
++-----------------------------------+---------------------------+---------------------------+
+| Throughput of the workload        | 560 Msample/s             | 600 Msample/s             |
++-----------------------------------+---------------------------+---------------------------+
+| Setup slack, bare                 | +0.567 ns                 | +0.105 ns                 |
++-----------------------------------+---------------------------+---------------------------+
+| Setup slack, fill grounded        | +0.385 ns (run fill-23)   | -0.077 ns (run fill-22)   |
++-----------------------------------+---------------------------+---------------------------+
+| Hold slack                        | +0.128 ns                 | +0.128 ns                 |
++-----------------------------------+---------------------------+---------------------------+
+| Power, sign-off                   | 91.4 mW                   | 97.7 mW                   |
++-----------------------------------+---------------------------+---------------------------+
+| Power, SRAM access counts         | 106.2 mW                  | 113.6 mW                  |
++-----------------------------------+---------------------------+---------------------------+
+| Current at 1.2 V, access counts   | 88.5 mA                   | 94.6 mA                   |
++-----------------------------------+---------------------------+---------------------------+
+| Static IR drop, VDD and VSS       | 0.910 and 0.807 mV        | 0.975 and 0.864 mV        |
+|                                   | (0.08%)                   | (0.08%)                   |
++-----------------------------------+---------------------------+---------------------------+
+| Sign-off                          | PASS                      | OPEN, setup goal and fill |
++-----------------------------------+---------------------------+---------------------------+
+
+The access-count power comes from ``make power-report`` on each grade's
+sign-off folder of run signoff-19; the design review's scaling of release
+1.5's figure gave about 112.8 mW at 150 MHz. The IR drop is sign-off's, at
+sign-off's power; at the access-count power it scales to about 1.1 mV on
+VDD at 150 MHz, a scaling and not a run.
+
+The 150 MHz grade's setup goal for the bare layout is one number from run
+fill-21 (the layout of run speed-3 at 150 MHz, filled by the rules of the
+specification, section 10.6). Among the ends with less than 0.5 ns of bare
+setup slack, the largest loss with the fill grounded was 0.367 ns, at
+``u_learner_0.u_bank_0`` ``B_DIN[0]`` from ``u_sweep.clear_touched``. The
+goal adds the guard of 0.050 ns, 0.417 ns. Run fill-22 on the signed-off
+layout gives 0.356 ns on the same end. With the fill grounded at 150 MHz,
+every end must also keep at least +0.050 ns of setup, a step of ``make
+signoff``. The layout meets neither, so a chip that runs the block at
+150 MHz must time it with its own fill extracted, and the 150 MHz grade is
+not offered until both pass.
+
 10 Late fixes in metal
 ======================
 
