@@ -457,7 +457,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database under both configurations.
-It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 8 of 8 steps, at commit a04ce26 in 897 s.
+It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 15 of 15 steps, at commit 7d87feb in 1,181 s of step time, beside the sign-off runs of run signoff-19.
 
 ## Build
 
