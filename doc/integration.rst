@@ -472,12 +472,24 @@ see during each reset alone is listed in the table below.
 |                           | reset                        | reload, so no epoch ends     |
 |                           |                              | meanwhile                    |
 +---------------------------+------------------------------+------------------------------+
-| Link                      | ``ctl_in_ready`` low until   | ``ctl_out_valid`` low in     |
-|                           | the reload is done. A read   | reset. A packet in progress  |
-|                           | of a channel register ends   | is dropped, and              |
-|                           | with an error header within  | ``ctl_in_ready`` stays low   |
-|                           | four ``clk_ctrl`` edges of   | until the reload is done.    |
-|                           | the assertion.               |                              |
+| Link                      | A word can still be taken at | ``ctl_out_valid`` low in     |
+|                           | the first three ``clk_ctrl`` | reset. A packet in progress  |
+|                           | edges after the assertion    | is dropped, and              |
+|                           | (four where it meets an      | ``ctl_in_ready`` stays low   |
+|                           | edge), as if taken just      | until the reload is done.    |
+|                           | before the reset.            |                              |
+|                           | ``ctl_in_ready`` is then low |                              |
+|                           | until the reload is done. A  |                              |
+|                           | read is cut at its first     |                              |
+|                           | channel register not         |                              |
+|                           | answered, with an error      |                              |
+|                           | header within four           |                              |
+|                           | ``clk_ctrl`` edges of the    |                              |
+|                           | assertion or of the transfer |                              |
+|                           | of the last word returned,   |                              |
+|                           | whichever is later. Words of |                              |
+|                           | controller registers ahead   |                              |
+|                           | of it are still returned.    |                              |
 +---------------------------+------------------------------+------------------------------+
 
 ``STATUS.channel_ready`` reads 1 once the post-reset clear and the reload

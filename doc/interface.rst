@@ -81,16 +81,29 @@ is given in the table below.
 |                                         | after the change, so no update pairs a decision with a   |
 |                                         | row of the old alignment.                                |
 +-----------------------------------------+----------------------------------------------------------+
-| Packet offered during a channel reset,  | Not accepted: ``ctl_in_ready`` stays low until the       |
-| the post-reset clear or the reload      | reload is done. The word is accepted at the first edge   |
-|                                         | after that with ``ctl_in_valid`` high.                   |
+| Packet offered during a channel reset,  | Taken at the first three ``clk_ctrl`` edges after        |
+| the post-reset clear or the reload      | ``rst_chan_n`` asserts (four where the assertion meets   |
+|                                         | an edge), as if taken just before the reset. A           |
+|                                         | configuration register keeps the word and the reload     |
+|                                         | carries it. A tap preset or a clear of a channel         |
+|                                         | ``STATUS`` bit is dropped. A read ends with the error    |
+|                                         | header at the first channel register that it reaches     |
+|                                         | before the reload is done.                               |
+|                                         |                                                          |
+|                                         | Not accepted for the rest of the reset, the clear and    |
+|                                         | the reload: ``ctl_in_ready`` stays low until the reload  |
+|                                         | is done. The word is accepted at the first edge after    |
+|                                         | that with ``ctl_in_valid`` high.                         |
 +-----------------------------------------+----------------------------------------------------------+
-| Channel reset during a multi-word write | Words already accepted keep their values in the          |
-|                                         | controller registers, and the reload carries them into   |
-|                                         | the channel. Later words are accepted after the reload.  |
+| Channel reset during a multi-word write | Words accepted before ``ctl_in_ready`` falls keep their  |
+|                                         | values in the controller registers, and the reload       |
+|                                         | carries them into the channel. Later words are accepted  |
+|                                         | after the reload.                                        |
 +-----------------------------------------+----------------------------------------------------------+
-| Channel reset during a status read      | The readback ends and an error header follows, with the  |
-|                                         | number and first address of the words not returned.      |
+| Channel reset during a status read      | Words of controller registers ahead of the first channel |
+|                                         | register not answered are still returned. The readback   |
+|                                         | ends there and an error header follows, with the number  |
+|                                         | and first address of the words not returned.             |
 +-----------------------------------------+----------------------------------------------------------+
 | Controller reset during a packet        | The packet is dropped. Words without the first flag are  |
 |                                         | discarded until the next header.                         |

@@ -136,8 +136,9 @@ pin's one load.
 3 Number formats
 ================
 
-All numbers are two's complement unless listed as unsigned. The formats are
-listed in the table below.
+All numbers are two's complement unless listed as unsigned. Register fields
+are unsigned, apart from the tap values of ``TAP_PRESET`` and ``TAP_VALUE``.
+The formats are listed in the table below.
 
 +--------------------+-------+----------+----------------------------------------------+
 | Quantity           | Bits  | Signed   | Meaning                                      |
@@ -149,6 +150,8 @@ listed in the table below.
 | Tap accumulator    | 20    | yes      | Tap in bits 19:10, saturating                |
 +--------------------+-------+----------+----------------------------------------------+
 | Decision d         | 1     | no       | 1 stands for symbol +1, 0 for symbol -1      |
++--------------------+-------+----------+----------------------------------------------+
+| Gain G             | 8     | no       | G/16, 0 to 255, so 0xC0 is a gain of 12.0    |
 +--------------------+-------+----------+----------------------------------------------+
 | Target t           | 8     | yes      | PR(1,2,2,2,1) target, sample units           |
 +--------------------+-------+----------+----------------------------------------------+
@@ -293,6 +296,10 @@ and bits 4:0 the pattern.
 An update for row m is made when row_valid is high and the channel is ready
 (section 6.5). The training update is made when ``CONTROL.train_enable`` is
 also set, and the learning update when ``CONTROL.learn_enable`` is set.
+Whether an update is made is decided once, at edge c + 3 together with its
+update-valid, from the channel copy of ``CONTROL`` and the ready state. An
+update so decided is completed even if learning or training is disabled or
+the controller is reset later.
 
 4.6 Tap trainer
 ---------------
@@ -358,7 +365,8 @@ At a swap, ``UPDATE_COUNT`` takes the number of lane updates of the ending
 epoch (four for each update cycle, saturating at 65535), ``EPOCH_CYCLES`` the
 number of edges since the previous swap (saturating at 65535), and
 ``EPOCH_COUNT`` increments. For the first epoch after a channel reset,
-``EPOCH_CYCLES`` counts from the end of the post-reset clear.
+``EPOCH_CYCLES`` counts the edges after the one at which the post-reset clear
+writes its last word.
 
 The sweep starts at the swap. Its first read comes three edges after the swap
 edge, once the last update of the ending epoch has been written. For each
@@ -387,12 +395,18 @@ their noise and the nominal level is the better estimate. The sticky flag
 ``STATUS.sparse_level`` is set at the edge at which the sweep gives a sparse
 context its nominal level. An empty context does not set it.
 
-A level read at edge r is offered on ``det_level`` from edge r + 15 at the
-earliest, in context order, with ``det_level_last`` on context 255. The sweep
-issues the read of the next context only at an edge before which fewer than 16
-levels are issued and not yet accepted, so a stall of ``det_level_ready`` holds
-the sweep. The sweep ends at the edge at which the clear of context 255 is
-written.
+A level whose read is issued at edge r is launched on ``det_level`` at edge
+r + 15 at the earliest, as ``det_eq_sample`` is at m + 6, so the detector can
+take it from edge r + 16. Levels leave in context order, with
+``det_level_last`` on context 255. The sweep issues the read of the next
+context only at an edge before which fewer than 16 levels are issued and not
+yet accepted, so a stall of ``det_level_ready`` holds the sweep. With this
+window of 16 levels, a detector that is always ready receives 16 levels in
+every 17 cycles.
+
+The sweep ends at the edge at which the clear of context 255 is written, and
+it counts as running at that edge. An epoch whose last update enters stage 1
+at that edge therefore sets ``STATUS.overrun`` and swaps at the next edge.
 
 4.9 Post-reset clear
 --------------------
@@ -422,7 +436,7 @@ registers are listed in the table below.
 +------+------------------+--------+--------+------------------------------------------------------+
 | 0x01 | MU_SHIFT         | RW     | 0x0004 | Bits 3:0, LMS step shift                             |
 +------+------------------+--------+--------+------------------------------------------------------+
-| 0x02 | TARGET_GAIN      | RW     | 0x00C0 | Bits 7:0, G in sixteenths                            |
+| 0x02 | TARGET_GAIN      | RW     | 0x00C0 | Bits 7:0, G in sixteenths, unsigned                  |
 +------+------------------+--------+--------+------------------------------------------------------+
 | 0x03 | DECISION_DELAY   | RW     | 0x0010 | D, clamped to 1 ... 200                              |
 +------+------------------+--------+--------+------------------------------------------------------+
@@ -445,25 +459,34 @@ registers are listed in the table below.
 +------+------------------+--------+--------+------------------------------------------------------+
 
 Unused bits read as zero. A write to an unlisted address is ignored and a read
-returns zero. Clamping is applied at the write, so a readback returns the
-clamped value: writes of 0, 1000 and 5000 to ``EPOCH_LENGTH`` read back as
-512, 1000 and 4095. A write to ``EPOCH_LENGTH`` applies from the next epoch.
-A ``TAP_INDEX`` with a tap of ``TAPS`` or more, or a preset of such a tap,
-reads zero and changes nothing. ``TAP_PRESET`` is an action and is not part of
-the reload.
+returns zero. Clamping is applied at the write and reads the whole 16-bit data
+word as unsigned, so a readback returns the clamped value. Writes of 0, 1000
+and 5000 to ``EPOCH_LENGTH`` read back as 512, 1000 and 4095, and writes of
+0x8000 or 0xFFFF read back as 200 from ``DECISION_DELAY`` and 4095 from
+``EPOCH_LENGTH``. A write to ``EPOCH_LENGTH`` applies from the next epoch.
+
+While ``TAP_INDEX`` holds a tap of ``TAPS`` or more, ``TAP_VALUE`` reads zero
+and a preset changes no tap. ``TAP_INDEX`` and ``TAP_PRESET`` read back as
+written. ``TAP_PRESET`` is an action and is not part of the reload.
 
 ``STATUS.channel_reset_seen`` lives in the controller domain and is set while
-the channel domain is seen in reset. ``STATUS.overrun`` and
-``STATUS.sparse_level`` live in the channel domain, on the free channel clock,
-and are read through the crossing. Writing 1 to any of these three bits
-clears it, and a write of 0 leaves it. Where a set and a clear of
+the channel's up level is seen low, from a channel reset until the post-reset
+clear ends (section 6.3). ``STATUS.overrun`` and ``STATUS.sparse_level`` live
+in the channel domain, on the free channel clock, and are read through the
+crossing. Writing 1 to any of these three bits clears it, and a write of 0
+leaves it. Where a set and a clear of
 ``STATUS.overrun`` or ``STATUS.sparse_level`` fall on the same edge, the set
 wins. The channel reset clears both. ``STATUS.channel_ready`` is high once the
-post-reset clear and the configuration reload are both done.
+post-reset clear and the configuration reload are both done. Channel
+registers are read only after both (section 5.2), so every completed read
+returns this bit as 1 and it cannot be polled for the end of a reset.
 
 The throughput of the sustained workload is UPDATE_COUNT / EPOCH_CYCLES
 times the ``clk_chan`` frequency, in Msample/s. At full rate it is 560 at
-140 MHz and 600 at 150 MHz.
+140 MHz and 600 at 150 MHz. A read packet reads its registers one at a time,
+so ``UPDATE_COUNT`` and ``EPOCH_CYCLES`` read in one packet can come from two
+epochs and then give a wrong figure. The pair is from one epoch when
+``EPOCH_COUNT`` reads the same before and after it.
 
 5.2 Packets
 -----------
@@ -488,17 +511,25 @@ The header format is listed in the table below.
 A write packet carries N data words after the header, written in order to
 addresses A, A+1, ... (8-bit wrap). A read packet has no data words. It is
 answered by a readback header {2'b10, error, N, A} with ``ctl_out_first`` set,
-followed by N data words read from A, A+1, and so on. A packet with a reserved
-opcode is discarded up to the next header.
+sent when the packet is taken, and then by N data words read from A, A+1, and
+so on. A packet with a reserved opcode is discarded up to the next header.
 
 The decoder takes one packet at a time. ``ctl_in_ready`` is low while a
-readback is being sent and while a write to a channel register waits for the
-crossing. If a read of a channel register is cut off by a channel reset, the
-readback ends there and an error header {2'b10, 1, R, A'} follows with
-``ctl_out_first`` set, where R is the number of words not returned and A' is
-the address of the first of them. The error header is offered within four
-``clk_ctrl`` edges of the assertion of ``rst_chan_n``: two synchronizer
-stages, the decision and the output register.
+readback is being sent, and while a write that goes on to the channel waits
+for the crossing, until the channel has taken it.
+
+A channel register is read only while the channel is up and reloaded. A read
+is cut at a channel register that it waits for when ``rst_chan_n`` asserts,
+unless the answer is already crossing back, and at one that it reaches before
+the reload is done. The readback ends there and an error header
+{2'b10, 1, R, A'} follows with ``ctl_out_first`` set, where R is the number of
+words not returned and A' is the address of the first of them. The words of
+controller registers ahead of that register are still returned, and a read
+cut before its first data word returns its readback header and then the error
+header. The error header is offered within four ``clk_ctrl`` edges of the
+assertion of ``rst_chan_n`` (two synchronizer stages, the decision and the
+output register) or of the transfer of the last word returned, whichever is
+later.
 
 6 Clocks, resets and crossings
 ==============================
@@ -544,20 +575,31 @@ controls them.
 A channel reset alone returns the datapath, the taps, the level learner and
 the sweep to their reset state, clears the row-status array, runs the
 post-reset clear of both banks and waits for the configuration reload. The
-controller domain keeps running. It sets ``STATUS.channel_reset_seen``, holds
-``ctl_in_ready`` low, ends any channel register access in progress and, once
-the channel is back, reloads the working copy.
+controller domain keeps running. It sets ``STATUS.channel_reset_seen``, ends
+any channel register access in progress and, once the channel is back,
+reloads the working copy.
 
 A controller reset alone aborts any packet in progress, drops any readback
 word not yet accepted, and returns the configuration registers to their reset
 values, which the channel then reloads. The channel datapath keeps running
 with its taps and banks. Learning and training pause from the moment the
-channel sees the controller in reset until the reload is done.
+channel sees the controller in reset until the reload is done. No update
+starts (edge c + 4, section 4.1) later than the fourth ``clk_chan`` edge after
+``rst_ctrl_n`` asserts, or the fifth where the assertion meets an edge.
 
-No port accepts a transfer while the logic behind it is in reset:
-``ctl_in_ready`` is low while either domain is in reset and until the reload
-is done, and ``ctl_out_valid``, ``det_level_valid`` and ``det_eq_valid`` are low
-while their own domain is in reset.
+``ctl_out_valid``, ``det_level_valid`` and ``det_eq_valid`` are low while their
+own domain is in reset. ``ctl_in_ready`` is low while the controller domain is
+in reset and until the reload is done. It is a clk_ctrl register, and a
+channel reset reaches that domain only through a two-flop synchronizer
+(section 6.3). A word can therefore still be taken at the first three
+``clk_ctrl`` edges after ``rst_chan_n`` asserts (two synchronizer stages and
+the register), or four where the assertion meets an edge. Such a word is
+handled as one taken just before the reset. A configuration register keeps it
+and the reload carries it into the channel. A tap preset or a clear of a
+channel ``STATUS`` bit is dropped, and a read ends with the error header at
+the first channel register that it reaches before the reload is done
+(section 5.2). No word is accepted for the rest of the reset, the
+post-reset clear and the reload.
 
 6.3 Crossing
 ------------
