@@ -605,13 +605,15 @@ bench-base:
 	bash scripts/bench_base.sh $(BUILD)/bench_base
 
 # The RTL restructured for the 150 MHz grade, proven equal cycle by cycle to
-# release 1.5's (commit a04ce26), and the proof seen to fail on a copy whose
-# equalized-row counter starts one row off
+# release 1.5's (commit a04ce26) with the register-crossing change applied
+# to it, and the proof seen to fail on a copy whose equalized-row counter
+# starts one row off
 .PHONY: retime-equiv retime-equiv-faults
-RETIME_BASE := a04ce26
+RETIME_BASE  := a04ce26
+RETIME_PATCH := tests/cases/retime/register_crossing.patch
 
 retime-equiv:
-	bash scripts/retime_equiv.sh $(BUILD)/retime $(RETIME_BASE)
+	bash scripts/retime_equiv.sh $(BUILD)/retime $(RETIME_BASE) rtl $(RETIME_PATCH)
 
 retime-equiv-faults:
 	@rm -rf $(BUILD)/retime_faults; mkdir -p $(BUILD)/retime_faults
@@ -619,10 +621,30 @@ retime-equiv-faults:
 	@sed -i "s/eq_address <= 8'd251;/eq_address <= 8'd250;/" $(BUILD)/retime_faults/rtl/prml_delay_line.sv
 	@grep -q "eq_address <= 8'd250;" $(BUILD)/retime_faults/rtl/prml_delay_line.sv
 	@if bash scripts/retime_equiv.sh $(BUILD)/retime_faults/work $(RETIME_BASE) $(BUILD)/retime_faults/rtl \
-	     > $(BUILD)/retime_faults/run.log 2>&1; then \
+	     $(RETIME_PATCH) > $(BUILD)/retime_faults/run.log 2>&1; then \
 	  echo "retime-equiv-faults: the planted counter offset passed"; exit 1; fi
 	@grep -q '^FAIL prml_adapt' $(BUILD)/retime_faults/run.log
 	@echo "retime-equiv-faults: the planted counter offset fails: $$(grep -m1 '^FAIL' $(BUILD)/retime_faults/run.log)"
+
+# The crossing's held data at a reset whose branches arrive in a bad order,
+# and the test seen to fail on each load enable built from several flops
+.PHONY: unit-crossing unit-crossing-faults
+UNIT_CROSSING_FAULTS := $(sort $(wildcard tests/faults/crossing_*.patch))
+
+unit-crossing:
+	bash scripts/unit_crossing.sh $(BUILD)/unit_crossing rtl
+
+unit-crossing-faults:
+	@test -n "$(UNIT_CROSSING_FAULTS)" || { echo "unit-crossing-faults: no fault patches"; exit 1; }
+	@for fault in $(UNIT_CROSSING_FAULTS); do \
+	  work=$(BUILD)/unit_crossing_faults/$$(basename $$fault .patch); \
+	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
+	  patch -p1 -s -d $$work < $$fault || exit 1; \
+	  if bash scripts/unit_crossing.sh $$work/sim $$work/rtl > $$work/run.log 2>&1; then \
+	    echo "unit-crossing-faults: $$fault passed"; exit 1; fi; \
+	  grep -q '^UNIT FAIL register_crossing' $$work/run.log || { echo "unit-crossing-faults: $$fault gave no verdict"; exit 1; }; \
+	  echo "unit-crossing-faults: $$fault fails: $$(grep -m1 '^FAIL' $$work/run.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -84,7 +84,6 @@ module prml_adapt #(
   logic [9:0]  cfg_preset_value;
   logic        cfg_overrun_clear;
   logic        cfg_sparse_clear;
-  logic [1:0]  ctrl_status_clear;
 
   logic        sweep_clear_done;
   logic        status_overrun;
@@ -437,8 +436,7 @@ module prml_adapt #(
     .config_target_gain    (ctrl_target_gain),
     .config_decision_delay (ctrl_decision_delay),
     .config_epoch_length   (ctrl_epoch_length),
-    .config_tap_index      (ctrl_tap_index),
-    .status_clear          (ctrl_status_clear)
+    .config_tap_index      (ctrl_tap_index)
   );
 
   prml_register_crossing u_register_crossing (
@@ -465,7 +463,6 @@ module prml_adapt #(
     .sweep_clear_done      (sweep_clear_done),
     .status_overrun        (status_overrun),
     .status_sparse_level   (status_sparse_level),
-    .status_clear          (ctrl_status_clear),
     .status_update_count   (status_update_count),
     .status_epoch_cycles   (status_epoch_cycles),
     .status_epoch_count    (status_epoch_count),

@@ -33,8 +33,7 @@ module prml_config_decoder (
   output logic [7:0]  config_target_gain,
   output logic [7:0]  config_decision_delay,
   output logic [11:0] config_epoch_length,
-  output logic [5:0]  config_tap_index,
-  output logic [1:0]  status_clear
+  output logic [5:0]  config_tap_index
 );
 
   typedef enum logic [2:0] {
@@ -54,6 +53,7 @@ module prml_config_decoder (
   logic [4:0]  count;
   logic [9:0]  tap_preset;
   logic        channel_reset_seen;
+  logic [1:0]  status_clear;
 
   logic        word_accept;
   logic        header_accept;
@@ -205,8 +205,8 @@ module prml_config_decoder (
   end
 
   // STATUS bits 3 and 1 of the last data word, for the channel's clears. A
-  // STATUS write reaches the channel from WRITE_WAIT, where no word is taken,
-  // so the bits are held for the whole transfer.
+  // STATUS write reaches the crossing from WRITE_WAIT, where no word is
+  // taken, so the bits stay put until the crossing holds them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       status_clear <= 2'd0;
@@ -234,6 +234,7 @@ module prml_config_decoder (
       8'h04:   local_value = {4'd0, config_epoch_length};
       8'h05:   local_value = {10'd0, config_tap_index};
       8'h06:   local_value = {6'd0, tap_preset};
+      8'h08:   local_value = {12'd0, status_clear[1], 1'b0, status_clear[0], 1'b0};
       default: local_value = 16'd0;
     endcase
   end

@@ -29,7 +29,6 @@ module prml_register_crossing (
   input  logic        sweep_clear_done,
   input  logic        status_overrun,
   input  logic        status_sparse_level,
-  input  logic [1:0]  status_clear,
   input  logic [15:0] status_update_count,
   input  logic [15:0] status_epoch_cycles,
   input  logic [15:0] status_epoch_count,
@@ -62,6 +61,7 @@ module prml_register_crossing (
   logic        request_free;
   logic        request_raise;
   logic        request_complete;
+  logic        hold_open;
   logic        reload_pending;
   logic [2:0]  reload_index;
   logic [11:0] reload_data;
@@ -81,6 +81,7 @@ module prml_register_crossing (
   logic [1:0]  copy_control;
   logic        copy_clk;
   logic [15:0] status_value;
+  logic        snapshot_open;
   logic [15:0] read_snapshot;
 
   // ==========================================================================
@@ -115,7 +116,7 @@ module prml_register_crossing (
   // A request also waits for controller_up, so that the synchronized
   // acknowledge has settled after a controller reset.
   assign request_free     = ~request & ~acknowledge_sync & channel_up_sync & controller_up;
-  assign request_raise    = request_free & (reload_pending | access_valid);
+  assign request_raise    = request_free & hold_open & (reload_pending | access_valid);
   assign request_complete = request & acknowledge_sync & channel_up_sync;
 
   // Request, cleared while channel down
@@ -156,10 +157,19 @@ module prml_register_crossing (
     endcase
   end
 
-  // Held request data has no reset and is loaded only while request and
-  // acknowledge are both low, so the channel samples it stable.
+  // The held request data loads only while this one flop is set, so that a
+  // controller reset reaching the handshake flops in any order can only
+  // close the load. It closes at the edge that raises the request.
+  always_ff @(posedge clk_ctrl or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n)
+      hold_open <= 1'b0;
+    else
+      hold_open <= request_free & ~request_raise;
+  end
+
+  // Held request data, without reset
   always_ff @(posedge clk_ctrl) begin
-    if (request_raise) begin
+    if (hold_open) begin
       if (reload_pending) begin
         request_operation <= (reload_index == 3'd6) ? OPERATION_RELOAD : OPERATION_WRITE;
         request_register  <= {1'b0, reload_index};
@@ -276,17 +286,16 @@ module prml_register_crossing (
     end else begin
       cfg_delay_write   <= write_strobe & (request_register == 4'h3);
       cfg_preset_strobe <= write_strobe & (request_register == 4'h6);
-      cfg_overrun_clear <= write_strobe & (request_register == 4'h8) & status_clear[0];
+      cfg_overrun_clear <= write_strobe & (request_register == 4'h8) & request_data[1];
       cfg_train_active  <= copy_control[0] & channel_ready;
       cfg_learn_active  <= copy_control[1] & channel_ready;
     end
   end
 
-  // The decoder holds the STATUS write bits while the write waits, so they
-  // are stable from the request to the acknowledge, as the held request
-  // data is. The sparse-level clear comes one edge ahead of the overrun
-  // clear, and the flag itself is on the free channel clock.
-  assign cfg_sparse_clear = write_strobe & (request_register == 4'h8) & status_clear[1];
+  // STATUS clears ride in the held request data at their bit positions. The
+  // sparse-level clear comes one edge ahead of the overrun clear, because
+  // the flag itself is on the free channel clock.
+  assign cfg_sparse_clear = write_strobe & (request_register == 4'h8) & request_data[3];
 
   // Status read snapshot
   always_comb begin
@@ -301,12 +310,20 @@ module prml_register_crossing (
   end
 
   // The snapshot follows the selected register while request and acknowledge
-  // are both low and freezes once the request is seen. Its select settles a
-  // full channel cycle before the request arrives through the synchronizer.
-  // It also freezes from a channel reset, because an acknowledge seen just
-  // before that reset may still be taken by the controller.
+  // are both low, and takes its last value at the edge that raises the
+  // acknowledge. Its load comes from one flop, so that a channel reset
+  // reaching the handshake flops in any order can only close it, because
+  // an acknowledge seen just before that reset may still be taken by the
+  // controller.
+  always_ff @(posedge clk_chan or negedge chan_rst_n) begin
+    if (!chan_rst_n)
+      snapshot_open <= 1'b0;
+    else
+      snapshot_open <= channel_up & ~request_sync & ~acknowledge;
+  end
+
   always_ff @(posedge clk_chan) begin
-    if (channel_up & ~request_sync & ~acknowledge)
+    if (snapshot_open)
       read_snapshot <= status_value;
   end
 

@@ -69,6 +69,8 @@ step function-150 signoff_step signoff/prml_adapt_150.toml "$out/function-150.tx
 step bench-base make bench-base
 step retime-equiv make retime-equiv
 step retime-equiv-faults make retime-equiv-faults
+step unit-crossing make unit-crossing
+step unit-crossing-faults make unit-crossing-faults
 
 # ----------------------------------------------------------------------------
 # Flow through placement and its checks

@@ -21,6 +21,8 @@ step bank-copies make check-bank-copies
 step bank-copies-faults make check-bank-copies-faults
 step retime-equiv make retime-equiv
 step retime-equiv-faults make retime-equiv-faults
+step unit-crossing make unit-crossing
+step unit-crossing-faults make unit-crossing-faults
 step views make views THREADS="$threads"
 step views-faults make views-faults
 step abstract make abstract-compare

@@ -73,12 +73,7 @@ reason = "up levels and the request and acknowledge of the handshake, each throu
 scheme = "qualified"
 from   = ["u_register_crossing.request_operation", "u_register_crossing.request_register",
           "u_register_crossing.request_data", "u_register_crossing.read_snapshot"]
-reason = "request and read data are held while request and acknowledge are both low, and used only after the synchronized request or acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config_decoder.status_clear"]
-reason = "STATUS write bits 3 and 1 are held from the data word until the write's acknowledge, and the channel uses them only gated by its write strobe, which follows the synchronized request"
+reason = "request and read data, the STATUS clears among them, have no reset and load only while one flop of their own domain has seen request and acknowledge both low, and are used only after the synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -127,3 +122,22 @@ name    = "merged_bank_copies"
 build   = "python3 tests/cases/netlist/merge_bank_copies.py build/prml_adapt/1_synth.v build/prml_adapt/1_synth.v"
 command = "python3 scripts/check_bank_copies.py build/prml_adapt/1_synth.v"
 says    = "FAIL 1 of 4 sweep_bank copies"
+
+# The STATUS clears crossing from a decoder register that the controller
+# reset clears while the channel samples it; its netlist is linked from the
+# floorplan stage
+[[fault]]
+patch = "tests/faults/status_clear_own_reset.patch"
+build = "make floorplan THREADS=4 ROUTE_THREADS=8 && cp build/prml_adapt/2_floorplan.odb build/prml_adapt/6_final.odb"
+fails = "crossings"
+
+# Held data of the crossing loaded on enables that a reset can open
+[[fault]]
+patch   = "tests/faults/crossing_snapshot_three_flops.patch"
+command = "make unit-crossing"
+says    = "UNIT FAIL register_crossing"
+
+[[fault]]
+patch   = "tests/faults/crossing_request_raise_load.patch"
+command = "make unit-crossing"
+says    = "UNIT FAIL register_crossing"
