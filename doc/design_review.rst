@@ -289,10 +289,11 @@ The 150 MHz grade is a second sign-off configuration of one layout, which
 the flow now closes at 6.6667 ns. The review of the grade's plan found the
 faults DR-14 to DR-18, and the changes made for it carry the risks R6-1 to
 R6-6. Both are listed in the table below with the case or run that answers
-each. No change moves a port's cycle: the RTL of this release is proven
-equal, cycle by cycle from reset, to release 1.5's (``make retime-equiv``:
+each. No change of this section moves a port's cycle: the RTL is proven
+equal, cycle by cycle from reset, to release 1.5's with the
+register-crossing change of section 7 applied to it (``make retime-equiv``:
 Yosys ``equiv_simple`` and ``equiv_induct`` over the flattened top, SRAM
-macros and clock-gate cells as matched black boxes, 13,223 points proven).
+macros and clock-gate cells as matched black boxes, 13,221 points proven).
 
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | ID    | Severity | Risk                                     | Answer                                   | Covered by                    |
@@ -345,4 +346,57 @@ macros and clock-gate cells as matched black boxes, 13,223 points proven).
 |       |          | grade its power and area goals.          | sizing margin beyond the flow's.         | 643,310 um2 against 97.0 mW   |
 |       |          |                                          |                                          | and 647,040 um2. Run          |
 |       |          |                                          |                                          | signoff-19.                   |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+
+7 Review of the register crossing
+=================================
+
+Reading the crossing against the specification (section 6.3) found two
+faults in which one domain's reset disturbed data that the other domain
+samples, DR-19 and DR-20. The same cause was then sought through the
+whole crossing (DR-21), and a review of the changed crossing, worked edge
+by edge at several clock ratios, found DR-22 and DR-23. The faults and the
+risks of the change, R7-1 and R7-2, are listed in the table below.
+
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| ID    | Severity | Failing case                             | Fix or reason for none                   | Covered by                    |
++=======+==========+==========================================+==========================================+===============================+
+| DR-19 | high     | A controller reset just before the       | The clear bits ride in the held request  | Sign-off's crossings check,   |
+|       |          | channel's write strobe of a ``STATUS``   | data at bits 3 and 1, and the decoder's  | with no entry for the         |
+|       |          | write cleared the decoder's clear bits   | register no longer crosses. Its          | decoder's register; its fault |
+|       |          | inside the setup window of two           | crossing entry is removed.               | ``status_clear_own_reset``    |
+|       |          | ``clk_chan`` flops with no synchronizer. |                                          | lists both paths.             |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-20 | high     | A channel reset that cleared the         | The snapshot loads only while one flop,  | ``make unit-crossing`` and    |
+|       |          | synchronized request and the acknowledge | which the channel reset clears, is set.  | its fault                     |
+|       |          | ahead of ``channel_up`` reopened the     |                                          | ``crossing_snapshot_three_    |
+|       |          | read snapshot's load after the           |                                          | flops``.                      |
+|       |          | acknowledge had crossed.                 |                                          |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-21 | high     | A controller reset that cleared the      | The held data loads only while one flop, | ``make unit-crossing`` and    |
+|       |          | request and the synchronized acknowledge | which the controller reset clears, is    | its fault                     |
+|       |          | ahead of the up levels reloaded the held | set, and the request rises at an edge at | ``crossing_request_raise_     |
+|       |          | request data while the channel took it.  | which that flop is set.                  | load``.                       |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-22 | medium   | With a ``clk_chan`` period over 4.5      | None in the RTL. The specification       | The review's own simulation,  |
+|       |          | ``clk_ctrl`` periods, the channel can    | (section 6.1) and the integration notes  | at ``clk_chan`` periods of 95 |
+|       |          | miss the controller's ``up`` level low   | (section 4.1) bound the ``clk_chan``     | to 120 ns; not in the         |
+|       |          | after a controller reset, so a request   | period to four ``clk_ctrl`` periods.     | project's tests. No failure   |
+|       |          | taken before the reset completes the     | The grades run it at under half of one.  | at 90 ns or less.             |
+|       |          | first reload step and training never     |                                          |                               |
+|       |          | pauses.                                  |                                          |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| DR-23 | low      | A write that the channel had taken just  | The specification (sections 6.2 and 6.3) | The review's own simulation   |
+|       |          | after ``rst_ctrl_n`` asserted was still  | states that window and that such a write | at the nominal clocks.        |
+|       |          | applied, against the statement that a    | is applied with its held data.           |                               |
+|       |          | transfer in flight is dropped.           |                                          |                               |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R7-1  | medium   | A request waits one more ``clk_ctrl``    | Every behaviour at the ports is defined  | Bench, 16 of 16 runs, and     |
+|       |          | edge after the previous acknowledge      | by the handshake, not by a count of      | ``make retime-equiv`` against |
+|       |          | falls, so the reload and multi-word      | edges. The rest of the RTL is proven     | release 1.5 with the change   |
+|       |          | writes take longer.                      | equal to release 1.5's.                  | applied.                      |
++-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
+| R7-2  | medium   | The snapshot takes its value at the      | A read returns the register at the edge  | Bench cases ``registers``,    |
+|       |          | acknowledge's edge, one ``clk_chan``     | that raises the acknowledge (the         | ``overrun``, ``sparse`` and   |
+|       |          | edge later than before.                  | specification, section 6.3).             | ``workload``.                 |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+

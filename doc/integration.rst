@@ -307,8 +307,10 @@ spread as sign-off's.
 
 The two clocks are asynchronous to each other. Every crossing between them
 is made inside the block (the specification, section 6.3), so the chip needs
-no phase or frequency relation between them. The clocks are listed in the
-table below.
+no phase relation between them. The ``clk_chan`` period must be at most four
+``clk_ctrl`` periods in functional mode, so that the channel sees every
+controller reset (the specification, section 6.1). The clocks are listed in
+the table below.
 
 +--------------+------+-----------+-----------+----------------------------+
 | Port         | Edge | Function  | Shift     | Registers                  |

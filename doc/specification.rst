@@ -541,6 +541,11 @@ The two clocks are asynchronous to each other. The block comes in two speed
 grades of one layout, which differ only in the period of ``clk_chan`` in
 functional mode. The targets are listed in the table below.
 
+In functional mode the ``clk_chan`` period must be at most four ``clk_ctrl``
+periods. A controller reset holds the controller's ``up`` level low for at
+least five ``clk_ctrl`` cycles (section 6.3), and the channel must sample it
+low to drop a request taken before the reset.
+
 +-----------+-----------+----------+------------------+---------------------------+
 | Mode      | Clock     | Period   | Setup uncertainty| Hold uncertainty          |
 +===========+===========+==========+==================+===========================+
@@ -581,7 +586,11 @@ reloads the working copy.
 
 A controller reset alone aborts any packet in progress, drops any readback
 word not yet accepted, and returns the configuration registers to their reset
-values, which the channel then reloads. The channel datapath keeps running
+values, which the channel then reloads. A write whose request the channel
+takes at the first two ``clk_chan`` edges after ``rst_ctrl_n`` asserts, or
+three where the assertion meets an edge, is still applied in the channel,
+with the data held before the reset. A tap preset or a ``STATUS`` clear in
+it therefore takes effect. The channel datapath keeps running
 with its taps and banks. Learning and training pause from the moment the
 channel sees the controller in reset until the reload is done. No update
 starts (edge c + 4, section 4.1) later than the fourth ``clk_chan`` edge after
@@ -609,9 +618,17 @@ two-flop synchronizer on a level, and held data qualified by a four-phase
 request/acknowledge handshake. No toggle is used.
 
 A transfer carries an operation (write, read or reload done), a channel
-register number and 16 bits of data toward the channel, and 16 bits of read
-data back. The held request data and read data have no reset and change only
-while request and acknowledge are both low.
+register number and 12 bits of data toward the channel, and 16 bits of read
+data back. A ``STATUS`` write carries its clear bits 3 and 1 in that data.
+
+The held request data and read data have no reset. Each loads only while one
+flop of its own domain is set, and that domain's reset clears the flop, so a
+reset can only stop a load, whichever handshake flop it reaches first. The
+request data's flop is set one ``clk_ctrl`` edge after a new request could
+be raised (below), and is cleared at the edge that raises it. The read
+data's flop is set one ``clk_chan`` edge after the channel is up and sees
+request and acknowledge both low, and is cleared after the edge that raises
+the acknowledge. A read therefore returns the register's value at that edge.
 
 Each domain's own reset alone asserts asynchronously in that domain. The
 other domain's state arrives as a level through a two-flop synchronizer: the
@@ -620,9 +637,11 @@ ends (at least 256 channel cycles), and the controller's ``up`` level is low
 from a controller reset until four controller cycles after its release. A
 request flop is cleared synchronously while the channel is seen down, and an
 acknowledge flop while the controller is seen down. A new request is raised
-only when both request and synchronized acknowledge are low and the channel
-is seen up. A transfer in flight at either reset is therefore dropped on both
-sides without any flop of the running domain being reset asynchronously.
+only when request and synchronized acknowledge are low, the controller is up
+and the channel is seen up, at this ``clk_ctrl`` edge and the one before. A transfer in flight
+at either reset is therefore either completed with its held data (sections
+5.2 and 6.2) or dropped on both sides, and no flop of the running domain is
+reset asynchronously.
 
 6.4 Link recovery
 -----------------
@@ -1025,8 +1044,10 @@ notes.
 Revision 1.3 of this specification changes one function and adds one status
 bit. Revision 1.4 saves SRAM accesses and registers and changes no function
 at the ports. Revision 1.5 changes only the fill conditions handed to the
-chip. Revision 1.6 adds the 150 MHz grade and changes no function at
-the ports. The changes are listed in the table below.
+chip. Revision 1.6 adds the 150 MHz grade, which changes no function at
+the ports, and mends the register crossing at a reset of either domain,
+which moves the link's handshake by one ``clk_ctrl`` edge. The changes are
+listed in the table below.
 
 +----------+---------------------+------------------------------------------------------------+
 | Revision | Section             | Change                                                     |
@@ -1060,6 +1081,17 @@ the ports. The changes are listed in the table below.
 +----------+---------------------+------------------------------------------------------------+
 | 1.6      | 9.2 Timing budget   | Worked at 150 MHz from the layout's SRAM read, with read   |
 |          |                     | registers at the SRAM pins and each SRAM's lead stated.    |
++----------+---------------------+------------------------------------------------------------+
+| 1.6      | 6.1 Clocks          | The ``clk_chan`` period is at most four ``clk_ctrl``       |
+|          |                     | periods, so that the channel sees every controller reset.  |
++----------+---------------------+------------------------------------------------------------+
+| 1.6      | 6.2 Resets, 6.3     | The held request and read data load only while one flop    |
+|          | Crossing            | of their domain is set, which that domain's reset clears.  |
+|          |                     | A request waits one more ``clk_ctrl`` edge after the       |
+|          |                     | previous acknowledge, a read returns the register at the   |
+|          |                     | edge that raises the acknowledge, and the ``STATUS``       |
+|          |                     | clears travel in the request data. A write that the        |
+|          |                     | channel takes just after a controller reset is applied.    |
 +----------+---------------------+------------------------------------------------------------+
 
 Release 1.3 of the block implements revision 1.3. Its layout keeps release
