@@ -110,19 +110,13 @@ set chan_sync_inputs [get_pins [list $crossing.u_controller_up_sync.stage1/D $cr
 set_max_delay -ignore_clock_latency $chan_period_ns -from [get_clocks clk_ctrl] -to $chan_sync_inputs
 set_false_path -hold -from [get_clocks clk_ctrl] -to $chan_sync_inputs
 
-# Request operation, register and data are held while request and
-# acknowledge are both low, so the channel samples them stable once the
-# synchronized request arrives. One channel period bounds their skew.
+# Request operation, register and data, the STATUS clears among them, load
+# only while request and acknowledge are low and stay put until the next
+# request, so the channel samples them stable once the synchronized request
+# arrives. One channel period bounds their skew.
 set held_request [get_pins $crossing.request_*/CLK]
 set_max_delay -ignore_clock_latency $chan_period_ns -from $held_request -to [get_clocks clk_chan]
 set_false_path -hold -from $held_request -to [get_clocks clk_chan]
-
-# The STATUS clear bits are held in the decoder from the data word until the
-# acknowledge, and the channel uses them only with its write strobe, which
-# follows the synchronized request. They are bounded like the request data.
-set held_status [get_pins u_config_decoder.status_clear*/CLK]
-set_max_delay -ignore_clock_latency $chan_period_ns -from $held_status -to [get_clocks clk_chan]
-set_false_path -hold -from $held_status -to [get_clocks clk_chan]
 
 # -----------------------------------------------------------------------------
 # Register crossing, clk_chan to clk_ctrl

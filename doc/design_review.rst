@@ -364,8 +364,8 @@ risks of the change, R7-1 and R7-2, are listed in the table below.
 | DR-19 | high     | A controller reset just before the       | The clear bits ride in the held request  | Sign-off's crossings check,   |
 |       |          | channel's write strobe of a ``STATUS``   | data at bits 3 and 1, and the decoder's  | with no entry for the         |
 |       |          | write cleared the decoder's clear bits   | register no longer crosses. Its          | decoder's register; its fault |
-|       |          | inside the setup window of two           | crossing entry is removed.               | ``status_clear_own_reset``    |
-|       |          | ``clk_chan`` flops with no synchronizer. |                                          | lists both paths.             |
+|       |          | inside the setup window of two           | crossing entry and its two timing        | ``status_clear_own_reset``    |
+|       |          | ``clk_chan`` flops with no synchronizer. | exceptions are removed.                  | lists both paths.             |
 +-------+----------+------------------------------------------+------------------------------------------+-------------------------------+
 | DR-20 | high     | A channel reset that cleared the         | The snapshot loads only while one flop,  | ``make unit-crossing`` and    |
 |       |          | synchronized request and the acknowledge | which the channel reset clears, is set.  | its fault                     |

@@ -228,8 +228,10 @@ so there is no separate `tb/pending`, and the bench has no open item.
 The RTL is frozen at commit b80101b. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 Commit ec3a52d changed it for revision 1.3 of the specification, the
-commits of release 1.4 for revision 1.4, and commit c30afcd for release 1.5,
-with run fill-19 as its reason.
+commits of release 1.4 for revision 1.4, commit c30afcd for release 1.5,
+with run fill-19 as its reason, commits a366d45 and eb93b0e for the 150 MHz
+grade (the design review's section 6), and commit 78e3944 for the
+register-crossing faults of the design review's section 7.
 
 ## Targets and results
 
@@ -346,6 +348,16 @@ None of them is a sign-off item; each is stated with the run that shows it.
   starts from random values fires them before the first reset; the locked
   bench, coverage and gate-level runs start from known values. Icarus does
   not parse them, and no flow compiles the RTL with Icarus.
+- The register-crossing unit test stands for a late reset branch by forcing
+  two flops for one edge. No simulation runs a reset tree with skew or
+  metastable flops, and sign-off's crossings check judges the structure of
+  a crossing, not the stability of its data.
+- The crossing needs a `clk_chan` period of at most four `clk_ctrl`
+  periods, which the specification (section 6.1) now states; with a
+  slower channel clock a controller reset can go unseen by the channel
+  (design review DR-22, shown at 95 ns to 120 ns by a simulation that is
+  not among the project's tests). The RTL is not changed for it, since both
+  grades run the channel clock at under half a `clk_ctrl` period.
 - In each learner Yosys merges `issue_bank`, which has the same input,
   clock and reset, into the kept bank-select copy, as it did in release
   1.5; the netlist check counts the copies by name.
@@ -395,7 +407,8 @@ in the table below.
 | Pin compatibility with release 1.1 (`scripts/compare_lef.py`) | copies of release 1.1's abstract with a pin moved, the outline changed, a pin dropped, a supply strap moved and the file cut short (`make abstract-compare-faults`, a step of `make signoff`) |
 | Fill timing report and fill rules (`scripts/fill_timing.py`) | five bad copies of its inputs, three bad rules files (a layer missing, TopMetal2 filled, sizes smallest first) and a density run without a drc check (`make fill-timing-faults`, run on run fill-19's results) |
 | Grounded-fill margin (`scripts/fill_timing.py grounded`): every late end of every mode and corner at least `FILL_SETUP_MIN` (0.050 ns) with the fill grounded | a margin 1 ps over the worst end, a table cut before its end line, a missing table, a shift-mode end planted under the margin and a failed slack check, on copies of run speed-1's 140 MHz tables (`make fill-timing-faults`); release 1.5's layout at 150 MHz, 46 ends under the margin |
-| Whole-top equivalence with release 1.5's RTL (`scripts/retime_equiv.sh`) | a copy of the RTL whose equalized-row counter starts at 250 (`make retime-equiv-faults`, in CI and `make signoff`) |
+| Whole-top equivalence with release 1.5's RTL, the register-crossing change applied to it (`scripts/retime_equiv.sh`, `tests/cases/retime/register_crossing.patch`) | a copy of the RTL whose equalized-row counter starts at 250 (`make retime-equiv-faults`, in CI and `make signoff`) |
+| Register-crossing unit test (`scripts/unit_crossing.sh`, `tests/unit/register_crossing_tb.sv`): the read snapshot and the held request data hold when a late reset branch clears the handshake flops ahead of the up levels | the crossing before commit 78e3944 (four checks fail, run crossing-1), and copies with either load enable built from several flops again (`make unit-crossing-faults`, in CI and `make signoff`, and two of sign-off's faults) |
 | Bank-select copies in the synthesized netlist (`scripts/check_bank_copies.py`) | a copy of the netlist in which one copy serves all four learners (`make check-bank-copies-faults`, in CI and `make signoff`), and a scratch synthesis with the four copies on one clock and no keep attribute |
 | The 150 MHz design file against `design.json` (`scripts/ci.sh`, step `designs`) | a copy that had drifted in its bench runs |
 | Clock-net router markers (`scripts/clock_spacing.py`) | a planted same-net gap of 0.15 um (judged a real fault), one of 0.30 um (judged false), and cut, missing or short router reports (`make clock-spacing-faults`) |
@@ -452,7 +465,9 @@ for the channel clock and the flow's SDC,
 `signoff run --only lock,design,bench,mutants,coverage` under
 `prml_adapt` and `signoff run --only lock,design,bench` under
 `prml_adapt_150`, whose bench runs at 150 MHz, the revision 1.3
-cases of the bench on release 1.2's RTL, where they must fail (`make bench-base`), the flow through
+cases of the bench on release 1.2's RTL, where they must fail (`make bench-base`), the equivalence
+with release 1.5's RTL and the register-crossing unit test, each with its
+planted faults, the flow through
 placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
@@ -507,6 +522,8 @@ steps signs the block off at both grades.
 | `flow/` | Kit-tightening script, the Yosys and OpenROAD stage scripts, and the fill rules that the block is timed with |
 | `scripts/` | Floorplan and chain check, netlist simulations, clock report, clock-route check, abstract check, antenna areas and comparison with release 1.1, interface check, fill timing, clock-net router markers, hold cell census, results generator, CI and sign-off scripts |
 | `tests/netlist/` | Testbenches of the netlist simulations |
+| `tests/unit/` | Unit testbench of the register crossing |
+| `tests/faults/` | Deliberate faults that sign-off's and the project's checks must catch |
 | `signoff/` | Sign-off configurations of both grades and their shared settings, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes, generated sign-off results |
 | `runs/` | Table of runs and their records |
