@@ -161,3 +161,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-19| a7a216b     | sign-off  | +0.567   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-19               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| crossing-1| 78e3944     | RTL, unit | -        | -         | -        | -     | -         | -          | Run crossing-1               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
