@@ -197,11 +197,12 @@ netlist-faults: $(BUILD)/4_scan.odb $(BUILD)/1_synth.v
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish clock-report clock-report-faults clock-route-check clock-route-faults
+.PHONY: cts route eco fix finish clock-report clock-report-faults clock-route-check clock-route-faults
 
 cts:    $(BUILD)/5_cts.odb
 route:  $(BUILD)/6_route.odb
 eco:    $(BUILD)/6_eco.odb
+fix:    $(BUILD)/6_fix.odb
 finish: $(BUILD)/6_final.gds
 
 # The layout that the checks and views take
@@ -260,7 +261,16 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call openroad_stage,6_eco_import,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=import)
 	$(call openroad_stage,6_eco_timing,clock_hold.tcl,CLOCK_HOLD_STAGE=6_eco CLOCK_HOLD_STEP=timing)
 
-$(STAMPS)/finish.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
+# Slew misses that the eco stage's redraw leaves take a buffer at their
+# driver, and only the nets split by it are routed again (6_fix.odb)
+$(STAMPS)/fix.sum: $(BUILD)/6_eco.odb $(SCRIPTS)/fix.tcl $(ROUTING_TCL) $(PLATFORM)/setRC.tcl \
+                   $(STAGE_VIEWS) $(FAST_VIEWS) FORCE
+	$(call stamp,$(OPENROAD_VERSION) $(ROUTE_THREADS))
+
+$(BUILD)/6_fix.odb: $(STAMPS)/fix.sum
+	$(call openroad_stage,6_fix,fix.tcl)
+
+$(STAMPS)/finish.sum: $(BUILD)/6_fix.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/stream_gds.py $(SCRIPTS)/layout_image.py \
                       $(SCRIPTS)/place_image.py $(TREE_TCL) \
                       $(STAGE_VIEWS) $(FAST_VIEWS) $(RCX_RULES) $(CELL_GDS) FORCE
 	$(call stamp,$(OPENROAD_VERSION))

@@ -2,7 +2,7 @@
 # finish.tcl : final views, extraction and timing
 # ============================================================================
 
-set input 6_eco.odb
+set input 6_fix.odb
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/corners.tcl

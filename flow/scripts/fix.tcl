@@ -1,0 +1,143 @@
+# ============================================================================
+# fix.tcl : slew misses of the eco redraw mended in place
+# ============================================================================
+
+set input 6_eco.odb
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/routing.tcl
+
+routed_session
+routing_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Misses on the redrawn wires
+# ----------------------------------------------------------------------------
+
+# The eco stage buffers every wire over 1.0 ns and then draws all wires
+# again, which can lengthen a wire by a quarter (run fill-24: an xor2_1 at
+# 0.970 ns read 1.217 ns). Any pin over 1.1 ns on the redrawn wires takes a
+# strong buffer at its driver here, and only the nets that it splits are
+# routed again, so that every other wire stays as the eco stage drew it.
+foreach scene {slow fast} {
+  read_spef -corner $scene $build/6_eco_$scene.spef
+}
+set_max_transition 1.1 [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_max_transition 1.2 [current_design]
+
+set drivers {}
+foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { error "fix: slew miss at $name, the pin is not found by name" }
+  foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $net_pin direction] eq "output"} { lappend drivers [get_full_name $net_pin] }
+  }
+}
+set drivers [lsort -unique $drivers]
+puts "fix: [llength $drivers] drivers over 1.1 ns: $drivers"
+
+if {[llength $drivers] == 0} {
+  write_db $build/6_fix.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+set touched {}
+set count 0
+foreach name $drivers {
+  set driver [get_pins $name]
+  set net [get_nets -of_objects $driver]
+  set loads [lsearch -all -inline -not -exact [get_pins -of_objects $net] $driver]
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+  incr count
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name fix_slew_$count -net_name fix_slew_net_$count
+  lappend touched [get_full_name [get_nets -of_objects $driver]] \
+    [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+}
+
+# Only the new buffers move
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Wires of the split nets
+# ----------------------------------------------------------------------------
+
+# A DEF keeps no guides, so the router's guides are made again for every
+# net, and the wires of the split nets alone are removed
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "fix: net $name not found" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -congestion_report_file $reports/6_fix.congestion.rpt
+filler_placement $fillers
+global_connect
+
+# The router reads the clock nets' wires, drawn at double width and spacing
+# by their rule, against that rule at pins and vias, and marks 220 spacing
+# faults that it cannot mend (run fix-1). Their rule is taken off for the
+# route, which leaves the wires as drawn, and put back after it.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend rule_nets [list $net $rule]
+  $net setNonDefaultRule NULL
+}
+set markers [route_and_mend $reports/6_fix.drc.rpt]
+foreach entry $rule_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+puts "fix: rule put back on [llength $rule_nets] nets"
+puts "fix: [llength $drivers] buffers, nets routed again: $touched"
+
+# The router also reads faults on nets that this stage leaves alone, where
+# the eco stage's wires came back through a DEF (run fix-1: 11 shorts and
+# spacing faults on 9 signal nets, none of them found by sign-off's routing
+# check of the same wires). Those are listed and left to sign-off's routing,
+# DRC and LVS checks; a fault on a net routed here fails the stage.
+set file [open $reports/6_fix.drc.rpt]
+set text [read $file]
+close $file
+set own 0
+set other {}
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+  set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+  if {[llength [lmap net $nets { if {[string map {\\ {}} $net] in $touched} { set net } else continue }]] > 0} {
+    incr own
+  } else {
+    lappend other [string trim $sources]
+  }
+}
+if {$own + [llength $other] != $markers} {
+  error "fix: $markers router markers, but $own + [llength $other] with their nets"
+}
+set file [open $reports/6_fix.other_markers.rpt w]
+puts $file [join $other \n]
+close $file
+puts "fix: $own router markers on the nets routed here, [llength $other] on other nets ($reports/6_fix.other_markers.rpt)"
+write_routed 6_fix $own $reports/6_fix.antenna.rpt
