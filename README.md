@@ -488,7 +488,8 @@ the table below.
 | `make scan` | Synthesis of `rtl/`, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, 0.5 ns setup and 0.08 ns hold margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns and at the pin of any driver left over its capacitance limit, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold (0.05 ns), a delay cell at each end still within 0.12 ns of hold whose setup slack is over 1.0 ns, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
-| `make finish` | The base, from `6_eco.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
+| `make fix` | Every pin still over 1.1 ns of slew on the eco stage's redrawn wires (`6_eco.odb`) takes a sg13g2_buf_8 at its driver, and only the nets that it splits are routed again (`6_fix.odb`); router markers on other nets are listed in `reports/6_fix.other_markers.rpt` and left to sign-off's routing, DRC and LVS checks |
+| `make finish` | The base, from `6_fix.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
 | `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
 | `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC of each mode at both grades (`prml_adapt_func.sdc`, `prml_adapt_shift.sdc`, `prml_adapt_150_func.sdc`, `prml_adapt_150_shift.sdc`), and Liberty and SPEF for each corner, the Liberty timed with the 150 MHz grade's functional constraints |
 | `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
