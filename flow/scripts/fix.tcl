@@ -97,22 +97,15 @@ filler_placement $fillers
 global_connect
 
 # The router reads the clock nets' wires, drawn at double width and spacing
-# by their rule, against that rule at pins and vias, and marks 220 spacing
-# faults that it cannot mend (run fix-1). Their rule is taken off for the
-# route, which leaves the wires as drawn, and put back after it.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  lappend rule_nets [list $net $rule]
-  $net setNonDefaultRule NULL
-}
-set markers [route_and_mend $reports/6_fix.drc.rpt]
-foreach entry $rule_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
-puts "fix: rule put back on [llength $rule_nets] nets"
+# by their rule, against that rule at pins and vias, and marks about 220
+# spacing faults that it cannot mend (run fix-1). The new nets are routed in
+# its first iterations, so the route stops after five, and the clock nets
+# keep their rule: taken off, their wires were drawn again at single width.
+set_thread_count $::env(ROUTE_THREADS)
+file delete $reports/6_fix.drc.rpt
+detailed_route -output_drc $reports/6_fix.drc.rpt -droute_end_iter 5 -verbose 1
+set_thread_count $::env(THREADS)
+set markers [count_markers $reports/6_fix.drc.rpt]
 puts "fix: [llength $drivers] buffers, nets routed again: $touched"
 
 # The router also reads faults on nets that this stage leaves alone, where
