@@ -108,11 +108,10 @@ set_thread_count $::env(THREADS)
 set markers [count_markers $reports/6_fix.drc.rpt]
 puts "fix: [llength $drivers] buffers, nets routed again: $touched"
 
-# The router also reads faults on nets that this stage leaves alone, where
-# the eco stage's wires came back through a DEF (run fix-1: 11 shorts and
-# spacing faults on 9 signal nets, none of them found by sign-off's routing
-# check of the same wires). Those are listed and left to sign-off's routing,
-# DRC and LVS checks; a fault on a net routed here fails the stage.
+# Faults that the router reads on nets that this stage leaves alone, the
+# clock nets' spacing above, are listed and left to sign-off's routing, DRC
+# and LVS checks and the clock-route check, which found none on the same
+# wires (run fix-1). A fault on a net routed here fails the stage.
 set file [open $reports/6_fix.drc.rpt]
 set text [read $file]
 close $file
