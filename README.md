@@ -10,7 +10,36 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of release 1.5, revision 1.5 on its new base (run signoff-18, layout of commit c30afcd), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
+![Routed layout of the current base (runs repro-5 and signoff-20, layout of commit 8dc63a4), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
+
+## Register crossing and the current base
+
+The register crossing no longer lets a reset of one domain disturb data
+that the other domain samples (the design review's section 7). The
+`STATUS` clear bits travel in the held request data, and the held request
+data and the read snapshot each load only while one flop of their own
+domain is set, which that domain's reset clears (the specification,
+section 6.3). A request now waits one more `clk_ctrl` edge after the
+previous acknowledge, and a read returns its register at the edge that
+raises the acknowledge. The RTL changed in commit 78e3944 and the SDC in
+ae4cc07. The change is checked by `make unit-crossing` and by sign-off's
+crossings check without an entry for the decoder's register, each seen to
+fail on the crossing before the change (run crossing-1), and the rest of
+the RTL is proven equal to release 1.5's (`make retime-equiv`).
+
+The change needed a new base. Two builds of commit ae4cc07 into empty
+folders, each carried on through the eco stage of commit d670f88 and the
+fix stage of commit 8dc63a4, gave the same final DEF and GDS (run
+repro-5). The fix stage buffers a wire that the eco stage's redraw left
+over 1.1 ns of slew and routes only the nets it splits (runs fill-24,
+eco-7 and fix-1). Run signoff-20, `make signoff` in a clean checkout of
+commit 3664ef9 on build A of run repro-5, ended as follows:
+
+SIGNOFF20_VERDICTS
+
+Release 1.5 (tag `v1.5`) still holds both crossing faults. The current
+base is not tagged as a release, because release 1.6 is the release of
+both grades and the 150 MHz grade is open.
 
 ## The 150 MHz grade (revision 1.6)
 
