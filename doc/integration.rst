@@ -838,8 +838,12 @@ on the sweep's bank select to all eight banks (run fill-19), which release
 
 The layout of run speed-5, closed at 150 MHz, was signed off at both grades
 by run signoff-19: the 140 MHz grade passes, and the 150 MHz grade is open
-on its fill margin. Release 1.5 stays the block delivered for 140 MHz. The
-figures of both grades on that layout are given in the table below, with
+on its fill margin. The base built for the register-crossing change (run
+signoff-20) reads +0.370 ns of setup at 140 MHz and -0.092 ns at 150 MHz,
+holds 651,005 um2 of cells against the goal of 647,040 um2, and is signed
+off at neither grade. Release 1.5 stays the block delivered for 140 MHz.
+The figures of both grades on run speed-5's layout are given in the table
+below, with
 setup at the slow corner, hold at the fast corner, and power at the
 workload and the typical corner. The standalone SDC files of each grade are
 among the hand-off views (section 8.1).

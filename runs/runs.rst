@@ -163,3 +163,17 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | crossing-1| 78e3944     | RTL, unit | -        | -         | -        | -     | -         | -          | Run crossing-1               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-24   | ae4cc07     | fill 140  | -        | -         | -        | -     | not run   | 2,866,280  | Run fill-24                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-7     | 3ef6bcf     | eco 150   | -0.324   | -0.797    | +0.216   | 0     | -         | 2,866,280  | Runs eco-7 and eco-8         |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| eco-8     | d670f88+    | eco 150   | -0.302   | -1.022    | +0.213   | 0     | -         | 2,866,280  | Runs eco-7 and eco-8         |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fix-1     | 8dc63a4     | fix 150   | -0.078   | -0.306    | +0.235   | 0     | 220 other | 2,866,280  | Run fix-1                    |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-5   | f9ca308     | base150 x2| -0.092   | -0.350    | +0.232   | 0     | 0 markers | 2,866,280  | Run repro-5                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-26   | f9ca308     | fill 140  | +0.370   | 0         | met      | -     | not run   | 2,866,280  | Run fill-26                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-20| ec8e1ad     | sign-off  | +0.370   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-20               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

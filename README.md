@@ -35,11 +35,14 @@ over 1.1 ns of slew and routes only the nets it splits (runs fill-24,
 eco-7 and fix-1). Run signoff-20, `make signoff` in a clean checkout of
 commit 3664ef9 on build A of run repro-5, ended as follows:
 
-SIGNOFF20_VERDICTS
+- `prml_adapt` (140 MHz): `SIGNOFF FAIL` on one item, the cell-area goal (651,005 um2 against 647,040 um2), with the other 28 checks and four goals passing: setup +0.370 ns against 0.252 ns, hold +0.086 ns, 91.845 mW against 97.0 mW; with the fill grounded +0.139 ns (run fill-26). The area goal now stands in `signoff/pending`, so the grade is not signed off on this base.
+- `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 27 checks passed, setup -0.092 ns and its goal open, as the pending list states
+- own steps: 25 of 28 passed; `fill-timing-150`, `signoff-140` and the 150 MHz verdict fail
 
-Release 1.5 (tag `v1.5`) still holds both crossing faults. The current
-base is not tagged as a release, because release 1.6 is the release of
-both grades and the 150 MHz grade is open.
+Release 1.5 (tag `v1.5`) still holds both crossing faults, and stays the
+block's release for 140 MHz. The current base is not signed off, since it
+misses the 140 MHz cell-area goal, and is not tagged: release 1.6 is the
+release of both grades, and the 150 MHz grade is open.
 
 ## The 150 MHz grade (revision 1.6)
 
@@ -49,46 +52,45 @@ configuration, `signoff/prml_adapt_150.toml`. The flow now closes the
 layout at 150 MHz, and the configuration `prml_adapt` judges the same
 layout at 140 MHz.
 
-The grade is not signed off, and release 1.6 has not been made. Release
-1.5 stays the block's release for 140 MHz. Run signoff-19, `make signoff`
-in a clean checkout of commit a7a216b on run speed-5's build (the layout
-closed at 150 MHz by commit 017a785, the flow's stage inputs unchanged
-since), ended as follows:
+The grade is not signed off, and release 1.6 has not been made. On the
+previous base (run speed-5's layout, commit 017a785), run signoff-19 gave
+`SIGNOFF PASS` at 140 MHz (setup +0.567 ns) and `SIGNOFF OPEN` at
+150 MHz, with +0.105 ns of bare setup against the grade's fill goal of
+0.417 ns and -0.077 ns with the fill grounded (run fill-22). The goal is
+the largest loss with the fill grounded among the ends under 0.5 ns of
+bare slack, 0.367 ns (run fill-21), plus 0.050 ns. The ends that lose most
+to the fill are on wires that cross the block between the sweep in the
+middle and the learners' channels. Run speed-6, the eco stage repaired
+against the grounded fill's parasitics on a trial copy, brought the
+grounded worst to +0.025 ns with every item passing, one end still under
++0.050 ns, and left the SRAM reads (+0.111 ns bare) below that layout's own
+goal of 0.247 ns.
 
-- `prml_adapt` (140 MHz): `SIGNOFF PASS`, 29 checks, all five goals met (setup +0.567 ns against 0.252 ns, 91.419 mW against 97.0 mW, 638,250 um2 against 647,040 um2)
-- `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 28 checks passed, the setup goal open (+0.105 ns against 0.417 ns); throughput 600 Msample/s and 97.741 mW against 103.9 mW met
-- own steps: 24 of 26 passed; `fill-timing-150` and the 150 MHz verdict fail, as the pending list states
+The current base, built for the register-crossing change, has -0.092 ns
+of bare setup at 150 MHz (run signoff-20), on the sweep's lane-word
+adders that runs speed-3 to speed-5 had closed on the previous base. Its
+setup item, the grade's goal and the grounded-fill step stand in
+`signoff/pending`. No work on the 150 MHz grade was done with the change.
+The next steps are a lead for the learners' SRAMs and the fill-aware
+repair as a stage of the flow; neither has been built.
 
-The grade's setup goal, 0.417 ns, is the largest loss with the fill
-grounded among the ends under 0.5 ns of bare slack, 0.367 ns (run fill-21),
-plus 0.050 ns. The layout has +0.105 ns at 150 MHz. With the block's fill
-grounded, two ends keep less than +0.050 ns and the setup item fails
-(worst -0.077 ns, run fill-22). Both items stand in `signoff/pending`. The
-ends that lose most to the fill are on wires that cross the block between
-the sweep in the middle and the learners' channels. Run speed-6, the eco
-stage repaired against the grounded fill's parasitics on a trial copy,
-brought the grounded worst to +0.025 ns with every item passing, one end
-still under +0.050 ns, and left the SRAM reads (+0.111 ns bare) below that
-layout's own goal of 0.247 ns. The next step is a lead for the learners'
-SRAMs and that fill-aware repair as a stage of the flow; neither has been
-built.
-
-![Routed layout closed at 150 MHz (runs speed-5 and signoff-19, layout of commit 017a785), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed_150.png)
-
-The two grades on the layout of run signoff-19 (slack at slow for setup and
-at fast for hold; power at the workload and the typical corner; the
-access-count power is `make power-report` on each grade's sign-off folder):
+The two grades on the current base (run signoff-20; slack at slow for
+setup and at fast for hold, power at the workload and the typical corner):
 
 | | 140 MHz (`prml_adapt`) | 150 MHz (`prml_adapt_150`) |
 |---|---|---|
 | `clk_chan`, throughput | 7.1428 ns, 560 Msample/s | 6.6667 ns, 600 Msample/s |
-| Setup, bare | +0.567 ns | +0.105 ns |
-| Setup, fill grounded | +0.385 ns (run fill-23) | -0.077 ns, two ends under +0.050 ns (run fill-22) |
-| Hold | +0.128 ns | +0.128 ns |
-| Power, sign-off | 91.419 mW (goal 97.0) | 97.741 mW (goal 103.9) |
-| Power, SRAM access counts | 106.2 mW, 88.5 mA at 1.2 V | 113.6 mW, 94.6 mA at 1.2 V |
-| Static IR drop, worst rail | 0.910 mV (0.08%) | 0.975 mV (0.08%) |
-| Verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` |
+| Setup, bare | +0.370 ns | -0.092 ns |
+| Setup, fill grounded | +0.139 ns (run fill-26) | -0.323 ns, 19 ends under +0.050 ns |
+| Hold | +0.086 ns | +0.086 ns |
+| Power, sign-off | 91.845 mW (goal 97.0) | 98.361 mW (goal 103.9) |
+| Cell area | 651,005 um2 (goal 647,040) | the same layout |
+| Static IR drop, worst rail | 1.02 mV (0.085%) | 1.10 mV (0.091%) |
+| Clock skew and insertion, slow | 0.465 ns and 2.766 ns | the same |
+| Verdict | `SIGNOFF FAIL`, cell-area goal | `SIGNOFF OPEN` |
+
+The access-count power was not run on this base; on the previous base it
+read 106.2 mW at 140 MHz and 113.6 mW at 150 MHz (run signoff-19).
 
 Worst setup paths at 150 MHz, before and after (sign-off's extraction,
 slow corner):
@@ -102,6 +104,7 @@ slow corner):
 | Run signoff-19 | equalized SRAM `A_DOUT[19]` | `u_delay_line.eq_read[19]` | +0.105 |
 | Run signoff-19 | `u_sweep.lane_word_0[0]` | `u_sweep.pair_count_01[10]` | +0.123 |
 | Run signoff-19 | `in_row_prev1[17]` | `u_equalizer_0.product[52]` | +0.165 |
+| Run signoff-20 | `u_sweep.lane_word_1[2]` | `u_sweep.pair_count_01[10]` | -0.092 |
 
 Release 1.5's layout missed 150 MHz on 28 ends in four classes (run
 speed-1). The equalized-row address now counts on its own and the context
@@ -112,7 +115,7 @@ of its read registers and removes the rebuffer chains that setup repair
 left (runs speed-2 to speed-5). The design review's section 6 lists DR-14
 to DR-18 and the risks of these changes with the run that answers each.
 
-Targets of both grades in run signoff-19:
+Targets of both grades on the previous base, run signoff-19 (the current base reads as in the first table of this section):
 
 | Target | 140 MHz | 150 MHz |
 |---|---|---|
@@ -313,7 +316,8 @@ at 150 MHz; release 1.5's are those of its tag.
 The limits below were found by runs or by reading the flow, and are open.
 None of them is a sign-off item; each is stated with the run that shows it.
 
-- Control mutant 104 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`,
+- Control mutant 105 (`u_sweep.sweep_active` stuck at 1 in `sweep_busy`,
+  release 1.5's 104,
   numbered 102 in release 1.3) survives. `sweep_busy` only widens the
   learner lanes' clock-gate enables, so the mutant changes no port. Run
   mutant-1 tried two tests, and a lockstep comparison of the RTL and the
@@ -390,16 +394,26 @@ None of them is a sign-off item; each is stated with the run that shows it.
 - In each learner Yosys merges `issue_bank`, which has the same input,
   clock and reset, into the kept bank-select copy, as it did in release
   1.5; the netlist check counts the copies by name.
-- The 150 MHz grade is not signed off (the pending list). The bare layout
-  meets 150 MHz, but the fill margin is missed: ends on the wires between
-  the sweep and the learners lose up to 0.367 ns with the fill grounded.
+- The 150 MHz grade is not signed off (the pending list). The current base
+  misses 150 MHz on the sweep's lane-word adders (run signoff-20), which
+  the previous base met (+0.105 ns, run signoff-19), and ends on the wires
+  between the sweep and the learners lose up to 0.367 ns with the fill
+  grounded.
   Run speed-6 repaired the eco stage against the grounded fill on a trial
   copy of the stage, which is not in the committed flow, and left the SRAM
   reads as the binding ends (+0.111 ns). The learners' SRAMs have no clock
   lead, since their read registers' leaf nets have no room one level up.
-- The new base, run speed-5, was built once; two builds into empty folders
-  were not compared for it. Release 1.5 was rebuilt from its commit and
-  read +0.2826 ns at 140 MHz, its released figure (run speed-1).
+- The current base was built twice into empty folders with equal final
+  DEF and GDS (run repro-5). Its 140 MHz setup goal, 0.252 ns, rests on
+  release 1.5's loss to the grounded fill (0.202 ns, run fill-20); this
+  base loses 0.231 ns and keeps +0.139 ns with the fill grounded (run
+  fill-26), so the goal is below that loss plus its guard of 0.050 ns.
+- The fix stage leaves every wire of the eco stage in place, and the router
+  reads 220 spacing faults on the clock nets' wires that it cannot mend;
+  the stage lists them, and sign-off's routing, DRC and LVS checks and the
+  clock-route check judge the same wires (run fix-1). The eco stage's
+  redraw of every wire still moves the setup slack by up to 0.23 ns at
+  150 MHz from one repair to the next (runs eco-7 and eco-8).
 - The chip's power budget, 105.3 mW, prices the SRAMs' access counts at
   the macro's typical energies; its IR drop of about 0.08% is the sign-off
   drop scaled by the current, not a run of its own.
@@ -501,7 +515,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database under both configurations.
-It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 15 of 15 steps, at commit 7d87feb in 1,181 s of step time, beside the sign-off runs of run signoff-19.
+It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 17 of 17 steps, at commit ae4cc07 in 687 s of step time; the later commits change the eco and fix stages, which CI does not run, the pending list and documents.
 
 ## Build
 
