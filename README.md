@@ -515,7 +515,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database under both configurations.
-It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 17 of 17 steps, at commit ae4cc07 in 687 s of step time; the later commits change the eco and fix stages, which CI does not run, the pending list and documents.
+It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 17 of 17 steps, at commit 84d7a03 in 701 s of step time.
 
 ## Build
 
