@@ -295,6 +295,19 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish.sum
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.gds ;
 
 # ----------------------------------------------------------------------------
+# Cell area
+# ----------------------------------------------------------------------------
+
+# Standard-cell area of a database by master, by origin and tie loads, the
+# figure of sign-off's cell-area goal (CELL_AREA_STAGE, the final layout by
+# default). A report only: the goal is sign-off's.
+CELL_AREA_STAGE ?= $(FINAL)
+
+.PHONY: cell-area
+cell-area: $(BUILD)/$(CELL_AREA_STAGE).odb
+	CELL_AREA_ODB=$< $(OPENROAD) -no_init -no_splash -exit scripts/cell_area.tcl
+
+# ----------------------------------------------------------------------------
 # Clock checks
 # ----------------------------------------------------------------------------
 

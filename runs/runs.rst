@@ -177,3 +177,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | signoff-20| ec8e1ad     | sign-off  | +0.370   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-20               |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| area-1    | f9ca308     | cell area | -        | -         | -        | -     | -         | 2,866,280  | Run area-1                   |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
