@@ -231,59 +231,11 @@ place_pins -hor_layers Metal3 -ver_layers Metal4
 # Tie cells and scan flops
 # ----------------------------------------------------------------------------
 
-# One tie cell for each constant pin of the logic. The placer finds their
-# places, so that every standard cell is still unplaced when the grid is
-# checked.
+# One tie cell for each constant pin. The placer finds their places, so
+# that every standard cell is still unplaced when the grid is checked.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout [get_lib_pins */$cell/$port]
 }
-
-# Each SRAM has 254 constant inputs (its BIST port, the unused write data
-# and the byte masks), which took 2,540 of the block's 2,708 tie cells,
-# 18,400 um2 of cell area (run area-1). Neighbouring pins of one SRAM and
-# one level share a tie, as the spare groups' inputs do: at most seven pins
-# within 20 um along the SRAM's edge, whose bits stand 17.68 um apart.
-set macro_tie_fanout 7
-set macro_tie_span   20.0
-proc share_macro_ties {block fanout span} {
-  set dbu     [$block getDbUnitsPerMicron]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]]} continue
-      set others [lsearch -all -inline -exact -not [$net getITerms] $iterm]
-      if {[llength $others] != 1} continue
-      set tie [[lindex $others 0] getInst]
-      set level [[$tie getMaster] getName]
-      if {$level ni {sg13g2_tielo sg13g2_tiehi}} continue
-      set box [$iterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $level $iterm $tie $net]
-    }
-    foreach level {sg13g2_tielo sg13g2_tiehi} {
-      set group_net ""
-      foreach pin [lsort -real -index 0 [lsearch -all -inline -exact -index 1 $pins $level]] {
-        lassign $pin x - iterm tie net
-        if {$group_net eq "" || $count >= $fanout || $x - $first_x > $span} {
-          set group_net $net
-          set first_x   $x
-          set count     1
-          continue
-        }
-        $iterm disconnect
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        $iterm connect $group_net
-        incr count
-        incr removed
-      }
-    }
-  }
-  return $removed
-}
-puts "floorplan: [share_macro_ties $block $macro_tie_fanout $macro_tie_span] SRAM tie cells removed, their pins on neighbouring ties"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { $inst setPlacementStatus NONE }
 }

@@ -67,6 +67,76 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
+# Shared ties at the SRAMs' constant inputs
+# ----------------------------------------------------------------------------
+
+# Each SRAM has 254 constant inputs (its BIST port, the unused write data,
+# the byte masks and the delay selects), and the floorplan's
+# repair_tie_fanout gives each its own tie: 2,540 of the block's 2,708 tie
+# cells and 18,440 um2 of cell area (run area-1). Neighbouring pins of one
+# SRAM and one level share a tie, as the spare groups' inputs do: at most
+# seven pins within 20 um along the edge, whose bits stand 17.68 um apart.
+# Each group keeps its placed tie nearest the pins' centre and the others
+# go, once the cells are placed, so that no other cell moves for it.
+set macro_tie_fanout 7
+set macro_tie_span   20.0
+proc share_macro_ties {block fanout span} {
+  set dbu     [$block getDbUnitsPerMicron]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]]} continue
+      set others [lsearch -all -inline -exact -not [$net getITerms] $iterm]
+      if {[llength $others] != 1} continue
+      set tie [[lindex $others 0] getInst]
+      set level [[$tie getMaster] getName]
+      if {$level ni {sg13g2_tielo sg13g2_tiehi}} continue
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $level $iterm $tie $net]
+    }
+    foreach level {sg13g2_tielo sg13g2_tiehi} {
+      set groups {}
+      set group  {}
+      foreach pin [lsort -real -index 0 [lsearch -all -inline -exact -index 1 $pins $level]] {
+        if {[llength $group] > 0 && ([llength $group] >= $fanout || [lindex $pin 0] - [lindex $group 0 0] > $span)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $pin
+      }
+      if {[llength $group] > 0} { lappend groups $group }
+      foreach group $groups {
+        set centre 0.0
+        foreach pin $group { set centre [expr {$centre + [lindex $pin 0] / [llength $group]}] }
+        set keep [lindex $group 0]
+        foreach pin $group {
+          set tie_box [[lindex $pin 3] getBBox]
+          set tie_x [expr {([$tie_box xMin] + [$tie_box xMax]) / 2.0 / $dbu}]
+          set keep_box [[lindex $keep 3] getBBox]
+          set keep_x [expr {([$keep_box xMin] + [$keep_box xMax]) / 2.0 / $dbu}]
+          if {abs($tie_x - $centre) < abs($keep_x - $centre)} { set keep $pin }
+        }
+        set shared [lindex $keep 4]
+        foreach pin $group {
+          if {$pin eq $keep} continue
+          lassign $pin - - iterm tie net
+          $iterm disconnect
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          $iterm connect $shared
+          incr removed
+        }
+      }
+    }
+  }
+  return $removed
+}
+puts "place: [share_macro_ties $block $macro_tie_fanout $macro_tie_span] SRAM tie cells removed, their pins on a neighbouring tie"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
