@@ -44,8 +44,9 @@ selects, 254 a macro) each had a tie cell of its own, since the floorplan's
 18,440 um2, more than four times the miss. The logic's ties, including the
 spare groups', already drive up to seven pins each.
 
-Commit 84f6900 lets neighbouring constant inputs of one SRAM and one level
-share a tie: at most seven pins within 20 um along the edge. Its floorplan
-removed 2,000 ties (14,520 um2), which leaves 540 ties on the SRAMs' 2,540
-constant inputs. The rest of the layout was not changed; the new base is
-run repro-6.
+Neighbouring constant inputs of one SRAM and one level can share a tie:
+at most seven pins within 20 um along the edge, which removes 2,000 ties
+(14,520 um2) and leaves 540 on the SRAMs' 2,540 constant inputs. Commit
+84f6900 shared them in the floorplan, which moved the whole placement
+(run area-2); commit dc2e1a3 shares them after legal placement (run
+repro-6).

@@ -179,3 +179,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | area-1    | f9ca308     | cell area | -        | -         | -        | -     | -         | 2,866,280  | Run area-1                   |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| area-2    | 84f6900     | GR 150    | -0.740   | -9.085    | +0.021   | 0     | not routed| 2,866,280  | Run area-2                   |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
