@@ -41,6 +41,28 @@ foreach {line name} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+
 set drivers [lsort -unique $drivers]
 puts "fix: [llength $drivers] drivers over 1.1 ns: $drivers"
 
+# A weak driver that the redraw left on a long wire can also cost setup
+# under the limit: on run repro-6's base an xor2_1 read 1.07 ns of slew and
+# 0.91 ns of delay on the worst end at 150 MHz (u_sweep.pair_sum_01[15],
+# -0.328 ns), where no other pin of the seven ends under zero slack read
+# over 0.3 ns. A driver of a pin over half the limit, 0.6 ns, on a path under
+# zero setup slack at slow takes the same buffer.
+set setup_slew 0.6
+set weak {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max 0.0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $setup_slew} continue
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} { lappend weak [get_full_name $net_pin] }
+    }
+  }
+}
+set weak [lsort -unique $weak]
+puts "fix: [llength $weak] drivers over $setup_slew ns on paths under zero setup slack: $weak"
+set drivers [lsort -unique [concat $drivers $weak]]
+
 if {[llength $drivers] == 0} {
   write_db $build/6_fix.odb
   exit
