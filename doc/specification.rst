@@ -852,6 +852,13 @@ aside, as the sign-off size figure counts them), so ``TAPS`` is 5.
 |      |             |           | were still changing                     |
 +------+-------------+-----------+-----------------------------------------+
 
+The SRAMs' constant inputs, 254 a macro (the BIST port, the unused write
+data, the bit masks and the delay selects), share tie cells: neighbouring
+pins of one SRAM and one level, at most seven within 20 um along its edge,
+take one tie, the one of the group that the placer put nearest the pins'
+centre; the others are removed after legal placement. The logic's constant
+pins have a tie each. Every tie stays inside the kit's fanout limit of 8.
+
 10.2 Floorplan
 --------------
 

@@ -181,3 +181,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | area-2    | 84f6900     | GR 150    | -0.740   | -9.085    | +0.021   | 0     | not routed| 2,866,280  | Run area-2                   |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| repro-6   | 3a63553     | base150 x2| -0.151   | -0.382    | +0.246   | 0     | 0 markers | 2,866,280  | Run repro-6                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
