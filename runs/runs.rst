@@ -183,3 +183,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | repro-6   | 3a63553     | base150 x2| -0.151   | -0.382    | +0.246   | 0     | 0 markers | 2,866,280  | Run repro-6                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| fill-27   | 3a63553     | fill 140  | +0.311   | 0         | met      | -     | not run   | 2,866,280  | Run fill-27                  |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
