@@ -838,10 +838,13 @@ on the sweep's bank select to all eight banks (run fill-19), which release
 
 The layout of run speed-5, closed at 150 MHz, was signed off at both grades
 by run signoff-19: the 140 MHz grade passes, and the 150 MHz grade is open
-on its fill margin. The base built for the register-crossing change (run
-signoff-20) reads +0.370 ns of setup at 140 MHz and -0.092 ns at 150 MHz,
-holds 651,005 um2 of cells against the goal of 647,040 um2, and is signed
-off at neither grade. Release 1.5 stays the block delivered for 140 MHz.
+on its fill margin. The current base, built for the register-crossing
+change with the SRAMs' constant inputs on shared ties (runs repro-6 and
+signoff-21), is signed off at 140 MHz: setup +0.311 ns, +0.120 ns with the
+fill grounded (run fill-27), 637,509 um2 of cells against the goal of
+647,040 um2. It reads -0.151 ns of setup at 150 MHz, where it is open.
+Release 1.5, the tagged release for 140 MHz, holds the register-crossing
+faults that the current base mends.
 The figures of both grades on run speed-5's layout are given in the table
 below, with
 setup at the slow corner, hold at the fast corner, and power at the

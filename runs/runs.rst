@@ -185,3 +185,5 @@ scripts that were committed later, as the run's record says.
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
 | fill-27   | 3a63553     | fill 140  | +0.311   | 0         | met      | -     | not run   | 2,866,280  | Run fill-27                  |
 +-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+
+| signoff-21| f40c7d5     | sign-off  | +0.311   | 0         | met      | 0     | clean     | 2,866,280  | Run signoff-21               |
++-----------+-------------+-----------+----------+-----------+----------+-------+-----------+------------+------------------------------+

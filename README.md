@@ -10,7 +10,7 @@ context, and streams that table to the detector at the end of every epoch. A
 16-bit packet link from the drive controller configures it. The block holds
 about 30,000 logic cells and ten 256x32 two-port SRAMs.
 
-![Routed layout of the current base (runs repro-5 and signoff-20, layout of commit 8dc63a4), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
+![Routed layout of the current base (runs repro-6 and signoff-21, layout of commit 3a63553), drawn by flow/scripts/layout_image.py](doc/images/prml_adapt_routed.png)
 
 ## Register crossing and the current base
 
@@ -27,22 +27,29 @@ crossings check without an entry for the decoder's register, each seen to
 fail on the crossing before the change (run crossing-1), and the rest of
 the RTL is proven equal to release 1.5's (`make retime-equiv`).
 
-The change needed a new base. Two builds of commit ae4cc07 into empty
-folders, each carried on through the eco stage of commit d670f88 and the
-fix stage of commit 8dc63a4, gave the same final DEF and GDS (run
-repro-5). The fix stage buffers a wire that the eco stage's redraw left
-over 1.1 ns of slew and routes only the nets it splits (runs fill-24,
-eco-7 and fix-1). Run signoff-20, `make signoff` in a clean checkout of
-commit 3664ef9 on build A of run repro-5, ended as follows:
+The change needed a new base. The first one (runs repro-5 and signoff-20)
+missed the 140 MHz cell-area goal by 3,965 um2. In it, the SRAMs' 2,540
+constant inputs each had a tie cell of their own, 18,440 um2 (run
+area-1). The current base shares them: after legal placement, neighbouring
+constant inputs of one SRAM and one level share a tie, at most seven
+within 20 um, and the other 2,000 ties go, so that no other cell moves
+(commit dc2e1a3). Sharing them in the floorplan instead moved the whole
+placement and stopped the route stage at -0.740 ns at 150 MHz (run area-2).
+The fix stage now also buffers a driver of a pin over 0.6 ns of slew on a
+path under zero setup slack, which took the worst end from -0.328 ns to
+-0.151 ns at 150 MHz (commit 3a63553). Two builds of commit dc2e1a3 into
+empty folders, each carried on through the fix stage of commit 3a63553,
+gave the same final DEF and GDS (run repro-6). Run signoff-21, `make
+signoff` in a clean checkout of commit f40c7d5 on build A of run repro-6,
+ended as follows:
 
-- `prml_adapt` (140 MHz): `SIGNOFF FAIL` on one item, the cell-area goal (651,005 um2 against 647,040 um2), with the other 28 checks and four goals passing: setup +0.370 ns against 0.252 ns, hold +0.086 ns, 91.845 mW against 97.0 mW; with the fill grounded +0.139 ns (run fill-26). The area goal now stands in `signoff/pending`, so the grade is not signed off on this base.
-- `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 27 checks passed, setup -0.092 ns and its goal open, as the pending list states
-- own steps: 25 of 28 passed; `fill-timing-150`, `signoff-140` and the 150 MHz verdict fail
+- `prml_adapt` (140 MHz): `SIGNOFF PASS`, 29 checks with the five goals: setup +0.311 ns against the goal of 0.252 ns, hold +0.120 ns, 91.856 mW against 97.0 mW, cell area 637,509 um2 against 647,040 um2; with the fill grounded +0.120 ns, every end over +0.050 ns (run fill-27)
+- `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 27 checks passed, setup -0.151 ns and its goal open, as the pending list states
+- own steps: 26 of 28 passed; `fill-timing-150` and the 150 MHz verdict fail, both on the pending list
 
-Release 1.5 (tag `v1.5`) still holds both crossing faults, and stays the
-block's release for 140 MHz. The current base is not signed off, since it
-misses the 140 MHz cell-area goal, and is not tagged: release 1.6 is the
-release of both grades, and the 150 MHz grade is open.
+Release 1.5 (tag `v1.5`) holds both crossing faults. The current base is
+signed off at 140 MHz and is not tagged: release 1.6 is to be the release
+of both grades, and the 150 MHz grade is open.
 
 ## The 150 MHz grade (revision 1.6)
 
@@ -66,28 +73,29 @@ grounded worst to +0.025 ns with every item passing, one end still under
 +0.050 ns, and left the SRAM reads (+0.111 ns bare) below that layout's own
 goal of 0.247 ns.
 
-The current base, built for the register-crossing change, has -0.092 ns
-of bare setup at 150 MHz (run signoff-20), on the sweep's lane-word
-adders that runs speed-3 to speed-5 had closed on the previous base. Its
-setup item, the grade's goal and the grounded-fill step stand in
-`signoff/pending`. No work on the 150 MHz grade was done with the change.
-The next steps are a lead for the learners' SRAMs and the fill-aware
-repair as a stage of the flow; neither has been built.
+The current base has -0.151 ns of bare setup at 150 MHz (run
+signoff-21), at `in_row[10]` to `u_equalizer_1.product[15]` and then on
+the sweep's lane-word adders (-0.115 ns), which runs speed-3 to speed-5
+had closed on the previous base. Its setup item, the grade's goal and the
+grounded-fill step stand in `signoff/pending`. No work on the 150 MHz
+grade was done with the register-crossing change or the shared ties. The
+next steps are a lead for the learners' SRAMs and the fill-aware repair as
+a stage of the flow; neither has been built.
 
-The two grades on the current base (run signoff-20; slack at slow for
+The two grades on the current base (run signoff-21; slack at slow for
 setup and at fast for hold, power at the workload and the typical corner):
 
 | | 140 MHz (`prml_adapt`) | 150 MHz (`prml_adapt_150`) |
 |---|---|---|
 | `clk_chan`, throughput | 7.1428 ns, 560 Msample/s | 6.6667 ns, 600 Msample/s |
-| Setup, bare | +0.370 ns | -0.092 ns |
-| Setup, fill grounded | +0.139 ns (run fill-26) | -0.323 ns, 19 ends under +0.050 ns |
-| Hold | +0.086 ns | +0.086 ns |
-| Power, sign-off | 91.845 mW (goal 97.0) | 98.361 mW (goal 103.9) |
-| Cell area | 651,005 um2 (goal 647,040) | the same layout |
-| Static IR drop, worst rail | 1.02 mV (0.085%) | 1.10 mV (0.091%) |
-| Clock skew and insertion, slow | 0.465 ns and 2.766 ns | the same |
-| Verdict | `SIGNOFF FAIL`, cell-area goal | `SIGNOFF OPEN` |
+| Setup, bare | +0.311 ns (goal 0.252) | -0.151 ns |
+| Setup, fill grounded | +0.120 ns (run fill-27) | -0.342 ns, 15 ends under +0.050 ns |
+| Hold | +0.120 ns | +0.120 ns |
+| Power, sign-off | 91.856 mW (goal 97.0) | 98.373 mW (goal 103.9) |
+| Cell area | 637,509 um2 (goal 647,040) | the same layout |
+| Static IR drop, worst rail | 0.99 mV (0.083%) | 1.06 mV (0.088%) |
+| Clock skew and insertion, slow | 0.445 ns and 2.745 ns | the same |
+| Verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` |
 
 The access-count power was not run on this base; on the previous base it
 read 106.2 mW at 140 MHz and 113.6 mW at 150 MHz (run signoff-19).
@@ -105,6 +113,8 @@ slow corner):
 | Run signoff-19 | `u_sweep.lane_word_0[0]` | `u_sweep.pair_count_01[10]` | +0.123 |
 | Run signoff-19 | `in_row_prev1[17]` | `u_equalizer_0.product[52]` | +0.165 |
 | Run signoff-20 | `u_sweep.lane_word_1[2]` | `u_sweep.pair_count_01[10]` | -0.092 |
+| Run signoff-21 | `in_row[10]` | `u_equalizer_1.product[15]` | -0.151 |
+| Run signoff-21 | `u_sweep.lane_word_1[1]` | `u_sweep.pair_count_01[11]` | -0.115 |
 
 Release 1.5's layout missed 150 MHz on 28 ends in four classes (run
 speed-1). The equalized-row address now counts on its own and the context
@@ -269,8 +279,8 @@ register-crossing faults of the design review's section 7.
 
 The table below is release 1.5's. Each result names the run that produced
 it. Runs are recorded in `runs/`. The sign-off results (`doc/results.rst`)
-are now generated from run signoff-19's 140 MHz run on the layout closed
-at 150 MHz; release 1.5's are those of its tag.
+are now generated from run signoff-21's 140 MHz run on the current base,
+whose figures the first section gives; release 1.5's are those of its tag.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -395,23 +405,38 @@ None of them is a sign-off item; each is stated with the run that shows it.
   clock and reset, into the kept bank-select copy, as it did in release
   1.5; the netlist check counts the copies by name.
 - The 150 MHz grade is not signed off (the pending list). The current base
-  misses 150 MHz on the sweep's lane-word adders (run signoff-20), which
-  the previous base met (+0.105 ns, run signoff-19), and ends on the wires
-  between the sweep and the learners lose up to 0.367 ns with the fill
-  grounded.
+  misses 150 MHz by 0.151 ns, on an equalizer product and the sweep's
+  lane-word adders (run signoff-21), which the previous base met
+  (+0.105 ns, run signoff-19), and ends on the wires between the sweep and
+  the learners lose up to 0.367 ns with the fill grounded.
   Run speed-6 repaired the eco stage against the grounded fill on a trial
   copy of the stage, which is not in the committed flow, and left the SRAM
   reads as the binding ends (+0.111 ns). The learners' SRAMs have no clock
   lead, since their read registers' leaf nets have no room one level up.
+- The sweep's lane-word adders join lane words that sit beside the western
+  learners to pair sums beside the eastern ones, 1.8 mm apart, so their
+  slack follows each placement: -0.740 ns at global route at 150 MHz when
+  the ties were shared before placement, against -0.400 ns on the current
+  base (runs area-2 and repro-6).
 - The current base was built twice into empty folders with equal final
-  DEF and GDS (run repro-5). Its 140 MHz setup goal, 0.252 ns, rests on
-  release 1.5's loss to the grounded fill (0.202 ns, run fill-20); this
-  base loses 0.231 ns and keeps +0.139 ns with the fill grounded (run
-  fill-26), so the goal is below that loss plus its guard of 0.050 ns.
+  DEF and GDS (run repro-6). In run area-2, two builds of another commit
+  differed after the tree stage in the orientation of two cells, which
+  `optimize_mirroring` set; further runs of that step on the same database
+  were equal, and the cause is not known. A rebuild can therefore differ
+  from the base, though no repro run of a committed base has.
+- The route stage's setup repair leaves chains of rebuffer cells, which
+  the tree stage removes after its own repair: 352 chained rebuffers in the
+  current base (295 in run signoff-20's layout). Removing them at global route crashed OpenROAD
+  (`remove_buffers` with global-route parasitics), and on a stopped
+  database the removal did not improve the worst end (run area-2), so the
+  flow keeps them.
 - The fix stage leaves every wire of the eco stage in place, and the router
-  reads 220 spacing faults on the clock nets' wires that it cannot mend;
-  the stage lists them, and sign-off's routing, DRC and LVS checks and the
-  clock-route check judge the same wires (run fix-1). The eco stage's
+  reads about 220 spacing faults on the clock nets' wires that it cannot
+  mend (232 on the current base, run repro-6); the stage lists them, and
+  sign-off's routing, DRC and LVS checks and the clock-route check judge
+  the same wires (runs fix-1 and signoff-21). Its buffer for weak drivers
+  on failing paths looks only at pins over 0.6 ns of slew, the one kind of
+  loss that the eco redraw left on the current base (run repro-6). The eco stage's
   redraw of every wire still moves the setup slack by up to 0.23 ns at
   150 MHz from one repair to the next (runs eco-7 and eco-8).
 - The chip's power budget, 105.3 mW, prices the SRAMs' access counts at
@@ -528,11 +553,12 @@ the table below.
 
 | Target | Result |
 |---|---|
-| `make scan` | Synthesis of `rtl/`, floorplan on release 1.1's outline, power grid, placement, scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
+| `make scan` | Synthesis of `rtl/`, floorplan on release 1.1's outline, power grid, placement (after which neighbouring constant inputs of one SRAM share a tie cell, up to seven within 20 um), scan stitching, a buffer at every port but the clocks, an antenna diode at every input but the clocks, and 33 spare groups, fixed and kept from repair (`4_scan.odb`, spare list `reports/4_scan.spares.tsv`) |
 | `make route` | Clock tree with idle buffers removed (`5_cts.odb`); global route with repair (wires over 500 um split, 20% slew and capacitance margin, 0.5 ns setup and 0.08 ns hold margin, delay cells at SRAM inputs); detailed route and antenna repair (`6_route.odb`) |
 | `make eco` | Repair on the extracted layout of `6_route.odb` (slew and capacitance with 20% margins): buffers at the drivers of nets over 1.0 ns and at the pin of any driver left over its capacitance limit, sg13g2_buf_4 buffers in front of clock pins more than 0.62 ns ahead of their clock's latest pin, setup (0.35 ns margin) and hold (0.05 ns), a delay cell at each end still within 0.12 ns of hold whose setup slack is over 1.0 ns, delay cells in front of output port buffers within 0.2 ns of hold; every wire is then drawn again on the route stage's guides, the clock nets above the leaves first and alone on Metal4 and Metal5, held as special nets while the rest is routed, and spliced back (`6_eco.odb`) |
-| `make fix` | Every pin still over 1.1 ns of slew on the eco stage's redrawn wires (`6_eco.odb`) takes a sg13g2_buf_8 at its driver, and only the nets that it splits are routed again (`6_fix.odb`); router markers on other nets are listed in `reports/6_fix.other_markers.rpt` and left to sign-off's routing, DRC and LVS checks |
+| `make fix` | Every pin still over 1.1 ns of slew on the eco stage's redrawn wires (`6_eco.odb`), and every pin over 0.6 ns on a path under zero setup slack at slow, takes a sg13g2_buf_8 at its driver, and only the nets that it splits are routed again (`6_fix.odb`); router markers on other nets are listed in `reports/6_fix.other_markers.rpt` and left to sign-off's routing, DRC and LVS checks |
 | `make finish` | The base, from `6_fix.odb`: extraction, final reports with the SRAM read and input-hold margins and the spares' count and distance, `6_final.odb`, `.def`, `.v`, `.spef`, the GDS, the layout picture and the picture with the spare groups marked |
+| `make cell-area` | Standard-cell area of the final layout (`CELL_AREA_STAGE` for another stage) by master, by origin (netlist logic, repair, hold, spare, clock cells) and by what its tie cells drive; the total equals sign-off's `cell_area_um2` |
 | `make base-compare COMPARE_A=... COMPARE_B=...` | The final DEF and GDS of two build folders compared, GDS dates left out |
 | `make views` | Hand-off GDS, abstract with antenna areas at the pins (checked against the specification and the final DEF), netlist, standalone SDC of each mode at both grades (`prml_adapt_func.sdc`, `prml_adapt_shift.sdc`, `prml_adapt_150_func.sdc`, `prml_adapt_150_shift.sdc`), and Liberty and SPEF for each corner, the Liberty timed with the 150 MHz grade's functional constraints |
 | `make abstract-compare` | The abstract against release 1.1's (`handoff/prml_adapt_1.1.lef`): outline, signal pins and supply pins |
