@@ -47,7 +47,9 @@ ended as follows:
 - `prml_adapt_150` (150 MHz): `SIGNOFF OPEN`, 27 checks passed, setup -0.151 ns and its goal open, as the pending list states
 - own steps: 26 of 28 passed; `fill-timing-150` and the 150 MHz verdict fail, both on the pending list
 
-Release 1.5 (tag `v1.5`) holds both crossing faults. The current base is
+The current base is built from `rtl/` in full by the committed stages; no
+ECO script or patch of an earlier layout applies to it, and none is kept
+for one. Release 1.5 (tag `v1.5`) holds both crossing faults. The current base is
 signed off at 140 MHz and is not tagged: release 1.6 is to be the release
 of both grades, and the 150 MHz grade is open.
 
@@ -540,7 +542,7 @@ placement and scan stitching with its own checks (stage checks, floorplan,
 chains, scan shift simulation, four-state simulation), the planted faults
 that each of those checks and the clock-route check must reject, and
 `signoff run --early` on the stitched database under both configurations.
-It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 17 of 17 steps, at commit 84d7a03 in 701 s of step time.
+It closes with a line of passed and failed counts. The project's CI command ran in a fresh clone with an empty HOME and a bare environment and passed, 17 of 17 steps, at commit 8d8e247 in 639 s of step time.
 
 ## Build
 
