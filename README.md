@@ -36,8 +36,9 @@ within 20 um, and the other 2,000 ties go, so that no other cell moves
 (commit dc2e1a3). Sharing them in the floorplan instead moved the whole
 placement and stopped the route stage at -0.740 ns at 150 MHz (run area-2).
 The fix stage now also buffers a driver of a pin over 0.6 ns of slew on a
-path under zero setup slack, which took the worst end from -0.328 ns to
--0.151 ns at 150 MHz (commit 3a63553). Two builds of commit dc2e1a3 into
+path under zero setup slack, which took the worst setup slack from
+-0.328 ns to -0.151 ns at 150 MHz and from +0.134 ns to +0.311 ns at
+140 MHz (commit 3a63553). Two builds of commit dc2e1a3 into
 empty folders, each carried on through the fix stage of commit 3a63553,
 gave the same final DEF and GDS (run repro-6). Run signoff-21, `make
 signoff` in a clean checkout of commit f40c7d5 on build A of run repro-6,
